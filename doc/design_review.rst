@@ -1,0 +1,174 @@
+.. ===========================================================================
+.. design_review.rst : design review findings and their cover
+.. ===========================================================================
+
+==============================
+Marjoram-IPF design review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work began,
+and each finding was shown with a failing case. Rows DR-1 to DR-14 are the
+first review, and rows R2-1 to R2-5 the second review of the changed plan.
+Each fix is described as the Marjoram-IPF specification now states it. Bench
+runs are named as ``+test=NAME`` selects them.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - One wrong-path call in the in-flight queue made every later commit
+       mismatch the head, clear the queue and reload the history, so the
+       history never settled and lookup signatures never matched training
+       signatures. An unpredicted call or a ``clk`` reset with calls in
+       flight started the same loop.
+     - serious
+     - A commit is compared with every in-flight entry. Older entries are
+       dropped on a later match, the queue is kept on no match, and the
+       history is rebuilt and replayed.
+     - Bench runs ``repair`` and ``reset_clk``
+   * - DR-2
+     - A training took a search slot and a write slot, so one training in
+       four commits halved the lookup rate while the throughput figures
+       still passed.
+     - serious
+     - Every table update takes one slot, its write. Ways are recorded by the
+       lookup, and the target search rides on a target access that a lookup
+       leaves unused.
+     - Bench run ``sustained`` (``table_lost_slots``, ``table_busy_pct``)
+   * - DR-3
+     - A context whose target changed was allocated in a second way with the
+       same tag, so one set held the tag twice and every change added a copy.
+     - serious
+     - The lookup records the way that hit, a training on that tag rewrites
+       it, and a double hit takes the lower way.
+     - Bench run ``target_change``, with the check that no set holds one tag
+       in two ways
+   * - DR-4
+     - The lengthen request was made when the wrong prefetch aged out, after
+       the training that it should have steered, so length 8 was never
+       allocated and an unrelated training took the request.
+     - serious
+     - A training compares its own signatures with the thread's unused
+       tracker entries, and a match at length L allocates 2L.
+     - Bench run ``lengthen``
+   * - DR-5
+     - Useful bits were only decremented, so a hot entry lost its place to
+       new allocations in its set.
+     - serious
+     - An age-out increments the useful bits of a used entry and decrements
+       those of an unused one.
+     - Bench run ``useful_hot_entry``
+   * - DR-6
+     - The in-flight queue compared call sites only, so a mispredicted
+       indirect target stayed in the history for up to 32 lookups.
+     - minor
+     - The queue compares the whole element of site and target.
+     - Bench run ``repair``
+   * - DR-7
+     - ``fdp_req_ready`` and ``l1i_req*_valid`` came from registers that
+       still held 1 in the first cycle of reset, so a transfer completed into
+       logic being cleared.
+     - serious
+     - The registered reset gates ``fdp_req_ready``, ``l1i_req*_valid`` and
+       the AXI ready and valid outputs directly, within the port budgets.
+     - Bench runs ``reset_clk`` and ``reset_axi``, with transfers in the
+       first cycle of each reset and in the first cycle after it
+   * - DR-8
+     - Eight target rows did not fit the die height, the target pair did not
+       fit its band, and the signature band was too narrow for its pairs.
+     - serious
+     - Band widths and row heights are derived from the macro pitches with
+       1 um between stacked macros and 2 um halos, and the die is estimated
+       at about 269 x 192 um.
+     - Floorplan report at the first placement and the floorplan check in CI
+   * - DR-9
+     - A register behind a clock gate whose enable stayed low in reset never
+       reset, and its unknown value reached ``l1i_req*_valid``.
+     - minor
+     - Every clock gate enables its registers while their domain is in reset.
+     - Four-state simulation after reset
+   * - DR-10
+     - With the L1I stalled, new targets were tracked although the issue
+       unit dropped them, so their commits counted as used and they were
+       neither trained nor prefetched.
+     - minor
+     - A target is tracked only when its thread has a free expansion, and a
+       drop is counted in ``EXPANSION_DROPS``.
+     - Bench run ``l1i_stall``
+   * - DR-11
+     - The IR budget left out the 3.2 mW of Liberty clock power of each
+       macro, so the grid sized for 94 mW would drop about 5.9%.
+     - serious
+     - Each macro is clocked through a gate on its chip enable, the grid is
+       sized for 200 mW, and the 17.5 mV limit is split between the layers.
+     - Sign-off ``ir`` check, and the current and drop budget of the
+       specification
+   * - DR-12
+     - In revision B the trackers, stacks and issue logic filled the east
+       band to 70 to 78% density, the densest band of the smaller die.
+     - serious
+     - Revision B's bands are allocated afresh with no logic band above 65%
+       density, and the stacks may move west. Densities are recomputed from
+       the first synthesis.
+     - Per-band density report of the floorplan for both revisions, and the
+       revision B layout runs
+   * - DR-13
+     - With ``scan_en`` held at 1 in the flow, the clock gates passed no edge
+       in the timer, so shift-mode hold on the scan hops was never repaired.
+     - serious
+     - The flow's constraints leave ``scan_en`` and ``scan_mode`` free, and
+       only the sign-off modes hold them.
+     - Sign-off hold check in mode ``shift`` at FF
+   * - DR-14
+     - Revision B is about 245 x 192 um, which is 1.28:1 and not 1.4:1.
+     - minor
+     - None. The ratio applies to revision A, and revision B is that outline
+       less an east strip with its west, north and south pins fixed.
+     - Pin comparison, with zero moves
+   * - R2-1
+     - The shift mode held ``scan_en`` at 1, so sign-off itself never timed
+       the scan paths of registers behind clock gates.
+     - serious
+     - The shift mode holds only ``scan_mode`` at 1 and leaves ``scan_en``
+       free.
+     - Sign-off hold check in mode ``shift`` at FF
+   * - R2-2
+     - Calls on a wrong path that never committed stayed in the in-flight
+       queue, and enough of them filled it for good.
+     - serious
+     - A predicted call that finds the queue full discards the oldest entry.
+     - Bench run ``inflight_overflow``, with more than 16 wrong-path calls
+   * - R2-3
+     - The reset asserted asynchronously, so its assertion reached running
+       logic and the handshake gates on untimed paths.
+     - serious
+     - The reset is synchronized in assertion and release, and the outputs
+       are gated from the registered reset.
+     - Bench runs ``reset_clk`` and ``reset_axi``, and sign-off timing of the
+       reset register paths
+   * - R2-4
+     - A vector write-back could overwrite a target that had meanwhile
+       replaced the original one at the same index.
+     - serious
+     - Tracker entries watch target writes that place a new target at their
+       index and pass the stale bit to the stack entry, whose write-back is
+       then skipped.
+     - Bench run ``stale_writeback``
+   * - R2-5
+     - A prefetch that aged out unused asked for no longer signature, once
+       its tracker entry had gone.
+     - serious
+     - An unused age-out enters the thread's lengthen list, which training
+       compares as well.
+     - Bench run ``ageout_lengthen`` and the ``LENGTHENED`` counter

@@ -1,0 +1,862 @@
+.. ===========================================================================
+.. spec.rst : Marjoram-IPF specification and plan of record
+.. ===========================================================================
+
+==============================
+Marjoram-IPF specification
+==============================
+
+1. Design
+=========
+
+Marjoram-IPF is the call-target instruction prefetcher of a server core's
+front end. It learns which function a calling context leads to, and which of
+the 16 cache lines after that function's entry the function used. When the
+context is seen again, it requests the target line and those lines from the
+L1I ahead of fetch. It also forwards the fetch-directed line stream to the same
+L1I port. The algorithm follows "Long-Distance Function Call Instruction
+Prefetching Optimization for Server Applications" (Journal of Computer
+Research and Development, 2026), sections 2.1 and 2.2.
+
+There is one instance per core. The block is hardened once, flat, in ASAP7 at
+1.18 GHz, and stepped on the chip. The level, the top module and the sign-off
+configuration are named ``marjoram_ipf``, and every other module is prefixed
+``ipf_``.
+
+1.1 Parameters and widths
+-------------------------
+
+The sizing parameter and the fixed widths are listed below.
+
+============================  ==========  =======================================
+Name                          Value       Meaning
+============================  ==========  =======================================
+``THREADS``                   4 (2 to 4)  Threads with their own history, stack and tracker
+Thread field                  2 bits      The core always has four hardware threads
+Virtual address               48 bits     Instructions are 4 bytes, lines 64 bytes
+PC and target at the ports    ``[47:2]``  46 bits
+Line address                  ``[47:6]``  42 bits
+History element               16 bits     Hash of call site and target line
+History depth                 32          Elements per history
+Prefetch distance ``D``       2           Calls between signature and the call it predicts
+============================  ==========  =======================================
+
+Threads numbered ``THREADS`` and above keep fetch-directed prefetch only.
+Their predicted calls and commit records are ignored.
+
+1.2 Units
+---------
+
+The block is divided into the units below, one module per file. Units marked
+per thread are instantiated ``THREADS`` times.
+
+======================  ==========  ==================================================
+Module                  Per thread  Function
+======================  ==========  ==================================================
+``ipf_call_in``         no          ``bp_`` input register, thread filter
+``ipf_signature``       yes         Speculative and committed histories, signatures, in-flight queue, repair
+``ipf_table_ctrl``      no          Lookup queue, table slot, training queue, search, pending-write buffer, forwarding, initialization walk, training assembly
+``ipf_sig_table``       no          24 signature macros, tag compare, way select, longest match
+``ipf_target_table``    no          16 target macros, way select, search compare and victim
+``ipf_commit_in``       no          ``cmt_`` input register and decode
+``ipf_call_stack``      yes         16-entry call-target stack, line vector, write-back
+``ipf_tracker``         yes         16 recent prefetches, repeat suppression, use marking, age-out, lengthen list
+``ipf_issue``           no          Expansions, merge with fetch-directed requests, two L1I slots
+``ipf_fdp_queue``       no          4-entry queue behind the ``fdp_`` port
+``ipf_regs``            no          AXI4-Lite slave and control registers (``axi_clk``)
+``ipf_counters``        no          Event counters (``clk``)
+``ipf_sram_sig``        no          Wrapper of one ``fakeram7_256x32`` and its clock gate
+``ipf_sram_target``     no          Wrapper of one ``fakeram7_128x64`` and its clock gate
+``ipf_clock_gate``      no          Wrapper of the kit's integrated clock gate
+``ipf_reset_sync``      no          Reset synchronizer
+======================  ==========  ==================================================
+
+2. Table entries
+================
+
+2.1 Signature entry
+-------------------
+
+The signature table has one component for each length (4, 8, 16 and 32
+calls), numbered 0 to 3. Each component has 256 sets and 6 ways, and each way
+is one ``fakeram7_256x32`` macro, so the table holds 24 macros. Macro
+``comp * 6 + way`` holds way ``way`` of component ``comp``.
+
+=========  =======  =====================================
+Bits       Field    Meaning
+=========  =======  =====================================
+[31]       valid    Entry holds a signature
+[30:13]    tag      18-bit signature tag
+[12:6]     tset     Target table set
+[5:2]      tway     Target table way
+[1:0]      useful   Saturating usefulness, 0 to 3
+=========  =======  =====================================
+
+2.2 Target entry
+----------------
+
+The target table has 128 sets and 16 ways, one ``fakeram7_128x64`` macro per
+way. A target line ``line[47:6]`` is stored in set ``line[12:6]`` with tag
+``line[47:13]``, and each line is stored at most once.
+
+=========  =======  ==========================================================
+Bits       Field    Meaning
+=========  =======  ==========================================================
+[63]       valid    Entry holds a target
+[62:28]    ltag     Line tag, ``line[47:13]``
+[27:20]    context  Context tag of the thread that wrote it
+[19:4]     vector   Bit k-1 set: the line k lines after the target was used
+[3:0]      age      Value of the target epoch when the entry was written
+=========  =======  ==========================================================
+
+3. Operation
+============
+
+3.1 History and signatures
+--------------------------
+
+Each predicted call of an enabled thread forms a history element from its call
+site ``pc[47:2]`` and its target ``target[47:2]``::
+
+    element = pc[17:2] ^ pc[33:18] ^ {2'b00, pc[47:34]}
+            ^ target[21:6] ^ target[37:22] ^ {6'b000000, target[47:38]}
+
+Each thread keeps a speculative history and a committed history, each a shift
+register of the last 32 elements (``h0`` the newest). Both are zero after reset.
+For each length ``L`` a folded signature gives an 8-bit set index ``I`` and an
+18-bit tag ``T``::
+
+    fold8(e)  = e[7:0] ^ e[15:8]
+    fold18(e) = {e[15:14], e[15:0]}
+    I_L = XOR over i = 0 .. L-1 of rotl8 (fold8 (h_i), i mod 8)
+    T_L = XOR over i = 0 .. L-1 of rotl18(fold18(h_i), i mod 18)
+
+The signatures are kept incrementally. When element ``e`` enters and ``o``
+(``h_(L-1)`` before the shift) leaves the window of length ``L``::
+
+    I_L' = rotl8 (I_L, 1) ^ fold8 (e) ^ rotl8 (fold8 (o),  L mod 8)
+    T_L' = rotl18(T_L, 1) ^ fold18(e) ^ rotl18(fold18(o), L mod 18)
+
+The rotations of the leaving element are therefore 4, 0, 0, 0 for the index and
+4, 8, 16, 14 for the tag. The reference model computes the full sums, so the
+incremental form is checked against them.
+
+3.2 Lookup
+----------
+
+A predicted call of an enabled thread (``CTRL.ENABLE`` and its bit of
+``CTRL.THREAD_EN``) enters the thread's in-flight queue, updates the
+speculative history and, outside the initialization walk, requests a lookup
+with the four new signatures. The request waits in the 8-entry lookup queue
+for the table slot. A request that finds the queue full is dropped and
+counted (``LOOKUP_DROPS``), and the history update is kept.
+
+A lookup reads set ``I_L`` of each component in all six ways. A way hits when
+it is valid and its tag equals ``T_L``. The lowest hitting way of a component
+is taken, and the longest component with a hit wins. Its entry gives the
+target index (``tset``, ``tway``), and only that way of the target table is
+read. The lookup then has a target when that target entry is valid and its
+context equals ``CTX`` of the thread.
+
+For each component the lookup also records, in the call's in-flight entry,
+whether a way hit, the way that hit and the victim way. The victim is the
+lowest invalid way, else the way with the lowest useful bits, the lower way
+on a tie.
+
+A target is passed to the thread's tracker. It is suppressed when the tracker
+already holds the same line (``REPEATS``). Otherwise it is entered in the
+tracker and passed to the issue unit, but only when the thread has a free
+expansion. Without one the target is dropped and counted (``EXPANSION_DROPS``),
+so a target is never marked as prefetched without being requested.
+
+3.3 Table slot and pipeline
+---------------------------
+
+The macros are single-port, so the table pipeline takes one operation a cycle
+in its slot, either a lookup or a write. Each operation uses the signature
+macros in its SLOT cycle and the target macros in its SEL cycle, so two
+operations never meet at a macro. The stages of a lookup are listed below.
+Cycle 0 is the cycle in which ``bp_call_valid`` is high at the port.
+
+=====  ======  ===============================================================
+Cycle  Stage   Work
+=====  ======  ===============================================================
+0      IN      ``bp_`` record registered
+1      SIG     In-flight entry, history shift and fold, lookup request registered
+2      SLOT    Slot choice, signature address and enables to 24 macros
+3      SREAD   Signature read, tag compare, hits and victims registered
+4      SEL     Forwarding, longest match, target address to the macros
+5      TREAD   Target read, forwarding, context check, result registered
+6      TRACK   Tracker compare and insert, expansion loaded
+7      ISSUE   Request chosen, L1I output register loaded
+8              ``l1i_req*_valid`` high
+=====  ======  ===============================================================
+
+A lookup request leaves the SIG register for the slot directly when the lookup
+queue is empty and the slot takes a lookup, and enters the queue otherwise.
+The slot carries the initialization walk while it runs. Outside it, when a
+lookup and a write both wait, the slot alternates between them, starting with
+the lookup. When only one kind waits, the slot takes it, so a cycle in which
+something waits never leaves the slot empty.
+
+A write slot writes the signature part of a pending-write buffer entry in its
+SLOT cycle and the target part, if any, in its SEL cycle. The entry leaves the
+buffer in its SLOT cycle and is carried with the operation through SREAD and
+SEL.
+
+3.4 Training
+------------
+
+Training is driven by committed calls. A committed call is first compared
+with every entry of its thread's tracker. A match marks the entry used, and
+nothing is trained. Otherwise the call (number ``n`` of the thread's committed
+calls) is trained under the signatures of the committed history as it stood
+after call ``n-2`` (``D = 2``), using the ways recorded by the lookup of call
+``n-2``. Those ways are kept for two commits after call ``n-2`` retires from
+the in-flight queue. A training whose recorded ways are not valid (its lookup
+was dropped or skipped, or its history was repaired) is dropped and counted
+(``TRAIN_DROPS_WAYS``). No training is made during the initialization walk.
+
+The length allocated is 4 calls. It is doubled, up to 32, when the thread's
+tracker holds an unused entry issued at length ``L`` whose set and tag equal
+the training's signature at ``L``, or when the thread's lengthen list holds
+such an entry, in which case the allocated length is ``2L`` for the largest
+such ``L`` (``LENGTHENED``). An unused tracker entry enters the lengthen list
+when it ages out (section 3.7), so a prefetch that proves wrong asks for a
+longer signature even after its tracker entry has gone.
+
+In the component chosen, the training rewrites the way recorded as hit, or
+else the recorded victim. The training waits in the 8-entry training queue for
+a target search. The search finds the way of the target's set that holds the
+target line, or else a victim: the lowest invalid way, else the way with the
+largest ``(epoch - age) mod 16``, the lower way on a tie. The decision then
+enters the 4-entry pending-write buffer. Its signature part is
+``{1, T, tset, tway, USEFUL_INIT}``. Its target part is present for a new
+target, ``{1, ltag, CTX, 16'h0, epoch}``, and for a target found under another
+context, which is rewritten with the thread's context and its old vector. The
+target epoch is a 4-bit counter that increments at every target write.
+
+Before a decision enters the buffer, its signature set and tag are compared
+with the signature parts already in the buffer and with writes still in the
+pipeline. A match takes the way of that entry, so two trainings of one
+signature close together use one way.
+
+3.5 Target search
+-----------------
+
+The tables give each operation one target access in its SEL cycle. A lookup
+without a signature hit, a write without a target part and an empty slot leave
+it unused. The search of the training at the head of the training queue then
+takes it, when the pending-write buffer will have room for its decision. The
+search reads all 16 target ways, compares in TREAD and decides at the end of
+TREAD, so it never takes a slot from a lookup. Write-backs and useful-bit
+updates carry their whole entry and need no search. When one reaches the head
+of the training queue it moves straight to the pending-write buffer, when the
+buffer has room.
+
+3.6 Forwarding
+--------------
+
+Every lookup and search compares its signature sets and its target set with
+the entries of the pending-write buffer and with the writes still in the
+pipeline, and takes the written word in place of the macro data, the newest
+when several match. The ordering of a lookup against a write is therefore as
+follows.
+
+* A lookup that enters the slot after a write's slot sees that write.
+* A lookup that entered the slot earlier sees the signature part when the
+  decision was made before the lookup's SEL cycle, and the target part when it
+  was made before the lookup's TREAD cycle.
+* Otherwise the lookup sees the older entry. Between these bounds the order is
+  free.
+
+3.7 Tracker and age-out
+-----------------------
+
+The tracker of each thread is a 16-entry queue of recent prefetches in
+insertion order. Each entry holds the target line, the signature that issued
+it (component, set, tag and way), the useful bits of that signature entry, the
+target index, a used bit, an age and two stale bits. Ages count in units of
+16 cycles and saturate at 255.
+
+* A lookup's target is compared with every valid entry (repeat suppression).
+* A committed call's target line is compared with every valid entry, and a
+  match sets used.
+* The oldest entry ages out when its age exceeds ``TRACK_AGE``, or when a new
+  entry needs its place. A used entry then increments, and an unused one
+  decrements, the useful bits of its signature entry (saturating at 0 and 3),
+  in one write made from its copy. A write whose signature is stale is not
+  made. An unused entry also enters the thread's 4-entry lengthen list (oldest
+  dropped), which holds its component, set and tag.
+* Every signature write to the entry's component, set and way marks the
+  signature stale. Every target write that places a new target in the entry's
+  target set and way marks the target stale.
+
+Useful-bit updates of all threads share one request a cycle. An age-out that
+loses this arbitration waits, unless a new entry needs its place, in which
+case its update is dropped and counted (``TRAIN_DROPS_QUEUE``).
+
+3.8 Call-target stack and line vector
+-------------------------------------
+
+A committed call pushes its target line on its thread's call-target stack,
+with an empty vector. The entry takes the target index and its target stale
+bit from the matching tracker entry. When the call is trained instead, the
+entry takes the index from the training's write slot. A committed line record
+sets bit ``k-1`` of the top entry's vector when the line lies ``k`` lines after
+the entry's target line, for ``k`` from 1 to 16. A committed return pops the top
+entry and, when it holds an index and is not stale, requests a write-back of
+``{1, ltag, CTX, vector, epoch}`` to that target entry. A target write that
+places a new target in the entry's set and way marks the entry stale. The
+stack drops its oldest entry when it overflows, and ignores a return when it
+is empty.
+
+3.9 In-flight queue and history repair
+--------------------------------------
+
+Each thread keeps a 16-entry in-flight queue of its predicted calls that have
+not committed. Each entry holds the 16-bit element, a lookup flag and the
+recorded ways. A predicted call that finds the queue full discards the oldest
+entry, so wrong-path calls can never fill the queue for good.
+
+A committed call is compared with every entry, by the whole element. The
+oldest matching entry is taken.
+
+* If it is the head, the head retires with its recorded ways.
+* If a later entry matches, the entries ahead of it were on a wrong path and
+  are dropped, and the matching entry retires without ways.
+* If no entry matches, the predictor did not see the call, and the queue is
+  kept.
+
+In the last two cases every remaining entry loses its recorded ways, and the
+speculative history is rebuilt as the committed history followed by the
+remaining entries, replayed one per cycle (``REPAIRS``). The replay issues no
+lookup for an entry that had one. Calls predicted for the thread during the
+replay are appended to the queue and get their lookups when the replay
+reaches them, so the thread's lookups wait until the replay ends. A commit
+during a replay restarts it from the new committed history.
+
+3.10 Issue
+----------
+
+Each thread has two expansions. An expansion requests its target line (source
+1) and then each line ``k`` lines after it whose vector bit ``k-1`` is set, in
+increasing order (source 2). Each L1I slot carries one request and has its own
+output register. In each cycle the fetch-directed queue is served first, and
+expansions fill the remaining slots round-robin over threads and expansions,
+at most one request from each expansion a cycle. A request carries the thread,
+the line and a 2-bit source. The two slots are independent, and the L1I takes
+duplicate and reordered requests.
+
+================  =================
+Source            Meaning
+================  =================
+0                 Fetch-directed
+1                 Call target
+2                 Function body
+================  =================
+
+3.11 Fetch-directed queue
+-------------------------
+
+The 4-entry queue behind the ``fdp_`` port passes requests to the L1I in
+order, with source 0. ``fdp_req_ready`` is a register that is high when the
+queue can take a request in that cycle. Requests of every thread pass,
+whatever ``THREADS`` and the enables are.
+
+3.12 Initialization walk
+------------------------
+
+After the ``clk`` reset ends, a 256-cycle walk writes zero to every set of all
+40 macros. During the walk fetch-directed requests pass, predicted calls
+update the histories without lookups, and commit records update the stacks,
+trackers and histories without training, write-backs or useful updates.
+``STATUS.INIT_BUSY`` is high while it runs.
+
+3.13 Resets
+-----------
+
+Each clock domain has its own reset, ``rst_n`` for ``clk`` and ``axi_rst_n``
+for ``axi_clk``. Each is synchronized in assertion and release by two
+registers of its clock, so that the reset reaches the logic and the handshake
+gates as a timed register output. A domain is in reset from the second rising
+edge at which its reset input is sampled low, until the second rising edge at
+which it is sampled high. ``scan_mode`` bypasses both synchronizers.
+
+* While ``clk`` is in reset, ``fdp_req_ready`` and ``l1i_req*_valid`` are low,
+  ``bp_`` and ``cmt_`` records are ignored, and the histories, queues,
+  trackers, stacks and counters clear. The initialization walk then follows.
+* While ``axi_clk`` is in reset, ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, the
+  registers return to their reset values and a transfer in progress is
+  abandoned. The ``clk`` domain continues with the reset values.
+* An AXI access to a counter while ``clk`` is in reset completes with SLVERR.
+
+The reset register gates those outputs directly, so no handshake completes in
+the first cycle of a reset. Every clock gate enables its registers while their
+domain is in reset, so that gated registers take their reset values.
+
+4. Registers
+============
+
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data, and handles
+one transfer at a time. A write needs both its address and its data, and
+honours ``WSTRB``. Reads of unused bits return 0. Writes to read-only
+registers complete with OKAY and change nothing. An address outside the map
+completes with SLVERR. The control registers are listed below.
+
+=======  ================  ====  ==========  =========================================
+Offset   Register          Type  Reset       Fields
+=======  ================  ====  ==========  =========================================
+0x000    ``CTRL``          RW    0x000000F1  [0] ENABLE, [7:4] THREAD_EN
+0x004    ``USEFUL_INIT``   RW    0x00000001  [1:0] useful bits of a new entry
+0x008    ``TRACK_AGE``     RW    0x00000040  [7:0] age-out threshold, units of 16 cycles
+0x00C    ``STATUS``        RO    0x00000000  [0] INIT_BUSY, [1] CLK_RESET
+0x010    ``CTX0``          RW    0x00000000  [7:0] context of thread 0
+0x014    ``CTX1``          RW    0x00000000  [7:0] context of thread 1
+0x018    ``CTX2``          RW    0x00000000  [7:0] context of thread 2
+0x01C    ``CTX3``          RW    0x00000000  [7:0] context of thread 3
+=======  ================  ====  ==========  =========================================
+
+The counters are 32 bits wide, read-only, cleared by the ``clk`` reset and
+wrap at 2^32. They lie at ``0x100 + 4 * n``.
+
+===  ======================  ===================================================
+n    Counter                 Counts
+===  ======================  ===================================================
+0    ``LOOKUPS``             Slots that carried a lookup
+1    ``LOOKUP_DROPS``        Lookup requests dropped at a full lookup queue
+2    ``SIG_HITS``            Lookups with a signature hit
+3    ``TARGET_HITS``         Lookups with a valid target of the thread's context
+4    ``REPEATS``             Targets suppressed by the tracker
+5    ``EXPANSION_DROPS``     Targets dropped for want of a free expansion
+6    ``TRAININGS``           Trainings entered in the training queue
+7    ``TRAIN_DROPS_QUEUE``   Trainings, write-backs and useful updates dropped at a full queue
+8    ``TRAIN_DROPS_WAYS``    Trainings dropped for want of recorded ways
+9    ``WRITES``              Slots that carried a write
+10   ``USED``                Tracker entries first marked used
+11   ``AGED_UNUSED``         Tracker entries that aged out unused
+12   ``REPAIRS``             History repairs
+13   ``LENGTHENED``          Trainings allocated at more than 4 calls
+14   ``CALL_REQUESTS``       L1I requests of source 1 or 2 accepted
+15   ``FDP_REQUESTS``        L1I requests of source 0 accepted
+===  ======================  ===================================================
+
+5. Unit interfaces
+==================
+
+The signals between the units are listed below. All are registered at their
+source unless marked. Line addresses are ``[47:6]`` and sent as 42 bits.
+
+5.1 Lookup result, ``ipf_target_table`` to trackers and issue
+-------------------------------------------------------------
+
+Valid in the TRACK cycle of a lookup that found a target of the thread's
+context.
+
+=====================  =====  ===============================================
+Signal                 Width  Meaning
+=====================  =====  ===============================================
+``lk_valid``           1      A target was found
+``lk_thread``          2      Thread
+``lk_line``            42     Target line
+``lk_vector``          16     Line vector
+``lk_sig_comp``        2      Winning component
+``lk_sig_set``         8      Its set
+``lk_sig_tag``         18     Its tag
+``lk_sig_way``         3      Its way
+``lk_sig_useful``      2      Useful bits of that entry
+``lk_tgt_set``         7      Target set
+``lk_tgt_way``         4      Target way
+``lk_sig_stale``       1      A signature write to that entry was made in the lookup's SEL or TREAD cycle
+``lk_tgt_stale``       1      A new target was written to that index in those cycles
+=====================  =====  ===============================================
+
+5.2 Commit record, ``ipf_commit_in`` to the other units
+-------------------------------------------------------
+
+``cm_valid``, ``cm_thread`` (2), ``cm_kind`` (2: 0 line, 1 call, 2 return),
+``cm_pc`` (46, ``[47:2]``) and ``cm_target`` (46), registered at the east
+edge and again for the distance to the centre band. Kind 3 and threads at or
+above ``THREADS`` are dropped there.
+
+5.3 Training, from the signature units and trackers to ``ipf_table_ctrl``
+-------------------------------------------------------------------------
+
+A committed call of thread ``t`` arrives in cycle C1 at the signature unit
+and the tracker, and each registers its part for cycle C2, in which
+``ipf_table_ctrl`` assembles the training.
+
+=======================  =====  ================================================
+Signal                   Width  Meaning
+=======================  =====  ================================================
+``tr_valid``             1      Signature unit: a committed call
+``tr_thread``            2      Its thread
+``tr_line``              42     Its target line
+``tr_sets``              4x8    Set indices of the committed history after call n-2
+``tr_tags``              4x18   Tags of the same history
+``tr_ways_valid``        1      Recorded ways of call n-2 are valid
+``tr_ways``              4x7    Per component: hit, hit way, victim way
+``tk_match``             1      Tracker: the call matched an entry
+``tk_lengthen``          3      Tracker: bit k set asks for component k+1
+``st_link``              8      Stack: position and push serial of the new entry
+=======================  =====  ================================================
+
+The trackers compare with the training signatures, which each signature unit
+presents as ``train_sets`` and ``train_tags`` before the commit updates them.
+
+5.4 Requests to the training queue
+----------------------------------
+
+``wb_valid``, ``wb_thread``, ``wb_tgt_set``, ``wb_tgt_way``, ``wb_line`` and
+``wb_vector`` carry a stack write-back. ``uu_valid``, ``uu_comp``, ``uu_set``,
+``uu_way`` and ``uu_word`` (32) carry a useful-bit update. The queue takes a
+training, a write-back and a useful update in one cycle, in that order.
+
+5.5 Write broadcast, ``ipf_table_ctrl`` to trackers and stacks
+--------------------------------------------------------------
+
+In each write slot: ``ws_sig_valid``, ``ws_sig_comp``, ``ws_sig_set``,
+``ws_sig_way``; ``ws_tgt_new`` (a new target is placed), ``ws_tgt_set``,
+``ws_tgt_way``; and ``ws_link_valid``, ``ws_thread``, ``ws_link`` naming the
+stack entry of the training that made it, which takes the target index
+instead of being marked stale.
+
+5.6 Issue
+---------
+
+Each tracker loads an expansion with ``exp_valid``, ``exp_line`` and
+``exp_vector``. The issue unit returns ``exp_free`` for each thread, high when
+an expansion of that thread is idle.
+
+6. Clocks, modes and budgets
+============================
+
+``clk`` is 847 ps (1.18 GHz). ``axi_clk`` is ``clk`` divided by two at the chip
+clock generator, 1694 ps with rising edges aligned to ``clk``, and paths
+between the two are timed as synchronous single-cycle paths. In mode ``func``
+both clocks run at speed with ``scan_en`` and ``scan_mode`` held at 0. In mode
+``shift`` both clocks are 10 ns with ``scan_mode`` held at 1 and ``scan_en``
+left free, so that the scan paths of registers behind clock gates are timed.
+The flow's own constraints leave both free. Setup is checked at SS (0.63 V,
+100 C), and hold at SS and FF, with 25 ps setup and 8 ps hold uncertainty and
+5% derates early and late. The macros have typical views only and take a 10%
+derate, so every figure that rests on them is an estimate.
+
+The port budgets below come from the requirements. The internal time is the
+period less the external delay and the setup uncertainty.
+
+========================  ===========  ========  ===============================
+Ports                     Clock        External  Internal time
+========================  ===========  ========  ===============================
+``bp_*``, ``fdp_*`` in    ``clk``      340 ps    482 ps to the first register
+``cmt_*``                 ``clk``      465 ps    357 ps, registered with no logic ahead
+``l1i_*`` in and out      ``clk``      380 ps    442 ps
+``s_axi_*`` in and out    ``axi_clk``  845 ps    824 ps
+``fdp_req_ready``         ``clk``      340 ps    482 ps, project budget
+========================  ===========  ========  ===============================
+
+Minimum external delays are 0. The resets and scan ports are budgeted by the
+project at half the period of their clock.
+
+6.1 Stage budgets
+-----------------
+
+Every register-to-register stage of ``clk`` has the period less the setup
+uncertainty, the skew target of section 6.2 and the clock derate loss of a
+300 ps tree, which is 847 - 25 - 30 - 10 = 782 ps. Cell and net delays count
+against it with their 5% late derate. The macros have typical views only, so
+their 218 ps clock to output and 50 ps setup are taken with the 10% derate,
+as 240 ps and 55 ps. A kit scan flop (``SDFHx1``, RVT, SS) has about 87 ps
+clock to output under a light load, 91 ps derated, and about 43 ps setup.
+
+The budgets of the lookup stages (section 3.3) are listed below. The last
+column is the longest route that the floorplan of section 7 gives the stage.
+
+=====  ==========  ===========  ===============  ===========================================
+Stage  Launch      Capture      Logic and wire   Longest route
+=====  ==========  ===========  ===============  ===========================================
+SIG    flop, 91    flop, 43     648 ps           Within the west band
+SLOT   flop, 91    macro, 55    636 ps           About 180 um, centre band to the farthest signature macro
+SREAD  macro, 240  flop, 43     499 ps           Beside the macro, in its channel
+SEL    flop, 91    macro, 55    636 ps           About 320 um, signature channel to centre band to target macro
+TREAD  macro, 240  flop, 43     499 ps           Beside the macro, in the target channel
+TRACK  flop, 91    flop, 43     648 ps           About 200 um, target channel to a tracker
+ISSUE  flop, 91    flop, 43     648 ps           East band to the north edge
+=====  ==========  ===========  ===============  ===========================================
+
+A repeated route on M5 with LVT buffers every 100 to 150 um takes about
+0.75 ps per um at SS. That figure is an estimate from the kit's SS Liberty
+and minimum-width M5 resistance and capacitance, and the first placement
+replaces it. SEL is therefore the tightest stage. It spends about 250 ps of
+its 636 ps on the route and keeps about 385 ps, or about 12 gate levels at
+SS, for forwarding, longest match and the target address. The ninth cycle
+that the latency requirement allows is kept for this stage. If the layout
+misses, the target address gets a register stage of its own in the centre
+band, and a call still reaches its first line request in cycle 9.
+
+The port stages take the internal times of the port budget table. Port budgets
+count from the mean clock arrival, and a port register may lie 30 ps from
+it, so 30 ps is taken off as well. What is left for the input buffer, the
+route and any logic is listed below.
+
+=================================  ========  ===========  ======================================
+Path                               Internal  Less         Left
+=================================  ========  ===========  ======================================
+``bp_``, ``fdp_`` pin to register  482 ps    30 + 43      409 ps
+``cmt_`` pin to register           357 ps    30 + 43      284 ps, buffer and route only
+``l1i_reqN_ready`` to register     442 ps    30 + 43      369 ps
+Output register to ``l1i_`` pin    442 ps    30 + 91      321 ps, reset gate included
+``s_axi_`` pin to register         824 ps    30 + 43      751 ps
+Register to ``s_axi_`` pin         824 ps    30 + 91      703 ps, reset gate included
+=================================  ========  ===========  ======================================
+
+A path from ``axi_clk`` to ``clk`` is launched at an ``axi_clk`` edge and
+captured at the next ``clk`` edge, 847 ps later, and a path the other way has
+847 ps or 1694 ps. Both are timed as register-to-register stages of
+``clk``, less the 20 ps allowed between the two trees.
+
+6.2 Clock tree
+--------------
+
+Both clock pins enter at the south edge near x = 135 um. The ``clk`` tree
+drives about 25,000 registers, the clock gates and the 40 macro clock gates,
+each of which sits beside its macro's clock pin. The ``axi_clk`` tree drives
+the registers of ``ipf_regs``. The targets at SS are listed below.
+
+===================================  ==============  ==================================================
+Target                               Value           Reason
+===================================  ==============  ==================================================
+Skew within each clock               30 ps           Taken from every stage budget, 3.5% of the period
+Insertion delay                      300 ps          Bounds the derate loss of unshared clock path
+Port registers                       within 30 ps    Port budgets count from the mean clock arrival
+                                     of the mean
+``axi_clk`` against ``clk``          within 20 ps    Paths between them are single-cycle
+Clock pin slew at typical            60 ps           Sign-off limit for the kit
+===================================  ==============  ==================================================
+
+With 5% derates early and late, every picosecond of clock path that a
+launching and a capturing register do not share costs 0.1 ps of slack. A
+300 ps tree whose branches part in its last third therefore costs at most
+10 ps, which the stage budgets of section 6.1 include. A deeper tree, or one
+that branches near the root, eats into the logic budget of every stage.
+
+In mode ``shift`` the scan hops from a register's output to the next scan
+input have no logic, so their hold margin at FF is the flop's clock to
+output less the skew between the two registers. Chains are stitched by
+location, so most hops share their last clock buffer, and hops that cross
+branches of the tree get hold buffers in repair.
+
+7. Floorplan
+============
+
+The die is a rectangle at about 1.4:1, long east-west, with its origin at the
+south-west corner, sized for 60% utilization (placed standard cells, taps and
+clock cells included, plus macros, over the core less the keep-out). The
+floorplan follows the data flow from west to east in five bands: west (input
+registers, fetch-directed queue, speculative histories), signature (24 macros
+in 4 rows of 3 facing pairs), centre (committed histories, table controller,
+registers and counters at the south end), target (16 macros in 8 rows of one
+facing pair) and east (commit input, trackers, stacks, issue at the north
+end).
+
+The keep-out of the process and thermal monitor lies at (114.048, 112.050) to
+(129.048, 127.050) um. No cell or macro is placed there, and M1 to M4 are
+blocked over it. Pins are on M4 at the west and east edges and on M5 at the
+north and south edges. Signals use M1 to M7, and M8 and M9 are left to the
+chip grid.
+
+7.1 Size estimate
+-----------------
+
+The die and band figures below are the plan's estimate. They are recomputed
+from the first synthesis, which gives each unit's area. The estimate of the
+cell area takes about 25,000 scan flops of 0.3645 um2 (``SDFHx1``), about
+60,000 other cells of about 0.09 um2, and adds 15% for the clock tree and
+repair. The areas are listed below.
+
+=====================================================  ===========
+Item                                                   Area (um2)
+=====================================================  ===========
+24 signature macros, 8.36 x 42.0 um                    8,427
+16 target macros, 16.72 x 21.6 um                      5,779
+Standard cells, taps and clock cells                   16,700
+Total placed                                           30,906
+Keep-out                                               225
+Core at 60% utilization, with the keep-out             51,735
+=====================================================  ===========
+
+At 1.4:1 this gives a die of 269 x 192 um (51,648 um2), with the core equal
+to the die. Its utilization is 30,906 / (51,648 - 225) = 60.1%.
+
+7.2 Bands
+---------
+
+The macro bands are set by the macro pitches, and the logic bands share
+the rest of the width. A facing pair is two macro columns with their pins
+towards a shared channel, the west column mirrored (MY) and the east column
+in R0. Stacked macros are 1 um apart, because their top and bottom edges
+carry no signal pins, and each macro band has a 2 um halo at each side. The
+bands are listed below from west to east.
+
+=========  ===============  =====  ===============================================  =================================================
+Band       x (um)           Width  Derivation                                       Contents
+=========  ===============  =====  ===============================================  =================================================
+West       0 to 24          24     Remainder                                        ``bp_`` and ``fdp_`` registers, fetch-directed queue, speculative histories
+Signature  24 to 112.16     88.16  3 pairs of 8.36 + 10 + 8.36, 2 um apart, halos   24 macros in 4 rows of 3 pairs, compare logic in the channels
+Centre     112.16 to 162    49.84  Remainder                                        Committed histories, table controller, longest match, registers and counters at the south end
+Target     162 to 212       50     1 pair of 16.72 + 12 + 16.72 (49.44 with halos)  16 macros in 8 rows of 1 pair, compare and way select in the channel
+East       212 to 269       57     Remainder                                        Commit input, trackers, stacks, issue at the north end
+=========  ===============  =====  ===============================================  =================================================
+
+The four signature rows are 4 x 42.0 + 3 x 1.0 = 171 um tall and the eight
+target rows 8 x 21.6 + 7 x 1.0 = 179.8 um, which leaves 21 um and 12.2 um of
+the 192 um height for halos and routing. The keep-out lies 1.9 um inside the
+west side of the centre band, so the routes from the signature channels to
+the target channel pass south or north of it, or over it on M5 to M7.
+
+7.3 Pins
+--------
+
+The pin counts follow from the ports. They are placed as listed below, and
+every north and south pin lies west of revision B's east edge.
+
+=====  ====  =====  ==================  ==============================================
+Edge   Pins  Layer  Span                Placement
+=====  ====  =====  ==================  ==============================================
+West   141   M4     Middle of the edge  ``bp_`` and ``fdp_``
+North  96    M5     x = 212 to 238 um   ``l1i_``, 0.24 um pitch (5 tracks)
+East   97    M4     Middle of the edge  ``cmt_``, same order and y in both revisions
+South  150   M5     x = 112 to 200 um   ``s_axi_``, clocks near x = 135, resets, scan
+=====  ====  =====  ==================  ==============================================
+
+7.4 Revision B
+--------------
+
+Revision B moves the east edge west until the same netlist reaches 66%
+utilization, 30,906 / 0.66 + 225 = 47,052 um2, which is 245 x 192 um. The
+two outlines compare as follows.
+
+=========================================  ==========  ==========
+Figure                                     A           B
+=========================================  ==========  ==========
+East edge (um)                             269         245
+Aspect ratio                               1.40        1.28
+Utilization                                60.1%       66.0%
+East band width (um)                       57          33
+East band density, stacks in the band      43%         74%
+East band density, stacks moved west                   45%
+=========================================  ==========  ==========
+
+The densities take the trackers (64 x 78 flops), stacks (64 x 58 flops) and
+issue and commit registers as about 9,400 flops of 0.5 um2 with their
+comparators and repair. Revision B's east band would exceed the 65% local
+density limit with the stacks in it, so they move to the centre band or the
+signature channels there.
+
+8. Power grid
+=============
+
+VDD and VSS use the M1 and M2 followpins and M5, M6 and M7 straps, the M7
+straps being the block's supply pins. The chip grid feeds them at the
+crossings with its M8 straps, taken at a 20 um pitch for each rail. The static
+drop limit is 2.5% of the supply per rail (17.5 mV at the typical corner).
+
+8.1 Current
+-----------
+
+The macros' Liberty views charge 1.345 pJ at each clock edge, which is
+3.17 mW at 1.18 GHz, and sign-off adds 1.4 mW to every ``fakeram7_256x32``
+and 1.6 mW to every ``fakeram7_128x64``. Each macro's clock is gated by its
+chip enable, so an idle macro draws only the added figure. In the sustained
+workload the 24 signature macros are taken as read in every cycle, and the
+target macros at an average of 4.5 accesses a cycle (one for each lookup hit
+and write, all 16 for each search). The estimate is listed below.
+
+============================  =============  ==========  ========
+Item                          Clocked        Added       Total
+============================  =============  ==========  ========
+24 signature macros           24 x 3.17 mW   24 x 1.4    110 mW
+16 target macros              4.5 x 3.17 mW  16 x 1.6    40 mW
+Standard cells (estimate)                                50 mW
+Block                                                    200 mW
+============================  =============  ==========  ========
+
+At 0.70 V this is 285 mA in each rail, or 3.9 W/mm2 over the die. The
+densest part is the signature rows, with about 115 mW in 88 x 171 um, or
+11 uA/um2. Dense logic is taken at twice the average of the standard cells,
+4.5 uA/um2. Macro current enters at the macros' M4 supply pins and never
+passes through the followpins.
+
+8.2 Drop budget
+---------------
+
+The 17.5 mV limit is shared by the three parts of the path from the M8
+crossings to a cell. The M7 mesh gets the largest part, because its feed
+points are 20 um apart and it carries the whole current. The followpins get
+the smallest, because their strap pitch is the only freedom that they have.
+The split and the drop estimated for the straps of section 8.3 are listed
+below.
+
+=========================================================  ==========  =============================
+Part                                                       Budget      Estimate (worst place)
+=========================================================  ==========  =============================
+M7 mesh, from the M8 crossings to the M6 vias              6.0 mV      4.4 mV (signature rows)
+Via stack, V6 to V2 with the M6 and M5 straps              7.0 mV      4.9 mV (signature macro)
+Followpins, M2 and M1 between M5 straps                    4.5 mV      1.2 mV (dense logic)
+Total                                                      17.5 mV     9.3 mV (macro), 8.3 mV (cells)
+=========================================================  ==========  =============================
+
+Each strap is taken as fed at both ends, with its current drawn evenly, so
+its drop is ``J x p x (rho / w) x L^2 / 8`` for current density ``J``, strap
+pitch ``p`` per rail, sheet resistance ``rho``, width ``w`` and feed distance
+``L``. The sheet resistances are the kit's minimum-width figures (M1 1.27,
+M2 0.83, M5 0.46, M6 0.38 and M7 0.40 ohm per square), and a via cut is
+17.2 ohm (V1 to V3), 11.8 ohm (V4, V5) or 8.2 ohm (V6). The estimate leaves
+out the spreading between crossing straps, which lowers the drop, and
+current peaks within a band, which raise it. The margin of about 8 mV
+covers both until sign-off measures the grid.
+
+8.3 Straps
+----------
+
+The straps that the estimate assumes are listed below. Every pitch is per
+rail, with the VDD and VSS straps side by side.
+
+=========  ==========  =========  =========  ==================================================
+Layer      Direction   Width      Pitch      Notes
+=========  ==========  =========  =========  ==================================================
+M1, M2     horizontal  0.018 um   0.54 um    Followpins on every row, M1 and M2 joined along the row
+M5         vertical    0.5 um     12 um      Two straps of each rail over every macro column, on its M4 supply pins
+M6         horizontal  0.5 um     10 um      At least 8 cuts at each M5 crossing
+M7         vertical    0.5 um     10 um      Block supply pins, at least 8 cuts at each M6 crossing
+=========  ==========  =========  =========  ==================================================
+
+The straps take about 8% of M5 and 10% of M6 and M7 for both rails. No M1
+to M4 strap crosses the keep-out.
+
+9. Test
+=======
+
+Every register except the reset synchronizers is a scan flop, with
+synchronous reset. There are 16 chains, 0 to 14 on ``clk`` and 15 on
+``axi_clk``, stitched by location after global placement. No chain ends on a
+synchronizer's first stage. ``scan_en`` drives the test enable of every clock
+gate.
+
+9.1 Chains
+----------
+
+The chains are balanced within their clock. The sizes below rest on the
+flop estimate of section 7.1 and are recomputed from the scan netlist.
+
+=======  ===========  ================  ==========================
+Chains   Clock        Registers         Shift of one load at 10 ns
+=======  ===========  ================  ==========================
+0 to 14  ``clk``      about 1,670 each  about 16.7 us
+15       ``axi_clk``  about 150         about 1.5 us
+=======  ===========  ================  ==========================
+
+Chain 15 holds the control registers and the AXI4-Lite slave state, which
+are estimated at about 150 registers. It is short, and a load takes as long
+as the longest ``clk`` chain.
