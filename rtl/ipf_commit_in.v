@@ -1,0 +1,85 @@
+// ============================================================================
+// ipf_commit_in.v : commit record input registers and decode
+// ============================================================================
+
+module ipf_commit_in #(
+  parameter THREADS = 4
+) (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        scan_en,
+
+  input  wire        cmt_valid,
+  input  wire [1:0]  cmt_thread,
+  input  wire [1:0]  cmt_kind,
+  input  wire [45:0] cmt_pc,
+  input  wire [45:0] cmt_target,
+
+  output reg         cm_valid,
+  output reg  [1:0]  cm_thread,
+  output reg  [1:0]  cm_kind,
+  output reg  [45:0] cm_pc,
+  output reg  [45:0] cm_target
+);
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  // These take the pins with no logic ahead and no reset, because the record
+  // arrives 465 ps into the cycle. The reset is sampled beside them and
+  // applied in the decode stage instead.
+  reg        port_valid;
+  reg [1:0]  port_thread;
+  reg [1:0]  port_kind;
+  reg [45:0] port_pc;
+  reg [45:0] port_target;
+  reg        port_reset;
+
+  always @(posedge clk) begin
+    port_valid  <= cmt_valid;
+    port_thread <= cmt_thread;
+    port_kind   <= cmt_kind;
+    port_pc     <= cmt_pc;
+    port_target <= cmt_target;
+    port_reset  <= rst;
+  end
+
+  // ==========================================================================
+  // Decode
+  // ==========================================================================
+
+  wire kind_known;
+  wire thread_known;
+  wire record_kept;
+
+  assign kind_known   = (port_kind != 2'd3);
+  assign thread_known = ({30'd0, port_thread} < THREADS);
+  assign record_kept  = port_valid & ~port_reset & kind_known & thread_known;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cm_valid <= 1'b0;
+    end else begin
+      cm_valid <= record_kept;
+    end
+  end
+
+  // Record fields
+  wire record_clk;
+
+  ipf_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_kept | rst),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always @(posedge record_clk) begin
+    cm_thread <= port_thread;
+    cm_kind   <= port_kind;
+    cm_pc     <= port_pc;
+    cm_target <= port_target;
+  end
+
+endmodule

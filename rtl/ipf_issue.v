@@ -1,0 +1,343 @@
+// ============================================================================
+// ipf_issue.v : target expansions and the two L1I request slots
+// ============================================================================
+
+module ipf_issue #(
+  parameter THREADS = 4
+) (
+  input  wire                  clk,
+  input  wire                  rst,
+  input  wire                  scan_en,
+
+  input  wire [THREADS-1:0]    exp_valid,
+  input  wire [THREADS*42-1:0] exp_line,
+  input  wire [THREADS*16-1:0] exp_vector,
+  output wire [THREADS-1:0]    exp_free,
+
+  input  wire [1:0]            fq_valid,
+  input  wire [3:0]            fq_thread,
+  input  wire [83:0]           fq_line,
+  output wire [1:0]            fq_take,
+
+  output wire                  l1i_req0_valid,
+  input  wire                  l1i_req0_ready,
+  output reg  [1:0]            l1i_req0_thread,
+  output reg  [41:0]           l1i_req0_line,
+  output reg  [1:0]            l1i_req0_source,
+
+  output wire                  l1i_req1_valid,
+  input  wire                  l1i_req1_ready,
+  output reg  [1:0]            l1i_req1_thread,
+  output reg  [41:0]           l1i_req1_line,
+  output reg  [1:0]            l1i_req1_source,
+
+  output reg  [1:0]            event_call_requests,
+  output reg  [1:0]            event_fdp_requests
+);
+
+  localparam       EXPANSIONS    = 2 * THREADS;
+  localparam [3:0] WRAP          = EXPANSIONS;
+  localparam [2:0] LAST          = EXPANSIONS - 1;
+  localparam SOURCE_FDP    = 2'd0;
+  localparam SOURCE_TARGET = 2'd1;
+  localparam SOURCE_BODY   = 2'd2;
+
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+
+  reg  slot0_valid;
+  reg  slot1_valid;
+  wire free0;
+  wire free1;
+  wire any_free;
+  wire both_free;
+
+  // The reset gates the valid registers directly
+  assign l1i_req0_valid = slot0_valid & ~rst;
+  assign l1i_req1_valid = slot1_valid & ~rst;
+
+  // The ready inputs arrive late, so they only steer the final load
+  // selects and the advance enables below.
+  assign free0     = ~slot0_valid | l1i_req0_ready;
+  assign free1     = ~slot1_valid | l1i_req1_ready;
+  assign any_free  = free0 | free1;
+  assign both_free = free0 & free1;
+
+  // ==========================================================================
+  // Expansion candidates
+  // ==========================================================================
+
+  wire [EXPANSIONS-1:0] busy;
+  wire [EXPANSIONS-1:0] load;
+  wire [EXPANSIONS-1:0] request;
+  wire [41:0]           offer_line   [0:EXPANSIONS-1];
+  wire [1:0]            offer_source [0:EXPANSIONS-1];
+
+  genvar t;
+
+  // A new expansion takes the thread's first idle one and is offered at once
+  generate
+    for (t = 0; t < THREADS; t = t + 1) begin : g_thread
+      assign load[2*t]     = exp_valid[t] & ~busy[2*t];
+      assign load[2*t+1]   = exp_valid[t] & busy[2*t] & ~busy[2*t+1];
+
+      // Room for a new target after the one arriving now
+      assign exp_free[t] = (~busy[2*t] & ~busy[2*t+1])
+                         | ((~busy[2*t] | ~busy[2*t+1]) & ~exp_valid[t]);
+    end
+  endgenerate
+
+  assign request = busy | load;
+
+  // ==========================================================================
+  // Round-robin choice of two expansions
+  // ==========================================================================
+
+  reg  [2:0] pointer;
+
+  wire [2*EXPANSIONS-1:0] request_twice;
+  wire [EXPANSIONS-1:0]   rotated;
+
+  assign request_twice = {request, request};
+  assign rotated       = request_twice[{1'b0, pointer} +: EXPANSIONS];
+
+  reg       first_found;
+  reg       second_found;
+  reg [2:0] first_offset;
+  reg [2:0] second_offset;
+
+  integer k;
+
+  always @(*) begin
+    first_found   = 1'b0;
+    second_found  = 1'b0;
+    first_offset  = 3'd0;
+    second_offset = 3'd0;
+    for (k = EXPANSIONS - 1; k >= 0; k = k - 1) begin
+      if (rotated[k]) begin
+        second_found  = first_found;
+        second_offset = first_offset;
+        first_found   = 1'b1;
+        first_offset  = k[2:0];
+      end
+    end
+  end
+
+  wire [3:0] first_sum;
+  wire [3:0] second_sum;
+  wire [2:0] first_index;
+  wire [2:0] second_index;
+
+  assign first_sum    = {1'b0, pointer} + {1'b0, first_offset};
+  assign second_sum   = {1'b0, pointer} + {1'b0, second_offset};
+  assign first_index  = (first_sum >= WRAP) ? first_sum[2:0] - WRAP[2:0] : first_sum[2:0];
+  assign second_index = (second_sum >= WRAP) ? second_sum[2:0] - WRAP[2:0] : second_sum[2:0];
+
+  // ==========================================================================
+  // Slot assignment
+  // ==========================================================================
+
+  // Fetch-directed entries go first, then the two chosen expansions
+  wire        fdp_first;
+  wire        fdp_second;
+  wire        first_valid;
+  wire        second_valid;
+  wire [1:0]  first_thread;
+  wire [1:0]  second_thread;
+  wire [41:0] first_line;
+  wire [41:0] second_line;
+  wire [1:0]  first_source;
+  wire [1:0]  second_source;
+  wire [1:0]  expansion1_thread;
+  wire [1:0]  expansion2_thread;
+
+  assign fdp_first  = fq_valid[0];
+  assign fdp_second = fq_valid[0] & fq_valid[1];
+
+  assign expansion1_thread = first_index[2:1];
+  assign expansion2_thread = second_index[2:1];
+
+  assign first_valid   = fdp_first | first_found;
+  assign first_thread  = fdp_first ? fq_thread[1:0] : expansion1_thread;
+  assign first_line    = fdp_first ? fq_line[41:0] : offer_line[first_index];
+  assign first_source  = fdp_first ? SOURCE_FDP : offer_source[first_index];
+
+  assign second_valid  = fdp_first ? (fdp_second | first_found) : second_found;
+  assign second_thread = fdp_second ? fq_thread[3:2]
+                       : fdp_first ? expansion1_thread
+                       : expansion2_thread;
+  assign second_line   = fdp_second ? fq_line[83:42]
+                       : fdp_first ? offer_line[first_index]
+                       : offer_line[second_index];
+  assign second_source = fdp_second ? SOURCE_FDP
+                       : fdp_first ? offer_source[first_index]
+                       : offer_source[second_index];
+
+  // Consumption, given which slots load
+  wire advance_first;
+  wire advance_second;
+
+  assign fq_take[0]     = fdp_first & any_free;
+  assign fq_take[1]     = fdp_second & both_free;
+  assign advance_first  = first_found & ((~fdp_first & any_free) | (fdp_first & ~fdp_second & both_free));
+  assign advance_second = second_found & ~fdp_first & both_free;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pointer <= 3'd0;
+    end else if (advance_second) begin
+      pointer <= (second_index == LAST) ? 3'd0 : second_index + 3'd1;
+    end else if (advance_first) begin
+      pointer <= (first_index == LAST) ? 3'd0 : first_index + 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Expansions
+  // ==========================================================================
+
+  genvar e;
+
+  generate
+    for (e = 0; e < EXPANSIONS; e = e + 1) begin : g_expansion
+      wire        advance;
+      wire        expansion_clk;
+      wire [41:0] current_line;
+      wire [15:0] current_rest;
+      wire [4:0]  step;
+      wire [41:0] next_line;
+      wire [15:0] next_rest;
+      reg         active;
+      reg         is_target;
+      reg  [41:0] line;
+      reg  [15:0] rest;
+      reg  [4:0]  lowest;
+
+      assign advance = (advance_first & (first_index == e)) | (advance_second & (second_index == e));
+
+      // Offer of this cycle, straight from the tracker on a load
+      assign current_line    = active ? line : exp_line[42*(e/2) +: 42];
+      assign current_rest    = active ? rest : exp_vector[16*(e/2) +: 16];
+      assign offer_line[e]   = current_line;
+      assign offer_source[e] = (active & ~is_target) ? SOURCE_BODY : SOURCE_TARGET;
+
+      // Next line: rest bit j stands for the line j+1 after the offer
+      integer b;
+
+      always @(*) begin
+        lowest = 5'd16;
+        for (b = 15; b >= 0; b = b - 1) begin
+          if (current_rest[b]) begin
+            lowest = b[4:0];
+          end
+        end
+      end
+
+      assign step      = lowest + 5'd1;
+      assign next_line = current_line + {37'd0, step};
+      assign next_rest = (step[4]) ? 16'd0 : (current_rest >> step[3:0]);
+
+      ipf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (advance | load[e] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (expansion_clk)
+      );
+
+      always @(posedge expansion_clk) begin
+        if (rst) begin
+          active <= 1'b0;
+        end else if (advance) begin
+          active    <= (current_rest != 16'd0);
+          is_target <= 1'b0;
+          line      <= next_line;
+          rest      <= next_rest;
+        end else begin
+          active    <= 1'b1;
+          is_target <= 1'b1;
+          line      <= exp_line[42*(e/2) +: 42];
+          rest      <= exp_vector[16*(e/2) +: 16];
+        end
+      end
+
+      assign busy[e] = active;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Output registers
+  // ==========================================================================
+
+  wire slot0_clk;
+  wire slot1_clk;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      slot0_valid <= 1'b0;
+      slot1_valid <= 1'b0;
+    end else begin
+      if (free0) begin
+        slot0_valid <= first_valid;
+      end
+      if (free1) begin
+        slot1_valid <= free0 ? second_valid : first_valid;
+      end
+    end
+  end
+
+  ipf_clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      (free0 | rst),
+    .test_enable (scan_en),
+    .gated_clk   (slot0_clk)
+  );
+
+  ipf_clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      (free1 | rst),
+    .test_enable (scan_en),
+    .gated_clk   (slot1_clk)
+  );
+
+  always @(posedge slot0_clk) begin
+    l1i_req0_thread <= first_thread;
+    l1i_req0_line   <= first_line;
+    l1i_req0_source <= first_source;
+  end
+
+  always @(posedge slot1_clk) begin
+    l1i_req1_thread <= free0 ? second_thread : first_thread;
+    l1i_req1_line   <= free0 ? second_line : first_line;
+    l1i_req1_source <= free0 ? second_source : first_source;
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+
+  wire accept0;
+  wire accept1;
+  wire call0;
+  wire call1;
+  wire fdp0;
+  wire fdp1;
+
+  assign accept0 = l1i_req0_valid & l1i_req0_ready;
+  assign accept1 = l1i_req1_valid & l1i_req1_ready;
+  assign call0   = accept0 & (l1i_req0_source != SOURCE_FDP);
+  assign call1   = accept1 & (l1i_req1_source != SOURCE_FDP);
+  assign fdp0    = accept0 & (l1i_req0_source == SOURCE_FDP);
+  assign fdp1    = accept1 & (l1i_req1_source == SOURCE_FDP);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      event_call_requests <= 2'd0;
+      event_fdp_requests  <= 2'd0;
+    end else begin
+      event_call_requests <= {1'b0, call0} + {1'b0, call1};
+      event_fdp_requests  <= {1'b0, fdp0} + {1'b0, fdp1};
+    end
+  end
+
+endmodule

@@ -1,0 +1,476 @@
+// ============================================================================
+// ipf_signature.v : per-thread call histories, signatures and repair
+// ============================================================================
+
+module ipf_signature #(
+  parameter THREAD_ID = 0
+) (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        scan_en,
+  input  wire        init_busy,
+
+  // Predicted call
+  input  wire        call_valid,
+  input  wire [1:0]  call_thread,
+  input  wire [15:0] call_element,
+
+  // Commit record
+  input  wire        cm_valid,
+  input  wire [1:0]  cm_thread,
+  input  wire [1:0]  cm_kind,
+  input  wire [47:2] cm_pc,
+  input  wire [47:2] cm_target,
+
+  // Replay lookup arbitration
+  output wire        replay_request,
+  input  wire        replay_grant,
+
+  // Lookup request
+  output reg         lookup_valid,
+  output reg         lookup_replay,
+  output reg  [5:0]  lookup_serial,
+  output reg  [31:0] lookup_sets,
+  output reg  [71:0] lookup_tags,
+
+  // Recorded ways of a lookup
+  input  wire        ways_valid,
+  input  wire [1:0]  ways_thread,
+  input  wire [5:0]  ways_serial,
+  input  wire [27:0] ways_record,
+
+  // Training
+  output reg         tr_valid,
+  output reg  [1:0]  tr_thread,
+  output reg  [47:6] tr_line,
+  output reg  [31:0] tr_sets,
+  output reg  [71:0] tr_tags,
+  output reg         tr_ways_valid,
+  output reg  [27:0] tr_ways,
+
+  output wire [31:0] train_sets,
+  output wire [71:0] train_tags,
+
+  output reg         event_repair
+);
+
+  localparam [1:0] ID    = THREAD_ID;
+  localparam       DEPTH = 16;
+
+  integer c;
+  genvar  g;
+
+  // ==========================================================================
+  // Element and signature arithmetic
+  // ==========================================================================
+
+  function [15:0] element_of;
+    input [47:2] pc;
+    input [47:6] target;
+    begin
+      element_of = pc[17:2] ^ pc[33:18] ^ {2'b00, pc[47:34]} ^
+                   target[21:6] ^ target[37:22] ^ {6'b000000, target[47:38]};
+    end
+  endfunction
+
+  function [7:0] rotl8;
+    input [7:0] value;
+    input integer amount;
+    begin
+      rotl8 = (value << amount) | (value >> (8 - amount));
+    end
+  endfunction
+
+  function [17:0] rotl18;
+    input [17:0] value;
+    input integer amount;
+    begin
+      rotl18 = (value << amount) | (value >> (18 - amount));
+    end
+  endfunction
+
+  function [7:0] fold8;
+    input [15:0] element;
+    begin
+      fold8 = element[7:0] ^ element[15:8];
+    end
+  endfunction
+
+  function [17:0] fold18;
+    input [15:0] element;
+    begin
+      fold18 = {element[15:14], element};
+    end
+  endfunction
+
+  // All four signatures after element enters the history, returned as
+  // {tags, sets}. The leaving element of length L is h(L-1) before the shift.
+  function [103:0] advance;
+    input [31:0]  sets;
+    input [71:0]  tags;
+    input [511:0] history;
+    input [15:0]  element;
+    reg   [15:0]  leaving;
+    reg   [31:0]  new_sets;
+    reg   [71:0]  new_tags;
+    integer       length;
+    integer       comp;
+    begin
+      for (comp = 0; comp < 4; comp = comp + 1) begin
+        length  = 4 << comp;
+        leaving = history[16*(length - 1) +: 16];
+        new_sets[8*comp +: 8]   = rotl8(sets[8*comp +: 8], 1) ^ fold8(element) ^
+                                  rotl8(fold8(leaving), length % 8);
+        new_tags[18*comp +: 18] = rotl18(tags[18*comp +: 18], 1) ^ fold18(element) ^
+                                  rotl18(fold18(leaving), length % 18);
+      end
+      advance = {new_tags, new_sets};
+    end
+  endfunction
+
+  // ==========================================================================
+  // In-flight queue state
+  // ==========================================================================
+
+  reg  [3:0]  head;
+  reg  [4:0]  count;
+  reg  [5:0]  tail;
+  reg  [15:0] entry_live;
+
+  wire [255:0] entry_element;
+  wire [31:0]  entry_generation;
+  wire [15:0]  entry_looked;
+  wire [15:0]  entry_pending;
+  wire [15:0]  entry_ways_valid;
+  wire [447:0] entry_ways;
+
+  reg         replay_active;
+  reg  [3:0]  replay_pointer;
+  reg  [4:0]  replay_left;
+
+  // ==========================================================================
+  // Commit compare, C1
+  // ==========================================================================
+
+  wire        commit         = cm_valid & (cm_thread == ID) & (cm_kind == 2'd1);
+  wire [15:0] commit_element = element_of(cm_pc, cm_target[47:6]);
+
+  wire [15:0] entry_match;
+
+  generate
+    for (g = 0; g < DEPTH; g = g + 1) begin : compare
+      assign entry_match[g] = entry_live[g] & (entry_element[16*g +: 16] == commit_element);
+    end
+  endgenerate
+
+  // Oldest match, counted from the head
+  wire [15:0] match_ordered;
+
+  generate
+    for (g = 0; g < DEPTH; g = g + 1) begin : order
+      wire [3:0] slot = g[3:0] + head;
+
+      assign match_ordered[g] = entry_match[slot];
+    end
+  endgenerate
+
+  reg  [3:0] match_offset;
+  reg        match_any;
+
+  always @* begin
+    match_offset = 4'd0;
+    match_any    = 1'b0;
+    for (c = DEPTH - 1; c >= 0; c = c - 1) begin
+      if (match_ordered[c]) begin
+        match_offset = c[3:0];
+        match_any    = 1'b1;
+      end
+    end
+  end
+
+  wire       head_match = commit & match_any & (match_offset == 4'd0);
+  wire       repair     = commit & ~head_match;
+  wire [4:0] leaving    = (commit & match_any) ? ({1'b0, match_offset} + 5'd1) : 5'd0;
+
+  wire [3:0] head_after  = head + leaving[3:0];
+  wire [4:0] count_after = count - leaving;
+
+  // ==========================================================================
+  // Predicted call and replay
+  // ==========================================================================
+
+  wire call    = call_valid & (call_thread == ID);
+  wire discard = call & count[4] & ~(commit & match_any);
+  wire restart = commit & (repair | replay_active);
+
+  wire [3:0] head_next  = head_after + {3'b000, discard};
+  wire [4:0] count_next = count_after - {4'b0000, discard} + {4'b0000, call};
+
+  wire [15:0] replay_element = entry_element[16*replay_pointer +: 16];
+  wire        replay_lookup  = ~entry_looked[replay_pointer] & ~init_busy;
+
+  assign replay_request = replay_active & replay_lookup;
+
+  wire step        = replay_active & ~restart & (~replay_lookup | replay_grant);
+  wire step_lookup = step & replay_lookup;
+  wire call_shift  = call & ~replay_active & ~restart;
+  wire call_lookup = call_shift & ~init_busy;
+
+  // A discarded entry that the replay has not reached takes the pointer along
+  wire pointer_move = step | (discard & (replay_left == count));
+
+  // Live entries, kept as a vector so that the commit compare starts at a
+  // register. Entries up to the oldest match leave, found by a prefix OR in
+  // queue order.
+  reg  [15:0] leave_ordered;
+  reg         match_before;
+
+  always @* begin
+    match_before = 1'b0;
+    for (c = 0; c < DEPTH; c = c + 1) begin
+      leave_ordered[c] = commit & match_any & ~match_before;
+      match_before     = match_before | match_ordered[c];
+    end
+  end
+
+  wire [15:0] live_next;
+
+  generate
+    for (g = 0; g < DEPTH; g = g + 1) begin : live
+      wire [3:0] offset = g[3:0] - head;
+
+      assign live_next[g] = (entry_live[g] & ~leave_ordered[offset] &
+                             ~(discard & (head == g))) |
+                            (call & (tail[3:0] == g));
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst) begin
+      entry_live     <= 16'd0;
+      head           <= 4'd0;
+      count          <= 5'd0;
+      tail           <= 6'd0;
+      replay_active  <= 1'b0;
+      replay_pointer <= 4'd0;
+      replay_left    <= 5'd0;
+    end else begin
+      entry_live <= live_next;
+      head       <= head_next;
+      count      <= count_next;
+      tail       <= tail + {5'b00000, call};
+      if (restart) begin
+        replay_active  <= (count_next != 5'd0);
+        replay_pointer <= head_next;
+        replay_left    <= count_next;
+      end else if (replay_active) begin
+        replay_active  <= (replay_left - {4'b0000, pointer_move} + {4'b0000, call}) != 5'd0;
+        replay_pointer <= replay_pointer + {3'b000, pointer_move};
+        replay_left    <= replay_left - {4'b0000, pointer_move} + {4'b0000, call};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // In-flight entries
+  // ==========================================================================
+
+  wire       ways_here       = ways_valid & (ways_thread == ID);
+  wire [3:0] ways_index      = ways_serial[3:0];
+
+  generate
+    for (g = 0; g < DEPTH; g = g + 1) begin : entry
+      wire allocate    = call & (tail[3:0] == g);
+      wire record_ways = ways_here & (ways_index == g) & (ways_serial[5:4] == entry_generation[2*g +: 2]) &
+                         entry_pending[g];
+      wire mark_lookup = step_lookup & (replay_pointer == g);
+      wire entry_clk;
+
+      reg  [15:0] element;
+      reg  [1:0]  generation;
+      reg         looked;
+      reg         pending;
+      reg         ways_ok;
+      reg  [27:0] ways;
+
+      assign entry_element[16*g +: 16]  = element;
+      assign entry_generation[2*g +: 2] = generation;
+      assign entry_looked[g]            = looked;
+      assign entry_pending[g]           = pending;
+      assign entry_ways_valid[g]        = ways_ok;
+      assign entry_ways[28*g +: 28]     = ways;
+
+      ipf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (allocate | record_ways | mark_lookup | repair | rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (rst) begin
+          element    <= 16'd0;
+          generation <= 2'd0;
+          looked     <= 1'b0;
+          pending    <= 1'b0;
+          ways_ok    <= 1'b0;
+          ways       <= 28'd0;
+        end else if (allocate) begin
+          element    <= call_element;
+          generation <= tail[5:4];
+          looked     <= call_lookup;
+          pending    <= call_lookup;
+          ways_ok    <= 1'b0;
+          ways       <= 28'd0;
+        end else if (repair) begin
+          pending    <= 1'b0;
+          ways_ok    <= 1'b0;
+        end else if (mark_lookup) begin
+          looked     <= 1'b1;
+          pending    <= 1'b1;
+        end else if (record_ways) begin
+          pending    <= 1'b0;
+          ways_ok    <= 1'b1;
+          ways       <= ways_record;
+        end
+      end
+    end
+  endgenerate
+
+  // Ways of the head, including ways arriving in the commit cycle
+  wire        head_ways_now = ways_here & (ways_index == head) & entry_pending[head] &
+                              (ways_serial[5:4] == entry_generation[2*head +: 2]);
+  wire        retire_valid  = entry_ways_valid[head] | head_ways_now;
+  wire [27:0] retire_ways   = head_ways_now ? ways_record : entry_ways[28*head +: 28];
+
+  // ==========================================================================
+  // Speculative history
+  // ==========================================================================
+
+  reg  [511:0] spec_history;
+  reg  [31:0]  spec_sets;
+  reg  [71:0]  spec_tags;
+  reg  [511:0] committed_history;
+  reg  [31:0]  committed_sets;
+  reg  [71:0]  committed_tags;
+  reg  [31:0]  previous_sets;
+  reg  [71:0]  previous_tags;
+
+  wire [15:0]  shift_element = step ? replay_element : call_element;
+  wire         spec_shift    = call_shift | step;
+  wire [103:0] spec_advanced = advance(spec_sets, spec_tags, spec_history, shift_element);
+
+  wire [511:0] committed_history_next = {committed_history[495:0], commit_element};
+  wire [103:0] committed_advanced     = advance(committed_sets, committed_tags, committed_history, commit_element);
+
+  wire spec_clk;
+
+  ipf_clock_gate u_spec_gate (
+    .clk         (clk),
+    .enable      (spec_shift | restart | rst),
+    .test_enable (scan_en),
+    .gated_clk   (spec_clk)
+  );
+
+  always @(posedge spec_clk) begin
+    if (rst) begin
+      spec_history <= 512'd0;
+      spec_sets    <= 32'd0;
+      spec_tags    <= 72'd0;
+    end else if (restart) begin
+      spec_history <= committed_history_next;
+      spec_sets    <= committed_advanced[31:0];
+      spec_tags    <= committed_advanced[103:32];
+    end else begin
+      spec_history <= {spec_history[495:0], shift_element};
+      spec_sets    <= spec_advanced[31:0];
+      spec_tags    <= spec_advanced[103:32];
+    end
+  end
+
+  // Lookup request
+  always @(posedge clk) begin
+    if (rst) begin
+      lookup_valid  <= 1'b0;
+      lookup_replay <= 1'b0;
+      lookup_serial <= 6'd0;
+      lookup_sets   <= 32'd0;
+      lookup_tags   <= 72'd0;
+    end else begin
+      lookup_valid  <= call_lookup | step_lookup;
+      lookup_replay <= step_lookup;
+      lookup_serial <= step ? {entry_generation[2*replay_pointer +: 2], replay_pointer} : tail;
+      lookup_sets   <= spec_advanced[31:0];
+      lookup_tags   <= spec_advanced[103:32];
+    end
+  end
+
+  // ==========================================================================
+  // Committed history and training signatures
+  // ==========================================================================
+
+  wire committed_clk;
+
+  ipf_clock_gate u_committed_gate (
+    .clk         (clk),
+    .enable      (commit | rst),
+    .test_enable (scan_en),
+    .gated_clk   (committed_clk)
+  );
+
+  // Retired ways of the last two committed calls
+  reg         recent0_valid;
+  reg  [27:0] recent0_ways;
+  reg         recent1_valid;
+  reg  [27:0] recent1_ways;
+
+  always @(posedge committed_clk) begin
+    if (rst) begin
+      committed_history <= 512'd0;
+      committed_sets    <= 32'd0;
+      committed_tags    <= 72'd0;
+      previous_sets     <= 32'd0;
+      previous_tags     <= 72'd0;
+      recent0_valid     <= 1'b0;
+      recent0_ways      <= 28'd0;
+      recent1_valid     <= 1'b0;
+      recent1_ways      <= 28'd0;
+    end else begin
+      committed_history <= committed_history_next;
+      committed_sets    <= committed_advanced[31:0];
+      committed_tags    <= committed_advanced[103:32];
+      previous_sets     <= committed_sets;
+      previous_tags     <= committed_tags;
+      recent0_valid     <= head_match & retire_valid;
+      recent0_ways      <= retire_ways;
+      recent1_valid     <= recent0_valid;
+      recent1_ways      <= recent0_ways;
+    end
+  end
+
+  assign train_sets = previous_sets;
+  assign train_tags = previous_tags;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      tr_valid      <= 1'b0;
+      tr_thread     <= ID;
+      tr_line       <= 42'd0;
+      tr_sets       <= 32'd0;
+      tr_tags       <= 72'd0;
+      tr_ways_valid <= 1'b0;
+      tr_ways       <= 28'd0;
+      event_repair  <= 1'b0;
+    end else begin
+      tr_valid      <= commit;
+      tr_thread     <= ID;
+      tr_line       <= cm_target[47:6];
+      tr_sets       <= previous_sets;
+      tr_tags       <= previous_tags;
+      tr_ways_valid <= recent1_valid;
+      tr_ways       <= recent1_ways;
+      event_repair  <= repair;
+    end
+  end
+
+endmodule
