@@ -42,7 +42,10 @@ Prefetch distance ``D``       2           Calls between signature and the call i
 ============================  ==========  =======================================
 
 Threads numbered ``THREADS`` and above keep fetch-directed prefetch only.
-Their predicted calls and commit records are ignored.
+Their predicted calls and commit records are ignored, as are those of a
+thread whose enable is clear. ``THREADS`` is 2 in this implementation: the
+first synthesis at 847 ps gave 125,596 cells at 4 threads, 101,255 at 3 and
+77,330 at 2, and 2 comes nearest the planned 80,000.
 
 1.2 Units
 ---------
@@ -61,6 +64,7 @@ Module                  Per thread  Function
 ``ipf_commit_in``       no          ``cmt_`` input register and decode
 ``ipf_call_stack``      yes         16-entry call-target stack, line vector, write-back
 ``ipf_tracker``         yes         16 recent prefetches, repeat suppression, use marking, age-out, lengthen list
+``ipf_tracker_shared``  no          Age prescaler, useful-update arbiter, tracker event sums
 ``ipf_issue``           no          Expansions, merge with fetch-directed requests, two L1I slots
 ``ipf_fdp_queue``       no          4-entry queue behind the ``fdp_`` port
 ``ipf_regs``            no          AXI4-Lite slave and control registers (``axi_clk``)
@@ -194,10 +198,13 @@ Cycle  Stage   Work
 
 A lookup request leaves the SIG register for the slot directly when the lookup
 queue is empty and the slot takes a lookup, and enters the queue otherwise.
-The slot carries the initialization walk while it runs. Outside it, when a
-lookup and a write both wait, the slot alternates between them, starting with
-the lookup. When only one kind waits, the slot takes it, so a cycle in which
-something waits never leaves the slot empty.
+The queue has two write ports, one for new calls and one for replay steps
+(section 3.9), which a round-robin grant over the threads limits to one a
+cycle. The queue counts a dequeue of the same cycle when it decides that it
+is full. The slot carries the initialization walk while it runs. Outside it,
+when a lookup and a write both wait, the slot alternates between them, the
+first such cycle taking the lookup. When only one kind waits, the slot takes
+it, so a cycle in which something waits never leaves the slot empty.
 
 A write slot writes the signature part of a pending-write buffer entry in its
 SLOT cycle and the target part, if any, in its SEL cycle. The entry leaves the
@@ -225,8 +232,11 @@ such ``L`` (``LENGTHENED``). An unused tracker entry enters the lengthen list
 when it ages out (section 3.7), so a prefetch that proves wrong asks for a
 longer signature even after its tracker entry has gone.
 
-In the component chosen, the training rewrites the way recorded as hit, or
-else the recorded victim. The training waits in the 8-entry training queue for
+The component chosen is one above the highest component at which an unused
+entry matched, and component 3 when that is component 3. ``USEFUL_INIT`` is
+taken when the training is assembled, and ``CTX`` when it is decided. In the
+component chosen, the training rewrites the way recorded as hit, or else the
+recorded victim. The training waits in the 8-entry training queue for
 a target search. The search finds the way of the target's set that holds the
 target line, or else a victim: the lowest invalid way, else the way with the
 largest ``(epoch - age) mod 16``, the lower way on a tie. The decision then
@@ -248,8 +258,12 @@ The tables give each operation one target access in its SEL cycle. A lookup
 without a signature hit, a write without a target part and an empty slot leave
 it unused. The search of the training at the head of the training queue then
 takes it, when the pending-write buffer will have room for its decision. The
-search reads all 16 target ways, compares in TREAD and decides at the end of
-TREAD, so it never takes a slot from a lookup. Write-backs and useful-bit
+search reads all 16 target ways, compares each way in TREAD and decides in
+the next cycle (DECIDE), so it never takes a slot from a lookup. The training
+leaves the queue in the cycle after its search starts, and no search starts
+in that cycle, so each search sees the decision of the one before it in the
+buffer. A search or a move needs the buffer entries, the searches in flight
+and the decision being made to number fewer than four. Write-backs and useful-bit
 updates carry their whole entry and need no search. When one reaches the head
 of the training queue it moves straight to the pending-write buffer, when the
 buffer has room.
@@ -273,11 +287,11 @@ follows.
 3.7 Tracker and age-out
 -----------------------
 
-The tracker of each thread is a 16-entry queue of recent prefetches in
-insertion order. Each entry holds the target line, the signature that issued
+The tracker of each thread is a 16-entry circular queue of recent prefetches
+in insertion order. Each entry holds the target line, the signature that issued
 it (component, set, tag and way), the useful bits of that signature entry, the
-target index, a used bit, an age and two stale bits. Ages count in units of
-16 cycles and saturate at 255.
+target index, a used bit, an age and two stale bits. An entry's age starts at
+0, increments on every 16th cycle of a shared prescaler and saturates at 255.
 
 * A lookup's target is compared with every valid entry (repeat suppression).
 * A committed call's target line is compared with every valid entry, and a
@@ -292,9 +306,13 @@ target index, a used bit, an age and two stale bits. Ages count in units of
   signature stale. Every target write that places a new target in the entry's
   target set and way marks the target stale.
 
-Useful-bit updates of all threads share one request a cycle. An age-out that
-loses this arbitration waits, unless a new entry needs its place, in which
-case its update is dropped and counted (``TRAIN_DROPS_QUEUE``).
+A commit that matches the oldest entry in the cycle in which it ages out
+counts as use. Each tracker holds one pending update request, and the
+requests of all threads share one grant a cycle, round-robin over the
+threads, registered on their way to the training queue. An age-out that finds
+its tracker's request still held waits, unless a new entry needs its place,
+in which case its update is dropped and counted (``TRAIN_DROPS_QUEUE``). A
+signature-stale entry leaves with no request.
 
 3.8 Call-target stack and line vector
 -------------------------------------
@@ -308,8 +326,15 @@ the entry's target line, for ``k`` from 1 to 16. A committed return pops the top
 entry and, when it holds an index and is not stale, requests a write-back of
 ``{1, ltag, CTX, vector, epoch}`` to that target entry. A target write that
 places a new target in the entry's set and way marks the entry stale. The
-stack drops its oldest entry when it overflows, and ignores a return when it
-is empty.
+stack drops its oldest entry when it overflows, and ignores a return or a
+line record when it is empty. The stack acts on a commit record in C2, so the
+tracker's match arrives with the call. A write slot that names a stack entry
+by its link gives it the index and clears its stale bit, which wins over a new
+target written to the same index in that cycle. The push serial is 4 bits, so
+a training decided 16 or more pushes after its call can name a newer entry at
+the same position, which then takes a wrong index. Its write-back can then
+overwrite an unrelated target entry with a vector, which costs prefetch
+accuracy but never a line that the L1I must have.
 
 3.9 In-flight queue and history repair
 --------------------------------------
@@ -328,13 +353,16 @@ oldest matching entry is taken.
 * If no entry matches, the predictor did not see the call, and the queue is
   kept.
 
-In the last two cases every remaining entry loses its recorded ways, and the
+The lookup flag is set when the lookup is requested, so an entry whose lookup
+was dropped at a full queue gets no ways. In the last two cases every
+remaining entry loses its recorded ways, and the
 speculative history is rebuilt as the committed history followed by the
 remaining entries, replayed one per cycle (``REPAIRS``). The replay issues no
 lookup for an entry that had one. Calls predicted for the thread during the
 replay are appended to the queue and get their lookups when the replay
-reaches them, so the thread's lookups wait until the replay ends. A commit
-during a replay restarts it from the new committed history.
+reaches them, so the thread's lookups wait until the replay ends. A commit during a replay restarts it from the new committed history, and only
+a commit that is not a head match clears ways and counts a repair. A commit
+with no match on an empty queue counts as a repair.
 
 3.10 Issue
 ----------
@@ -343,8 +371,12 @@ Each thread has two expansions. An expansion requests its target line (source
 1) and then each line ``k`` lines after it whose vector bit ``k-1`` is set, in
 increasing order (source 2). Each L1I slot carries one request and has its own
 output register. In each cycle the fetch-directed queue is served first, and
-expansions fill the remaining slots round-robin over threads and expansions,
-at most one request from each expansion a cycle. A request carries the thread,
+expansions fill the remaining slots round-robin over the index
+``thread * 2 + expansion``, at most one request from each expansion a cycle.
+Slot 0 takes the first choice and slot 1 the second, and when only one slot is
+free it takes the first choice. A request waits in its output register
+unchanged until the L1I takes it. A new target goes to expansion 0 of its
+thread when that is idle, else to expansion 1. A request carries the thread,
 the line and a 2-bit source. The two slots are independent, and the L1I takes
 duplicate and reordered requests.
 
@@ -359,8 +391,10 @@ Source            Meaning
 3.11 Fetch-directed queue
 -------------------------
 
-The 4-entry queue behind the ``fdp_`` port passes requests to the L1I in
-order, with source 0. ``fdp_req_ready`` is a register that is high when the
+The 4-entry queue behind the ``fdp_`` port loads requests into the L1I output
+registers in order, with source 0. Because the two slots are independent, the
+L1I can take a newer request in one slot ahead of an older one held in the
+other. ``fdp_req_ready`` is a register that is high when the
 queue can take a request in that cycle. Requests of every thread pass,
 whatever ``THREADS`` and the enables are.
 
@@ -391,6 +425,8 @@ which it is sampled high. ``scan_mode`` bypasses both synchronizers.
   registers return to their reset values and a transfer in progress is
   abandoned. The ``clk`` domain continues with the reset values.
 * An AXI access to a counter while ``clk`` is in reset completes with SLVERR.
+* A commit record reaches the units two cycles after the port (C1), and a
+  record at the port while ``clk`` is in reset is dropped.
 
 The reset register gates those outputs directly, so no handshake completes in
 the first cycle of a reset. Every clock gate enables its registers while their
@@ -401,7 +437,11 @@ domain is in reset, so that gated registers take their reset values.
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit data, and handles
 one transfer at a time. A write needs both its address and its data, and
-honours ``WSTRB``. Reads of unused bits return 0. Writes to read-only
+honours ``WSTRB``. Ready rises one cycle after the valid signals are seen,
+and the response follows two ``axi_clk`` cycles after valid. When a read and
+a write both wait they alternate, the read first after reset. Address bits
+[1:0] and the protection bits are ignored. Any access to 0x100 to 0x13C while
+``clk`` is in reset, a write included, completes with SLVERR. Reads of unused bits return 0. Writes to read-only
 registers complete with OKAY and change nothing. An address outside the map
 completes with SLVERR. The control registers are listed below.
 
@@ -419,7 +459,8 @@ Offset   Register          Type  Reset       Fields
 =======  ================  ====  ==========  =========================================
 
 The counters are 32 bits wide, read-only, cleared by the ``clk`` reset and
-wrap at 2^32. They lie at ``0x100 + 4 * n``.
+wrap at 2^32. They take their increments through a register, so a read sees
+an event about two ``clk`` cycles after it. They lie at ``0x100 + 4 * n``.
 
 ===  ======================  ===================================================
 n    Counter                 Counts
