@@ -261,8 +261,8 @@ fill the remaining slots round-robin over threads and expansions.
 
 Cycle 0 is the cycle in which ``bp_call_valid`` is high at the port. A
 predicted call that meets no contention raises ``l1i_reqN_valid`` for its
-target line in cycle 8, and the request is transferred at the end of cycle 8
-when the slot's ready is high. The requirement is cycle 9 at the latest. A
+target line in cycle 9, the required bound, and the request is transferred at
+the end of cycle 9 when the slot's ready is high. A
 call meets no contention when all of the following hold.
 
 * ``clk`` is out of reset, the initialization walk has ended, and the thread
@@ -270,8 +270,8 @@ call meets no contention when all of the following hold.
 * The lookup queue is empty, and no write takes the table slot in cycle 2.
 * The lookup finds a valid target of the thread's context, and the thread's
   tracker does not hold that line.
-* The thread has a free expansion in cycle 6.
-* In cycle 7 at least one slot is free and is not taken by a fetch-directed
+* The thread has a free expansion in cycle 7.
+* In cycle 8 at least one slot is free and is not taken by a fetch-directed
   request.
 
 The stages behind these cycles are given in the specification, section 3.3

@@ -178,9 +178,12 @@ so a target is never marked as prefetched without being requested.
 
 The macros are single-port, so the table pipeline takes one operation a cycle
 in its slot, either a lookup or a write. Each operation uses the signature
-macros in its SLOT cycle and the target macros in its SEL cycle, so two
-operations never meet at a macro. The stages of a lookup are listed below.
-Cycle 0 is the cycle in which ``bp_call_valid`` is high at the port.
+macros in its SLOT cycle and the target macros in its TADDR cycle, three
+cycles later, so two operations never meet at a macro. SEL registers the
+target access beside the target macros, and those registers drive the macros
+in TADDR with no logic between. The stages of a lookup are listed below.
+Cycle 0 is the cycle in which ``bp_call_valid`` is high at the port, and the
+first line request follows in cycle 9, the required bound.
 
 =====  ======  ===============================================================
 Cycle  Stage   Work
@@ -189,11 +192,12 @@ Cycle  Stage   Work
 1      SIG     In-flight entry, history shift and fold, lookup request registered
 2      SLOT    Slot choice, signature address and enables to 24 macros
 3      SREAD   Signature read, tag compare, hits and victims registered
-4      SEL     Forwarding, longest match, target address to the macros
-5      TREAD   Target read, forwarding, context check, result registered
-6      TRACK   Tracker compare and insert, expansion loaded
-7      ISSUE   Request chosen, L1I output register loaded
-8              ``l1i_req*_valid`` high
+4      SEL     Forwarding, longest match, target access registered
+5      TADDR   Target address and enables at the macros
+6      TREAD   Target read, forwarding, context check, result registered
+7      TRACK   Tracker compare and insert, expansion loaded
+8      ISSUE   Request chosen, L1I output register loaded
+9              ``l1i_req*_valid`` high
 =====  ======  ===============================================================
 
 A lookup request leaves the SIG register for the slot directly when the lookup
@@ -207,9 +211,12 @@ first such cycle taking the lookup. When only one kind waits, the slot takes
 it, so a cycle in which something waits never leaves the slot empty.
 
 A write slot writes the signature part of a pending-write buffer entry in its
-SLOT cycle and the target part, if any, in its SEL cycle. The entry leaves the
-buffer in its SLOT cycle and is carried with the operation through SREAD and
-SEL.
+SLOT cycle and the target part, if any, in its TADDR cycle. The entry leaves
+the buffer in its SLOT cycle and is carried with the operation through SREAD,
+SEL and TADDR. The plan's pipeline reached the target macros from the
+longest match in SEL and left one stage for the floorplan to claim. The first
+synthesis missed that path by about 400 ps across the 100 um between the
+macro bands, so TADDR takes the spare stage.
 
 3.4 Training
 ------------
@@ -254,7 +261,7 @@ signature close together use one way.
 3.5 Target search
 -----------------
 
-The tables give each operation one target access in its SEL cycle. A lookup
+The tables give each operation one target access in its TADDR cycle. A lookup
 without a signature hit, a write without a target part and an empty slot leave
 it unused. The search of the training at the head of the training queue then
 takes it, when the pending-write buffer will have room for its decision. The
@@ -274,8 +281,10 @@ buffer has room.
 Every lookup and search compares its signature sets and its target set with
 the entries of the pending-write buffer and with the writes still in the
 pipeline, and takes the written word in place of the macro data, the newest
-when several match. The ordering of a lookup against a write is therefore as
-follows.
+when several match. A lookup compares its signature sets in SEL with the
+write in SREAD and the buffer. It compares its target index in TREAD with the
+writes in TADDR, SEL and SREAD and the buffer, and a search does the same.
+The ordering of a lookup against a write is therefore as follows.
 
 * A lookup that enters the slot after a write's slot sees that write.
 * A lookup that entered the slot earlier sees the signature part when the
@@ -283,6 +292,13 @@ follows.
   was made before the lookup's TREAD cycle.
 * Otherwise the lookup sees the older entry. Between these bounds the order is
   free.
+
+The lookup result marks the signature copy stale when a signature write to
+the winning entry was made in the lookup's TADDR or TREAD cycle, and the
+target stale when a new target was written to its index in its TREAD cycle.
+Later writes reach the trackers through the write broadcast. Both flags are
+conservative, since the lookup may already have seen those writes, and cost
+at most a useful-bit update or a write-back.
 
 3.7 Tracker and age-out
 -----------------------
@@ -509,7 +525,7 @@ Signal                 Width  Meaning
 ``lk_sig_useful``      2      Useful bits of that entry
 ``lk_tgt_set``         7      Target set
 ``lk_tgt_way``         4      Target way
-``lk_sig_stale``       1      A signature write to that entry was made in the lookup's SEL or TREAD cycle
+``lk_sig_stale``       1      A signature write to that entry was made in the lookup's TADDR or TREAD cycle
 ``lk_tgt_stale``       1      A new target was written to that index in those cycles
 =====================  =====  ===============================================
 
@@ -620,7 +636,8 @@ Stage  Launch      Capture      Logic and wire   Longest route
 SIG    flop, 91    flop, 43     648 ps           Within the west band
 SLOT   flop, 91    macro, 55    636 ps           About 180 um, centre band to the farthest signature macro
 SREAD  macro, 240  flop, 43     499 ps           Beside the macro, in its channel
-SEL    flop, 91    macro, 55    636 ps           About 320 um, signature channel to centre band to target macro
+SEL    flop, 91    flop, 43     648 ps           About 200 um, signature channel to the target-access registers
+TADDR  flop, 91    macro, 55    636 ps           About 100 um, access registers along the target column
 TREAD  macro, 240  flop, 43     499 ps           Beside the macro, in the target channel
 TRACK  flop, 91    flop, 43     648 ps           About 200 um, target channel to a tracker
 ISSUE  flop, 91    flop, 43     648 ps           East band to the north edge
@@ -629,12 +646,11 @@ ISSUE  flop, 91    flop, 43     648 ps           East band to the north edge
 A repeated route on M5 with LVT buffers every 100 to 150 um takes about
 0.75 ps per um at SS. That figure is an estimate from the kit's SS Liberty
 and minimum-width M5 resistance and capacitance, and the first placement
-replaces it. SEL is therefore the tightest stage. It spends about 250 ps of
-its 636 ps on the route and keeps about 385 ps, or about 12 gate levels at
-SS, for forwarding, longest match and the target address. The ninth cycle
-that the latency requirement allows is kept for this stage. If the layout
-misses, the target address gets a register stage of its own in the centre
-band, and a call still reaches its first line request in cycle 9.
+replaces it. SEL was the tightest stage in the plan, with about 385 ps of
+logic left after a 320 um route, and the first synthesis missed it by about
+400 ps. It now ends at the target-access registers beside the target macros,
+and TADDR drives the macros from them, so the ninth cycle that the latency
+requirement allows is spent on this route (section 3.3).
 
 The port stages take the internal times of the port budget table. Port budgets
 count from the mean clock arrival, and a port register may lie 30 ps from

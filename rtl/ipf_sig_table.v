@@ -41,7 +41,7 @@ module ipf_sig_table (
   output reg  [6:0]   winner_tset,
   output reg  [3:0]   winner_tway,
 
-  // Recorded ways, TREAD cycle
+  // Recorded ways, TADDR cycle
   output reg          ways_valid,
   output reg  [1:0]   ways_thread,
   output reg  [5:0]   ways_serial,
@@ -292,58 +292,79 @@ module ipf_sig_table (
                          comp_hit[2] ? 2'd2 :
                          comp_hit[1] ? 2'd1 : 2'd0;
 
-  // One-hot choice of the winning entry, then an AND-OR merge of its fields
-  wire [3:0]  long_onehot = 4'b0001 << long_comp;
-  reg  [23:0] winner_select;
-  reg  [10:0] long_index;
-  reg  [1:0]  long_useful;
+  // Each component merges its hitting way first, and the component hits
+  // pick the winner last, so that the long chain to the target address
+  // registers does not pass through the encoded component number.
+  reg  [43:0] comp_index;
+  reg  [7:0]  comp_useful;
 
   always @* begin
-    long_index  = 11'd0;
-    long_useful = 2'd0;
-    for (k = 0; k < 24; k = k + 1) begin
-      winner_select[k] = first_hit[k] & long_onehot[k / 6];
-      long_index       = long_index  | ({11{winner_select[k]}} & way_index[11*k +: 11]);
-      long_useful      = long_useful | ({2{winner_select[k]}}  & way_useful[2*k +: 2]);
+    comp_index  = 44'd0;
+    comp_useful = 8'd0;
+    for (c = 0; c < 4; c = c + 1) begin
+      for (w = 0; w < 6; w = w + 1) begin
+        comp_index[11*c +: 11] = comp_index[11*c +: 11] |
+                                 ({11{first_hit[6*c + w]}} & way_index[11*(6*c + w) +: 11]);
+        comp_useful[2*c +: 2]  = comp_useful[2*c +: 2] |
+                                 ({2{first_hit[6*c + w]}} & way_useful[2*(6*c + w) +: 2]);
+      end
     end
   end
+
+  wire [10:0] long_index  = comp_hit[3] ? comp_index[43:33] :
+                            comp_hit[2] ? comp_index[32:22] :
+                            comp_hit[1] ? comp_index[21:11] : comp_index[10:0];
+  wire [1:0]  long_useful = comp_hit[3] ? comp_useful[7:6] :
+                            comp_hit[2] ? comp_useful[5:4] :
+                            comp_hit[1] ? comp_useful[3:2] : comp_useful[1:0];
 
   assign select_hit  = select_lookup & (|comp_hit);
   assign select_tset = long_index[10:4];
   assign select_tway = long_index[3:0];
 
   // ==========================================================================
-  // TREAD registers
+  // TADDR registers
   // ==========================================================================
+
+  reg         access_lookup;
+  reg         access_hit;
+  reg  [1:0]  access_thread;
+  reg  [1:0]  access_comp;
+  reg  [7:0]  access_set;
+  reg  [17:0] access_tag;
+  reg  [2:0]  access_way;
+  reg  [1:0]  access_useful;
+  reg  [6:0]  access_tset;
+  reg  [3:0]  access_tway;
 
   always @(posedge clk) begin
     if (rst) begin
-      winner_lookup  <= 1'b0;
-      winner_hit     <= 1'b0;
-      winner_thread  <= 2'd0;
-      winner_comp    <= 2'd0;
-      winner_set     <= 8'd0;
-      winner_tag     <= 18'd0;
-      winner_way     <= 3'd0;
-      winner_useful  <= 2'd0;
-      winner_tset    <= 7'd0;
-      winner_tway    <= 4'd0;
+      access_lookup  <= 1'b0;
+      access_hit     <= 1'b0;
+      access_thread  <= 2'd0;
+      access_comp    <= 2'd0;
+      access_set     <= 8'd0;
+      access_tag     <= 18'd0;
+      access_way     <= 3'd0;
+      access_useful  <= 2'd0;
+      access_tset    <= 7'd0;
+      access_tway    <= 4'd0;
       ways_valid     <= 1'b0;
       ways_thread    <= 2'd0;
       ways_serial    <= 6'd0;
       ways_record    <= 28'd0;
       event_sig_hits <= 1'b0;
     end else begin
-      winner_lookup  <= select_lookup;
-      winner_hit     <= select_hit;
-      winner_thread  <= select_thread;
-      winner_comp    <= long_comp;
-      winner_set     <= select_sets[8*long_comp +: 8];
-      winner_tag     <= select_tags[18*long_comp +: 18];
-      winner_way     <= hit_way[3*long_comp +: 3];
-      winner_useful  <= long_useful;
-      winner_tset    <= long_index[10:4];
-      winner_tway    <= long_index[3:0];
+      access_lookup  <= select_lookup;
+      access_hit     <= select_hit;
+      access_thread  <= select_thread;
+      access_comp    <= long_comp;
+      access_set     <= select_sets[8*long_comp +: 8];
+      access_tag     <= select_tags[18*long_comp +: 18];
+      access_way     <= hit_way[3*long_comp +: 3];
+      access_useful  <= long_useful;
+      access_tset    <= long_index[10:4];
+      access_tway    <= long_index[3:0];
       ways_valid     <= select_lookup;
       ways_thread    <= select_thread;
       ways_serial    <= select_serial;
@@ -351,6 +372,51 @@ module ipf_sig_table (
         ways_record[7*c +: 7] <= {comp_hit[c], hit_way[3*c +: 3], victim_way[3*c +: 3]};
       end
       event_sig_hits <= select_hit;
+    end
+  end
+
+  // ==========================================================================
+  // TREAD registers
+  // ==========================================================================
+
+  wire winner_clk;
+
+  ipf_clock_gate u_winner_gate (
+    .clk         (clk),
+    .enable      (access_lookup | rst),
+    .test_enable (scan_en),
+    .gated_clk   (winner_clk)
+  );
+
+  always @(posedge clk) begin
+    if (rst) begin
+      winner_lookup <= 1'b0;
+      winner_hit    <= 1'b0;
+    end else begin
+      winner_lookup <= access_lookup;
+      winner_hit    <= access_hit;
+    end
+  end
+
+  always @(posedge winner_clk) begin
+    if (rst) begin
+      winner_thread <= 2'd0;
+      winner_comp   <= 2'd0;
+      winner_set    <= 8'd0;
+      winner_tag    <= 18'd0;
+      winner_way    <= 3'd0;
+      winner_useful <= 2'd0;
+      winner_tset   <= 7'd0;
+      winner_tway   <= 4'd0;
+    end else begin
+      winner_thread <= access_thread;
+      winner_comp   <= access_comp;
+      winner_set    <= access_set;
+      winner_tag    <= access_tag;
+      winner_way    <= access_way;
+      winner_useful <= access_useful;
+      winner_tset   <= access_tset;
+      winner_tway   <= access_tway;
     end
   end
 

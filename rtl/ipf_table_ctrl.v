@@ -65,9 +65,10 @@ module ipf_table_ctrl #(
 
   input  wire         select_hit,
 
-  // Target macros
+  // Target access, registered for TADDR
   output wire         target_write,
   output wire         target_write_all,
+  output wire         target_write_new,
   output wire [6:0]   target_write_set,
   output wire [3:0]   target_write_way,
   output wire [63:0]  target_write_data,
@@ -91,9 +92,6 @@ module ipf_table_ctrl #(
   output wire [1:0]   stale_sig_comp1,
   output wire [7:0]   stale_sig_set1,
   output wire [2:0]   stale_sig_way1,
-  output wire         stale_target_valid,
-  output wire [6:0]   stale_target_set,
-  output wire [3:0]   stale_target_way,
 
   // Search result
   input  wire         found_valid,
@@ -445,11 +443,12 @@ module ipf_table_ctrl #(
     end
   end
 
-  // Target part written in SEL
+  // Target part registered in SEL and written in TADDR
   wire select_target = select_write & select_entry[PW_TGT_V];
 
   assign target_write      = select_target | (select_init & ~select_init_set[7]);
   assign target_write_all  = select_init;
+  assign target_write_new  = select_target & select_entry[PW_TGT_NEW];
   assign target_write_set  = select_init ? select_init_set[6:0] : select_entry[PW_TGT_SET +: 7];
   assign target_write_way  = select_entry[PW_TGT_WAY +: 4];
   assign target_write_data = select_init ? 64'h0 : {select_entry[PW_TGT_WORD +: 60], epoch_count};
@@ -504,7 +503,8 @@ module ipf_table_ctrl #(
   assign forward_sig_way[2:0]   = read_entry[PW_SIG_WAY +: 3];
   assign forward_sig_word[31:0] = read_entry[PW_SIG_WORD +: 32];
 
-  // Target part: write in SEL, write in SREAD, then buffer entries
+  // Target part: write in SEL, write in SREAD, then buffer entries. The
+  // target table adds the write in TADDR from its own access registers.
   assign forward_target_valid[0]  = select_target;
   assign forward_target_set[6:0]  = select_entry[PW_TGT_SET +: 7];
   assign forward_target_way[3:0]  = select_entry[PW_TGT_WAY +: 4];
@@ -529,17 +529,15 @@ module ipf_table_ctrl #(
     end
   endgenerate
 
-  assign stale_sig_valid0   = read_write & read_entry[PW_SIG_V];
-  assign stale_sig_comp0    = read_entry[PW_SIG_COMP +: 2];
-  assign stale_sig_set0     = read_entry[PW_SIG_SET +: 8];
-  assign stale_sig_way0     = read_entry[PW_SIG_WAY +: 3];
-  assign stale_sig_valid1   = write_sig;
-  assign stale_sig_comp1    = head_comp;
-  assign stale_sig_set1     = head_set;
-  assign stale_sig_way1     = head_way;
-  assign stale_target_valid = select_target & select_entry[PW_TGT_NEW];
-  assign stale_target_set   = select_entry[PW_TGT_SET +: 7];
-  assign stale_target_way   = select_entry[PW_TGT_WAY +: 4];
+  // Signature writes in the TADDR and TREAD cycles of the lookup in TREAD
+  assign stale_sig_valid0 = read_write & read_entry[PW_SIG_V];
+  assign stale_sig_comp0  = read_entry[PW_SIG_COMP +: 2];
+  assign stale_sig_set0   = read_entry[PW_SIG_SET +: 8];
+  assign stale_sig_way0   = read_entry[PW_SIG_WAY +: 3];
+  assign stale_sig_valid1 = write_sig;
+  assign stale_sig_comp1  = head_comp;
+  assign stale_sig_set1   = head_set;
+  assign stale_sig_way1   = head_way;
 
   // ==========================================================================
   // Training assembly, C2
@@ -637,20 +635,24 @@ module ipf_table_ctrl #(
                                        queue_head[TQ_LINE +: 42], queue_head[TQ_LINK +: 8]};
 
   // Search pipeline state, declared ahead of the room check
+  reg                 search_access_valid;
   reg                 search_read_valid;
   reg  [SR_WIDTH-1:0] search_read_entry;
   reg                 search_decide_valid;
   reg  [SR_WIDTH-1:0] search_decide_entry;
 
-  // Every search in flight and every decision in DECIDE holds a buffer place
-  wire [2:0] buffer_claimed = buffer_count + {2'b00, search_read_valid} + {2'b00, search_decide_valid};
+  // Every search in TADDR, TREAD and DECIDE holds a buffer place
+  wire [2:0] buffer_claimed = buffer_count + {2'b00, search_access_valid} +
+                              {2'b00, search_read_valid} + {2'b00, search_decide_valid};
   wire       buffer_room    = (buffer_claimed < 3'd4);
 
-  // The launched training leaves the queue in the next cycle, so that the
-  // late signature hit of the lookup in SEL does not reach the queue. No
-  // search is launched in that cycle, which also lets every search compare
-  // against the decision of the one before it.
-  wire search_ready   = queue_head_valid & head_is_train & buffer_room & ~search_read_valid;
+  // A search takes the TADDR access of the operation now in SEL when that
+  // operation leaves it unused. The launch only feeds registers, and the
+  // launched training leaves the queue in its TADDR cycle, so that the late
+  // signature hit of the lookup in SEL reaches neither the macros nor the
+  // queue. No search is launched in that cycle, which also lets every search
+  // compare against the decision of the one before it.
+  wire search_ready   = queue_head_valid & head_is_train & buffer_room & ~search_access_valid;
   wire move_ready     = queue_head_valid & ~head_is_train & buffer_room;
   wire search_attempt = search_ready & ~target_write;
 
@@ -658,7 +660,7 @@ module ipf_table_ctrl #(
   assign search_set    = queue_head[TQ_LINE +: 7];
   assign search_ltag   = queue_head[TQ_LINE + 7 +: 35];
 
-  wire train_dequeue = search_read_valid | move_ready;
+  wire train_dequeue = search_access_valid | move_ready;
 
   // Up to three requests a cycle: training, write-back, useful update
   wire [3:0] train_base = train_count - {3'b000, train_dequeue};
@@ -720,15 +722,17 @@ module ipf_table_ctrl #(
   endgenerate
 
   // ==========================================================================
-  // Search pipeline, TREAD and DECIDE
+  // Search pipeline, TADDR, TREAD and DECIDE
   // ==========================================================================
 
   always @(posedge clk) begin
     if (rst) begin
+      search_access_valid <= 1'b0;
       search_read_valid   <= 1'b0;
       search_decide_valid <= 1'b0;
     end else begin
-      search_read_valid   <= search_launch;
+      search_access_valid <= search_launch;
+      search_read_valid   <= search_access_valid;
       search_decide_valid <= search_read_valid;
     end
   end
@@ -736,9 +740,10 @@ module ipf_table_ctrl #(
   wire search_read_clk;
   wire search_decide_clk;
 
+  // The queue head still holds the launched training in its TADDR cycle
   ipf_clock_gate u_search_read_gate (
     .clk         (clk),
-    .enable      (search_attempt | rst),
+    .enable      (search_access_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (search_read_clk)
   );

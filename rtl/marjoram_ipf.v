@@ -251,6 +251,7 @@ module marjoram_ipf #(
 
   wire         target_write;
   wire         target_write_all;
+  wire         target_write_new;
   wire [6:0]   target_write_set;
   wire [3:0]   target_write_way;
   wire [63:0]  target_write_data;
@@ -270,9 +271,6 @@ module marjoram_ipf #(
   wire [1:0]   stale_sig_comp1;
   wire [7:0]   stale_sig_set1;
   wire [2:0]   stale_sig_way1;
-  wire         stale_target_valid;
-  wire [6:0]   stale_target_set;
-  wire [3:0]   stale_target_way;
   wire         found_valid;
   wire         found_hit;
   wire [3:0]   found_way;
@@ -440,6 +438,7 @@ module marjoram_ipf #(
     .select_hit              (select_hit),
     .target_write            (target_write),
     .target_write_all        (target_write_all),
+    .target_write_new        (target_write_new),
     .target_write_set        (target_write_set),
     .target_write_way        (target_write_way),
     .target_write_data       (target_write_data),
@@ -459,9 +458,6 @@ module marjoram_ipf #(
     .stale_sig_comp1         (stale_sig_comp1),
     .stale_sig_set1          (stale_sig_set1),
     .stale_sig_way1          (stale_sig_way1),
-    .stale_target_valid      (stale_target_valid),
-    .stale_target_set        (stale_target_set),
-    .stale_target_way        (stale_target_way),
     .found_valid             (found_valid),
     .found_hit               (found_hit),
     .found_way               (found_way),
@@ -531,6 +527,7 @@ module marjoram_ipf #(
     .ctx                  (cfg_context),
     .target_write         (target_write),
     .target_write_all     (target_write_all),
+    .target_write_new     (target_write_new),
     .target_write_set     (target_write_set),
     .target_write_way     (target_write_way),
     .target_write_data    (target_write_data),
@@ -563,9 +560,6 @@ module marjoram_ipf #(
     .stale_sig_comp1      (stale_sig_comp1),
     .stale_sig_set1       (stale_sig_set1),
     .stale_sig_way1       (stale_sig_way1),
-    .stale_target_valid   (stale_target_valid),
-    .stale_target_set     (stale_target_set),
-    .stale_target_way     (stale_target_way),
     .lk_valid             (lk_valid),
     .lk_thread            (lk_thread),
     .lk_line              (lk_line),
