@@ -19,7 +19,14 @@ module ipf_commit_in #(
   output reg  [1:0]  cm_thread,
   output reg  [1:0]  cm_kind,
   output reg  [45:0] cm_pc,
-  output reg  [45:0] cm_target
+  output reg  [45:0] cm_target,
+
+  // Copy for the signature units in the west band
+  output reg         sig_cm_valid,
+  output reg  [1:0]  sig_cm_thread,
+  output reg  [1:0]  sig_cm_kind,
+  output reg  [15:0] sig_cm_element,
+  output reg  [41:0] sig_cm_line
 );
 
   // ==========================================================================
@@ -59,11 +66,20 @@ module ipf_commit_in #(
 
   always @(posedge clk) begin
     if (rst) begin
-      cm_valid <= 1'b0;
+      cm_valid     <= 1'b0;
+      sig_cm_valid <= 1'b0;
     end else begin
-      cm_valid <= record_kept;
+      cm_valid     <= record_kept;
+      sig_cm_valid <= record_kept;
     end
   end
+
+  // History element of the call, hashed here so that the signature units
+  // receive 16 bits across the die and compare them in their own cycle
+  wire [15:0] element;
+
+  assign element = port_pc[15:0] ^ port_pc[31:16] ^ {2'b00, port_pc[45:32]} ^
+                   port_target[19:4] ^ port_target[35:20] ^ {6'b000000, port_target[45:36]};
 
   // Record fields
   wire record_clk;
@@ -80,6 +96,13 @@ module ipf_commit_in #(
     cm_kind   <= port_kind;
     cm_pc     <= port_pc;
     cm_target <= port_target;
+  end
+
+  always @(posedge record_clk) begin
+    sig_cm_thread  <= port_thread;
+    sig_cm_kind    <= port_kind;
+    sig_cm_element <= element;
+    sig_cm_line    <= port_target[45:4];
   end
 
 endmodule

@@ -19,7 +19,27 @@ module ipf_reset_sync (
     stage2 <= stage1;
   end
 
-  // Scan test drives the reset straight from the pin
-  assign rst = scan_mode ? ~rst_n : stage2;
+  // Scan bypass as kit cells, so that synthesis cannot merge the pin into a
+  // gate with a redundant term that case analysis on scan_mode would not close
+  wire reset_pin;
+  wire functional;
+
+  INVx1_ASAP7_75t_R u_pin_invert (
+    .A (rst_n),
+    .Y (reset_pin)
+  );
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_pin),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst)
+  );
 
 endmodule

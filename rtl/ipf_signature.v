@@ -19,8 +19,8 @@ module ipf_signature #(
   input  wire        cm_valid,
   input  wire [1:0]  cm_thread,
   input  wire [1:0]  cm_kind,
-  input  wire [47:2] cm_pc,
-  input  wire [47:2] cm_target,
+  input  wire [15:0] cm_element,
+  input  wire [47:6] cm_line,
 
   // Replay lookup arbitration
   output wire        replay_request,
@@ -61,17 +61,8 @@ module ipf_signature #(
   genvar  g;
 
   // ==========================================================================
-  // Element and signature arithmetic
+  // Signature arithmetic
   // ==========================================================================
-
-  function [15:0] element_of;
-    input [47:2] pc;
-    input [47:6] target;
-    begin
-      element_of = pc[17:2] ^ pc[33:18] ^ {2'b00, pc[47:34]} ^
-                   target[21:6] ^ target[37:22] ^ {6'b000000, target[47:38]};
-    end
-  endfunction
 
   function [7:0] rotl8;
     input [7:0] value;
@@ -153,7 +144,7 @@ module ipf_signature #(
   // ==========================================================================
 
   wire        commit         = cm_valid & (cm_thread == ID) & (cm_kind == 2'd1);
-  wire [15:0] commit_element = element_of(cm_pc, cm_target[47:6]);
+  wire [15:0] commit_element = cm_element;
 
   wire [15:0] entry_match;
 
@@ -464,7 +455,7 @@ module ipf_signature #(
     end else begin
       tr_valid      <= commit;
       tr_thread     <= ID;
-      tr_line       <= cm_target[47:6];
+      tr_line       <= cm_line;
       tr_sets       <= previous_sets;
       tr_tags       <= previous_tags;
       tr_ways_valid <= recent1_valid;

@@ -168,27 +168,38 @@ module marjoram_ipf #(
   wire [1:0]  cm_kind;
   wire [45:0] cm_pc;
   wire [45:0] cm_target;
+  wire        sig_commit_valid;
+  wire [1:0]  sig_cm_thread;
+  wire [1:0]  sig_cm_kind;
+  wire [15:0] sig_cm_element;
+  wire [41:0] sig_cm_line;
 
   ipf_commit_in #(
     .THREADS (THREADS)
   ) u_commit_in (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .cmt_valid  (cmt_valid),
-    .cmt_thread (cmt_thread),
-    .cmt_kind   (cmt_kind),
-    .cmt_pc     (cmt_pc),
-    .cmt_target (cmt_target),
-    .cm_valid   (commit_valid),
-    .cm_thread  (cm_thread),
-    .cm_kind    (cm_kind),
-    .cm_pc      (cm_pc),
-    .cm_target  (cm_target)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .cmt_valid      (cmt_valid),
+    .cmt_thread     (cmt_thread),
+    .cmt_kind       (cmt_kind),
+    .cmt_pc         (cmt_pc),
+    .cmt_target     (cmt_target),
+    .cm_valid       (commit_valid),
+    .cm_thread      (cm_thread),
+    .cm_kind        (cm_kind),
+    .cm_pc          (cm_pc),
+    .cm_target      (cm_target),
+    .sig_cm_valid   (sig_commit_valid),
+    .sig_cm_thread  (sig_cm_thread),
+    .sig_cm_kind    (sig_cm_kind),
+    .sig_cm_element (sig_cm_element),
+    .sig_cm_line    (sig_cm_line)
   );
 
   // Records of a disabled thread are ignored, like its predicted calls
-  wire cm_valid = commit_valid & cfg_enable & cfg_thread_enable[cm_thread];
+  wire cm_valid     = commit_valid & cfg_enable & cfg_thread_enable[cm_thread];
+  wire sig_cm_valid = sig_commit_valid & cfg_enable & cfg_thread_enable[sig_cm_thread];
 
   // ==========================================================================
   // Table side
@@ -340,11 +351,11 @@ module marjoram_ipf #(
           .call_valid     (call_valid),
           .call_thread    (call_thread),
           .call_element   (call_element),
-          .cm_valid       (cm_valid),
-          .cm_thread      (cm_thread),
-          .cm_kind        (cm_kind),
-          .cm_pc          (cm_pc),
-          .cm_target      (cm_target),
+          .cm_valid       (sig_cm_valid),
+          .cm_thread      (sig_cm_thread),
+          .cm_kind        (sig_cm_kind),
+          .cm_element     (sig_cm_element),
+          .cm_line        (sig_cm_line),
           .replay_request (replay_request[thread]),
           .replay_grant   (replay_grant[thread]),
           .lookup_valid   (lookup_valid[thread]),
