@@ -1,0 +1,27 @@
+# ============================================================================
+# tools.mk : tool invocations for synthesis and layout
+# ============================================================================
+# Included by the project's Makefile. Every run is pinned to CPU_SET with at
+# most FLOW_THREADS threads.
+
+FLOW_THREADS ?= 8
+CPU_SET      ?= 0-7
+PINNED        = taskset -c $(CPU_SET)
+
+# ---------------------------------------------------------------- synthesis
+
+# gatesyn reads the sources, constraints and output path from the environment
+SYNTH_RUN = $(PINNED) env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+              SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
+
+# Summary line of the synthesis log: cells, registers, area and slack estimate
+SYNTH_SUMMARY = grep -m1 "FLOW-040"
+
+# ---------------------------------------------------------------- layout
+
+# laypnr takes OpenROAD's command line and Tcl, and stands in for openroad
+# in the flow's Makefile. PNR_AIM=1 has every step time as sign-off does.
+PNR_EXE   = $(shell command -v laypnr)
+PNR_RUN   = $(PINNED) $(PNR_EXE) -threads $(FLOW_THREADS) -exit
+FLOW_RUN  = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) PNR_AIM=1
