@@ -1,0 +1,2125 @@
+// ============================================================================
+// marjoram_ipf_tb.sv : self-checking top-level testbench of the prefetcher
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module marjoram_ipf_tb;
+
+  import ipf_model_pkg::*;
+
+  // ==========================================================================
+  // Types and constants
+  // ==========================================================================
+
+  localparam bit [1:0] KIND_LINE   = 2'd0;
+  localparam bit [1:0] KIND_CALL   = 2'd1;
+  localparam bit [1:0] KIND_RETURN = 2'd2;
+
+  localparam bit [1:0] OKAY   = 2'b00;
+  localparam bit [1:0] SLVERR = 2'b10;
+
+  localparam bit [11:0] ADDR_CTRL        = 12'h000;
+  localparam bit [11:0] ADDR_USEFUL_INIT = 12'h004;
+  localparam bit [11:0] ADDR_TRACK_AGE   = 12'h008;
+  localparam bit [11:0] ADDR_STATUS      = 12'h00C;
+  localparam bit [11:0] ADDR_CTX0        = 12'h010;
+  localparam bit [11:0] ADDR_COUNTERS    = 12'h100;
+
+  localparam int WALK_CYCLES = 256;
+
+  typedef struct {
+    bit [47:0] pc;
+    bit [41:0] line;
+    bit [15:0] body;
+    bit        ret;
+  } call_t;
+
+  typedef struct {
+    bit [1:0]  thread;
+    bit [47:0] pc;
+    bit [47:0] target;
+  } bp_item_t;
+
+  typedef struct {
+    bit [1:0]  thread;
+    bit [1:0]  kind;
+    bit [47:0] pc;
+    bit [47:0] target;
+  } cmt_item_t;
+
+  typedef struct {
+    longint    order;
+    longint    accepted;
+    bit [1:0]  thread;
+    bit [41:0] line;
+  } fdp_item_t;
+
+  typedef struct {
+    longint    cycle;
+    bit [1:0]  thread;
+    bit [41:0] line;
+    bit [1:0]  source;
+    int        slot;
+  } seen_t;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        clk = 0;
+  logic        axi_clk = 0;
+  logic        rst_n = 0;
+  logic        axi_rst_n = 0;
+
+  logic        bp_call_valid = 0;
+  logic [1:0]  bp_call_thread = 0;
+  logic [47:2] bp_call_pc = 0;
+  logic [47:2] bp_call_target = 0;
+
+  logic        fdp_req_valid = 0;
+  wire         fdp_req_ready;
+  logic [1:0]  fdp_req_thread = 0;
+  logic [47:6] fdp_req_line = 0;
+
+  wire         l1i_req0_valid;
+  logic        l1i_req0_ready = 1;
+  wire  [1:0]  l1i_req0_thread;
+  wire  [47:6] l1i_req0_line;
+  wire  [1:0]  l1i_req0_source;
+  wire         l1i_req1_valid;
+  logic        l1i_req1_ready = 1;
+  wire  [1:0]  l1i_req1_thread;
+  wire  [47:6] l1i_req1_line;
+  wire  [1:0]  l1i_req1_source;
+
+  logic        cmt_valid = 0;
+  logic [1:0]  cmt_thread = 0;
+  logic [1:0]  cmt_kind = 0;
+  logic [47:2] cmt_pc = 0;
+  logic [47:2] cmt_target = 0;
+
+  logic        s_axi_awvalid = 0;
+  wire         s_axi_awready;
+  logic [11:0] s_axi_awaddr = 0;
+  logic        s_axi_wvalid = 0;
+  wire         s_axi_wready;
+  logic [31:0] s_axi_wdata = 0;
+  logic [3:0]  s_axi_wstrb = 0;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready = 0;
+  wire  [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid = 0;
+  wire         s_axi_arready;
+  logic [11:0] s_axi_araddr = 0;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready = 0;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+
+  wire  [15:0] scan_out;
+
+  marjoram_ipf dut (
+    .bp_call_valid   (bp_call_valid),
+    .bp_call_thread  (bp_call_thread),
+    .bp_call_pc      (bp_call_pc),
+    .bp_call_target  (bp_call_target),
+    .fdp_req_valid   (fdp_req_valid),
+    .fdp_req_ready   (fdp_req_ready),
+    .fdp_req_thread  (fdp_req_thread),
+    .fdp_req_line    (fdp_req_line),
+    .l1i_req0_valid  (l1i_req0_valid),
+    .l1i_req0_ready  (l1i_req0_ready),
+    .l1i_req0_thread (l1i_req0_thread),
+    .l1i_req0_line   (l1i_req0_line),
+    .l1i_req0_source (l1i_req0_source),
+    .l1i_req1_valid  (l1i_req1_valid),
+    .l1i_req1_ready  (l1i_req1_ready),
+    .l1i_req1_thread (l1i_req1_thread),
+    .l1i_req1_line   (l1i_req1_line),
+    .l1i_req1_source (l1i_req1_source),
+    .cmt_valid       (cmt_valid),
+    .cmt_thread      (cmt_thread),
+    .cmt_kind        (cmt_kind),
+    .cmt_pc          (cmt_pc),
+    .cmt_target      (cmt_target),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awprot    (3'b000),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arprot    (3'b000),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .clk             (clk),
+    .axi_clk         (axi_clk),
+    .rst_n           (rst_n),
+    .axi_rst_n       (axi_rst_n),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  ipf_model    model                 = new();
+  string       test_name             = "";
+  int          seed                  = 0;
+  real         period_ns             = 0.847;
+  int          errors                = 0;
+  longint      cycle                 = 0;
+  bit          exact                 = 0;
+  bit          debug                 = 0;
+
+  // Stimulus queues and port modes
+  bp_item_t    bp_queue  [$];
+  cmt_item_t   cmt_queue [$];
+  int          fdp_rate              = 0;
+  bit          fdp_force             = 0;
+  int          l1i_ready_rate        = 0;
+  lookup_t     lookup_log [$];
+  int          lookup_thread [$];
+  longint      call_cycle [$];
+
+  // Reset tracking, as the specification defines a domain in reset
+  int          clk_low_samples       = 0;
+  int          clk_high_samples      = 0;
+  bit          clk_in_reset          = 0;
+  bit          clk_reset_seen        = 0;
+  longint      clk_reset_start       = 0;
+  longint      clk_reset_end         = 0;
+  int          axi_low_samples       = 0;
+  int          axi_high_samples      = 0;
+  bit          axi_in_reset          = 0;
+  bit          axi_reset_seen        = 0;
+  longint      axi_reset_start       = 0;
+  longint      axi_reset_end         = 0;
+
+  // Fetch-directed bookkeeping
+  fdp_item_t   fdp_outstanding [$];
+  longint      fdp_sequence          = 0;
+  longint      fdp_last_sequence [2] = '{default: 0};
+  longint      fdp_min_latency       = 0;
+  longint      fdp_seen_count        = 0;
+  longint      fdp_emit_log_accept [$];
+  longint      fdp_emit_log_cycle  [$];
+
+  // Call-target bookkeeping
+  bit          committed_target [bit [49:0]];
+  bit          committed_line   [bit [41:0]];
+  bit          source1_line     [bit [43:0]];
+  bit [7:0]    bench_context [4]     = '{default: 0};
+  longint      call_seen_count       = 0;
+  longint      source1_count         = 0;
+  longint      source1_by_thread [4] = '{default: 0};
+  seen_t       seen_log [$];
+  bit          log_requests          = 0;
+  longint      both_slots_log [$];
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Both clocks come from one process so that their rising edges coincide
+  initial begin
+    int period_ps;
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.847;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps   = period_ps / 2;
+    low_ps    = period_ps - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      clk     = 1;
+      axi_clk = ~axi_clk;
+      #(high_ps * 1ps);
+      clk     = 0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void error(string text);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic string request_text(bit [1:0] thread, bit [41:0] line, bit [1:0] source);
+    return $sformatf("thread %0d line %h source %0d", thread, line, source);
+  endfunction
+
+  task automatic finish_test();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0 && model.errors == 0) begin
+      $display("test %s: %0d cycles, no errors", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d bench errors, %0d model errors", test_name, errors, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clock-domain process: sampling, checks and drive
+  // ==========================================================================
+
+  function automatic bit [31:0] mix(bit [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846ca68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  function automatic bit [47:0] hash48(int a, int b, int c);
+    bit [31:0] high = mix(a * 32'h9e3779b9 ^ b * 32'h85ebca6b ^ c * 32'hc2b2ae35 ^ seed);
+    bit [31:0] low  = mix(high ^ 32'h27d4eb2f ^ b);
+    return {high[15:0], low};
+  endfunction
+
+  function automatic void note_call_commit(int t, bit [47:0] target);
+    committed_target[{bench_context[t], target[47:6]}] = 1;
+  endfunction
+
+  // Exact mode: an observed call-target request must be the next request of
+  // one of the model's open expansions of its thread
+  function automatic void match_expected(bit [1:0] thread, bit [41:0] line, bit [1:0] source);
+    for (int i = 0; i < model.expected.size(); i++) begin
+      if (model.expected[i][0].thread == thread && model.expected[i][0].line == line
+          && model.expected[i][0].source == source) begin
+        void'(model.expected[i].pop_front());
+        if (model.expected[i].size() == 0) begin
+          model.expected.delete(i);
+          model.expected_time.delete(i);
+        end
+        return;
+      end
+    end
+    error($sformatf("unexpected call-target request: %s", request_text(thread, line, source)));
+    for (int i = 0; i < model.expected.size() && i < 4; i++) begin
+      $display("  open expansion %0d from cycle %0d: next %s", i, model.expected_time[i],
+               request_text(model.expected[i][0].thread, model.expected[i][0].line, model.expected[i][0].source));
+    end
+  endfunction
+
+  function automatic void observe_request(int slot, bit [1:0] thread, bit [41:0] line, bit [1:0] source);
+    longint now = cycle;
+    seen_t  record;
+    if (log_requests) begin
+      record = '{cycle: now, thread: thread, line: line, source: source, slot: slot};
+      seen_log.push_back(record);
+    end
+    case (source)
+      2'd0: begin
+        int match = -1;
+        fdp_seen_count++;
+        foreach (fdp_outstanding[i]) begin
+          if (match < 0 && fdp_outstanding[i].thread == thread && fdp_outstanding[i].line == line) match = i;
+        end
+        if (match < 0) begin
+          error($sformatf("slot %0d: fetch-directed request never accepted or sent twice: %s",
+                          slot, request_text(thread, line, source)));
+        end else begin
+          if (fdp_outstanding[match].order < fdp_last_sequence[slot]) begin
+            error($sformatf("slot %0d: fetch-directed request %0d after request %0d, out of queue order",
+                            slot, fdp_outstanding[match].order, fdp_last_sequence[slot]));
+          end
+          fdp_last_sequence[slot] = fdp_outstanding[match].order;
+          if (now - fdp_outstanding[match].accepted < fdp_min_latency) begin
+            fdp_min_latency = now - fdp_outstanding[match].accepted;
+          end
+          if (log_requests) begin
+            fdp_emit_log_accept.push_back(fdp_outstanding[match].accepted);
+            fdp_emit_log_cycle.push_back(now);
+          end
+          fdp_outstanding.delete(match);
+        end
+      end
+      2'd1: begin
+        call_seen_count++;
+        source1_count++;
+        source1_by_thread[thread]++;
+        if (!committed_target.exists({bench_context[thread], line})) begin
+          error($sformatf("call-target request with no committed call to it under context %0d: %s",
+                          bench_context[thread], request_text(thread, line, source)));
+        end
+        source1_line[{thread, line}] = 1;
+        if (exact) match_expected(thread, line, source);
+      end
+      2'd2: begin
+        bit found = 0;
+        call_seen_count++;
+        for (int k = 1; k <= 16; k++) begin
+          if (source1_line.exists({thread, line - 42'(k)})) found = 1;
+        end
+        if (!found) begin
+          error($sformatf("function-body request not 1 to 16 lines after a call target of its thread: %s",
+                          request_text(thread, line, source)));
+        end
+        if (!committed_line.exists(line)) begin
+          error($sformatf("function-body request for a line never committed: %s", request_text(thread, line, source)));
+        end
+        if (exact) match_expected(thread, line, source);
+      end
+      default: begin
+        error($sformatf("slot %0d: request with source 3: %s", slot, request_text(thread, line, source)));
+      end
+    endcase
+  endfunction
+
+  task automatic on_clk_reset_entry();
+    fdp_outstanding.delete();
+    fdp_last_sequence[0] = -1;
+    fdp_last_sequence[1] = -1;
+    bp_queue.delete();
+    cmt_queue.delete();
+    source1_line.delete();
+    call_seen_count    = 0;
+    fdp_seen_count     = 0;
+    model.clock_reset();
+    model.in_walk = 1;
+  endtask
+
+  // The bench samples and drives between clock edges, one picosecond after
+  // the falling edge, so that it never races the design's registers
+  initial begin : clock_domain
+    fdp_item_t offer;
+    bit        offering;
+    bit        was_in_reset;
+    bp_item_t  bp_item;
+    cmt_item_t cmt_item;
+    lookup_t   result;
+    bit [47:0] address;
+    offering = 0;
+    forever begin
+      @(negedge clk);
+      #1ps;
+
+      // Checks on the outputs of this cycle
+      if (clk_reset_seen) begin
+        if ($isunknown(fdp_req_ready) || $isunknown(l1i_req0_valid) || $isunknown(l1i_req1_valid)) begin
+          error("unknown value on fdp_req_ready or l1i_req*_valid");
+        end
+        if (l1i_req0_valid === 1'b1 && $isunknown({l1i_req0_thread, l1i_req0_line, l1i_req0_source})) begin
+          error("unknown value on a valid l1i_req0 request");
+        end
+        if (l1i_req1_valid === 1'b1 && $isunknown({l1i_req1_thread, l1i_req1_line, l1i_req1_source})) begin
+          error("unknown value on a valid l1i_req1 request");
+        end
+      end
+      if (clk_in_reset) begin
+        if (fdp_req_ready !== 1'b0) error("fdp_req_ready high while clk is in reset");
+        if (l1i_req0_valid !== 1'b0) error("l1i_req0_valid high while clk is in reset");
+        if (l1i_req1_valid !== 1'b0) error("l1i_req1_valid high while clk is in reset");
+      end
+
+      // Records driven now are taken at the next edge, unless this cycle is
+      // in reset
+      was_in_reset = clk_in_reset;
+      model.now = cycle;
+      if (model.track_age != 8'hFF && !was_in_reset) model.expire_all(16 * longint'(model.track_age) + 9);
+
+      // Predicted calls
+      if (bp_queue.size() > 0) begin
+        bp_item = bp_queue.pop_front();
+        bp_call_valid  = 1;
+        bp_call_thread = bp_item.thread;
+        bp_call_pc     = bp_item.pc[47:2];
+        bp_call_target = bp_item.target[47:2];
+        if (!was_in_reset) begin
+          result = model.predict(bp_item.thread, bp_item.pc, bp_item.target);
+          if (debug) begin
+            $display("debug %0d: call thread %0d pc %h target %h: hit %0d found %0d line %h repeat %0d issued %0d",
+                     cycle, bp_item.thread, bp_item.pc, bp_item.target, result.sig_hit, result.found, result.line,
+                     result.repeated, result.issued);
+          end
+          lookup_log.push_back(result);
+          lookup_thread.push_back(bp_item.thread);
+          call_cycle.push_back(cycle);
+        end
+      end else begin
+        bp_call_valid = 0;
+      end
+
+      // Commit records
+      if (cmt_queue.size() > 0) begin
+        cmt_item = cmt_queue.pop_front();
+        cmt_valid  = 1;
+        cmt_thread = cmt_item.thread;
+        cmt_kind   = cmt_item.kind;
+        cmt_pc     = cmt_item.pc[47:2];
+        cmt_target = cmt_item.target[47:2];
+        if (!was_in_reset) begin
+          case (cmt_item.kind)
+            KIND_CALL: begin
+              if (debug) begin
+                $display("debug %0d: commit thread %0d pc %h target %h, writes %0d trainings %0d drops %0d",
+                         cycle, cmt_item.thread, cmt_item.pc, cmt_item.target, model.counter[WRITES],
+                         model.counter[TRAININGS], model.counter[TRAIN_DROPS_WAYS]);
+              end
+              model.commit_call(cmt_item.thread, cmt_item.pc, cmt_item.target);
+              note_call_commit(cmt_item.thread, cmt_item.target);
+            end
+            KIND_LINE: begin
+              model.commit_line(cmt_item.thread, cmt_item.target[47:6]);
+              committed_line[cmt_item.target[47:6]] = 1;
+            end
+            KIND_RETURN: model.commit_return(cmt_item.thread);
+            default: ;
+          endcase
+        end
+      end else begin
+        cmt_valid = 0;
+      end
+
+      // Fetch-directed offers, held until taken
+      if (!offering && (fdp_force || ($urandom % 100) < fdp_rate)) begin
+        address      = hash48(7, int'(fdp_sequence), $urandom);
+        offer.thread = $urandom % 4;
+        offer.line   = {8'hF0, address[33:0]};
+        offering     = 1;
+      end
+      fdp_req_valid  = offering;
+      fdp_req_thread = offer.thread;
+      fdp_req_line   = offer.line;
+      if (clk_reset_seen && fdp_req_valid && fdp_req_ready === 1'b1) begin
+        offer.accepted = cycle;
+        offer.order    = fdp_sequence++;
+        fdp_outstanding.push_back(offer);
+        offering = 0;
+      end
+
+      // L1I readiness and the requests taken at the next edge
+      l1i_req0_ready = (l1i_ready_rate >= 100) || (($urandom % 100) < l1i_ready_rate);
+      l1i_req1_ready = (l1i_ready_rate >= 100) || (($urandom % 100) < l1i_ready_rate);
+      if (clk_reset_seen && l1i_req0_valid === 1'b1 && l1i_req0_ready) begin
+        observe_request(0, l1i_req0_thread, l1i_req0_line, l1i_req0_source);
+      end
+      if (clk_reset_seen && l1i_req1_valid === 1'b1 && l1i_req1_ready) begin
+        observe_request(1, l1i_req1_thread, l1i_req1_line, l1i_req1_source);
+      end
+      if (log_requests && l1i_req0_valid === 1'b1 && l1i_req0_ready && l1i_req1_valid === 1'b1 && l1i_req1_ready) begin
+        both_slots_log.push_back(cycle);
+      end
+
+      // Reset state of the next cycle from the sample at the next edge
+      if (!rst_n) begin
+        clk_low_samples++;
+        clk_high_samples = 0;
+      end else begin
+        clk_high_samples++;
+        clk_low_samples = 0;
+      end
+      if (clk_low_samples == 2) begin
+        clk_in_reset    = 1;
+        clk_reset_seen  = 1;
+        clk_reset_start = cycle + 1;
+        on_clk_reset_entry();
+      end
+      if (clk_high_samples == 2 && clk_in_reset) begin
+        clk_in_reset  = 0;
+        clk_reset_end = cycle + 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI domain: reset tracking and checks
+  // ==========================================================================
+
+  // The AXI side is sampled and driven in the last quarter of each axi_clk
+  // cycle, after the clk edge in its middle
+  task automatic axi_step();
+    do @(negedge clk); while (axi_clk !== 1'b0);
+  endtask
+
+  initial begin : axi_domain
+    forever begin
+      axi_step();
+      #1ps;
+      if (axi_reset_seen) begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+          error("unknown value on an AXI ready or valid output");
+        end
+        if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) error("unknown BRESP with BVALID");
+        if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata})) error("unknown RRESP or RDATA with RVALID");
+      end
+      if (axi_in_reset) begin
+        if (s_axi_awready !== 1'b0) error("s_axi_awready high while axi_clk is in reset");
+        if (s_axi_wready !== 1'b0) error("s_axi_wready high while axi_clk is in reset");
+        if (s_axi_arready !== 1'b0) error("s_axi_arready high while axi_clk is in reset");
+        if (s_axi_bvalid !== 1'b0) error("s_axi_bvalid high while axi_clk is in reset");
+        if (s_axi_rvalid !== 1'b0) error("s_axi_rvalid high while axi_clk is in reset");
+      end
+      if (!axi_rst_n) begin
+        axi_low_samples++;
+        axi_high_samples = 0;
+      end else begin
+        axi_high_samples++;
+        axi_low_samples = 0;
+      end
+      if (axi_low_samples == 2) begin
+        axi_in_reset    = 1;
+        axi_reset_seen  = 1;
+        axi_reset_start = cycle + 1;
+        model.register_reset();
+        for (int t = 0; t < 4; t++) bench_context[t] = 0;
+      end
+      if (axi_high_samples == 2 && axi_in_reset) begin
+        axi_in_reset  = 0;
+        axi_reset_end = cycle + 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI master
+  // ==========================================================================
+
+  // Handshakes are judged before the edge that completes them, and the
+  // valid is dropped after it
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] response);
+    bit address_done = 0;
+    bit data_done    = 0;
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    int wait_cycles  = 0;
+    int address_step = -1;
+    response = 2'b11;
+    axi_step();
+    s_axi_awvalid = 1;
+    s_axi_awaddr  = address;
+    s_axi_wvalid  = 1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strobe;
+    s_axi_bready  = 1;
+    forever begin
+      address_now  = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_now     = s_axi_wvalid && s_axi_wready === 1'b1;
+      response_now = s_axi_bready && s_axi_bvalid === 1'b1;
+      if (address_now && data_now) address_step = wait_cycles;
+      if (response_now) begin
+        if (!address_done || !data_done) error($sformatf("write %h: BVALID before address and data were taken", address));
+        if (address_step != 1 || wait_cycles != 2) begin
+          error($sformatf("write %h: ready after %0d and response after %0d cycles, expected 1 and 2",
+                          address, address_step, wait_cycles));
+        end
+        response = s_axi_bresp;
+      end
+      axi_step();
+      if (address_now) begin
+        address_done  = 1;
+        s_axi_awvalid = 0;
+      end
+      if (data_now) begin
+        data_done    = 1;
+        s_axi_wvalid = 0;
+      end
+      if (response_now) begin
+        s_axi_bready = 0;
+        break;
+      end
+      if (++wait_cycles > 64) begin
+        error($sformatf("write %h: no response within 64 axi_clk cycles (address %s, data %s)",
+                        address, address_done ? "taken" : "not taken", data_done ? "taken" : "not taken"));
+        s_axi_awvalid = 0;
+        s_axi_wvalid  = 0;
+        s_axi_bready  = 0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_read_timed(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response,
+                                output longint taken);
+    bit address_now;
+    bit data_now;
+    int wait_cycles  = 0;
+    int address_step = -1;
+    response = 2'b11;
+    data     = 0;
+    taken    = -1;
+    axi_step();
+    s_axi_arvalid = 1;
+    s_axi_araddr  = address;
+    s_axi_rready  = 1;
+    forever begin
+      address_now = s_axi_arvalid && s_axi_arready === 1'b1;
+      data_now    = s_axi_rready && s_axi_rvalid === 1'b1;
+      if (address_now) begin
+        taken        = cycle;
+        address_step = wait_cycles;
+      end
+      if (data_now) begin
+        data     = s_axi_rdata;
+        response = s_axi_rresp;
+        if (address_step != 1 || wait_cycles != 2) begin
+          error($sformatf("read %h: ready after %0d and data after %0d cycles, expected 1 and 2",
+                          address, address_step, wait_cycles));
+        end
+      end
+      axi_step();
+      if (address_now) s_axi_arvalid = 0;
+      if (data_now) begin
+        s_axi_rready = 0;
+        break;
+      end
+      if (++wait_cycles > 64) begin
+        error($sformatf("read %h: no response within 64 axi_clk cycles", address));
+        s_axi_arvalid = 0;
+        s_axi_rready  = 0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response);
+    longint taken;
+    axi_read_timed(address, data, response, taken);
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data);
+    bit [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== OKAY) error($sformatf("write %h = %h: response %0d, expected OKAY", address, data, response));
+    if (address == ADDR_CTRL) begin
+      model.enable        = data[0];
+      model.thread_enable = data[7:4];
+    end
+    if (address == ADDR_USEFUL_INIT) model.useful_init = data[1:0];
+    if (address == ADDR_TRACK_AGE) model.track_age = data[7:0];
+    if (address >= ADDR_CTX0 && address <= ADDR_CTX0 + 12) begin
+      model.thread_context[(address - ADDR_CTX0) / 4] = data[7:0];
+      bench_context[(address - ADDR_CTX0) / 4] = data[7:0];
+    end
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    bit [1:0]  response;
+    axi_read(address, data, response);
+    if (response !== OKAY) error($sformatf("%s: read %h response %0d, expected OKAY", what, address, response));
+    else if (data !== expected) error($sformatf("%s: read %h = %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic read_counter(int number, output bit [31:0] value);
+    bit [1:0] response;
+    axi_read(ADDR_COUNTERS + 12'(4 * number), value, response);
+    if (response !== OKAY) error($sformatf("counter %0d: response %0d, expected OKAY", number, response));
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit [47:0] target_of(call_t call);
+    return {call.line, 6'b000000};
+  endfunction
+
+  task automatic predict(int t, bit [47:0] pc, bit [47:0] target);
+    bp_item_t item;
+    item.thread = t;
+    item.pc     = pc;
+    item.target = target;
+    bp_queue.push_back(item);
+  endtask
+
+  task automatic commit(int t, bit [1:0] kind, bit [47:0] pc, bit [47:0] target);
+    cmt_item_t item;
+    item.thread = t;
+    item.kind   = kind;
+    item.pc     = pc;
+    item.target = target;
+    cmt_queue.push_back(item);
+  endtask
+
+  task automatic commit_body(int t, call_t call, int gap);
+    int lines = 0;
+    commit(t, KIND_CALL, call.pc, target_of(call));
+    tick(gap);
+    for (int k = 1; k <= 16; k++) begin
+      if (call.body[k - 1]) begin
+        commit(t, KIND_LINE, 0, {call.line + 42'(k), 6'b000000});
+        lines++;
+      end
+    end
+    tick(lines + 2);
+    if (call.ret) begin
+      commit(t, KIND_RETURN, call.pc + 4, call.pc + 4);
+      tick(gap);
+    end
+  endtask
+
+  // One call predicted, then committed with its body and return
+  task automatic invoke(int t, call_t call, int gap = 24);
+    check_drained(120);
+    predict(t, call.pc, target_of(call));
+    tick(gap);
+    commit_body(t, call, gap);
+  endtask
+
+  function automatic call_t make_call(int t, int index, int salt, int body_lines = 4);
+    call_t     call;
+    bit [47:0] pc   = hash48(t + 16, index, salt);
+    bit [47:0] line = hash48(t + 32, index, salt + 1000);
+    bit [31:0] body = mix(t * 131 + index * 7 + salt * 13 + seed);
+    call.pc   = {pc[47:2], 2'b00};
+    call.line = {4'h1, line[37:0]};
+    call.body = 0;
+    for (int i = 0; i < body_lines; i++) call.body[(body[i * 4 +: 4] + i) % 16] = 1;
+    call.ret  = 1;
+    return call;
+  endfunction
+
+  // Open expansions must all have been requested within the given cycles
+  function automatic void check_drained(longint age);
+    if (!exact) return;
+    for (int i = 0; i < model.expected.size(); i++) begin
+      if (cycle - model.expected_time[i] > age) begin
+        error($sformatf("call-target request missing: lookup at cycle %0d expected %s (%0d requests left)",
+                        model.expected_time[i],
+                        request_text(model.expected[i][0].thread, model.expected[i][0].line, model.expected[i][0].source),
+                        model.expected[i].size()));
+        model.expected.delete(i);
+        model.expected_time.delete(i);
+        i--;
+      end
+    end
+  endfunction
+
+  task automatic wait_walk();
+    bit [31:0] data;
+    bit [1:0]  response;
+    int        polls = 0;
+    do begin
+      axi_read(ADDR_STATUS, data, response);
+      polls++;
+    end while (data[0] !== 1'b0 && polls < 400);
+    if (data[0] !== 1'b0) error("STATUS.INIT_BUSY still high long after the clk reset");
+    tick(8);
+    model.in_walk = 0;
+  endtask
+
+  task automatic power_on();
+    rst_n     = 0;
+    axi_rst_n = 0;
+    tick(8);
+    rst_n     = 1;
+    axi_rst_n = 1;
+    tick(4);
+    wait_walk();
+  endtask
+
+  task automatic clk_reset_pulse();
+    tick(1);
+    rst_n = 0;
+    wait (clk_in_reset);
+    tick(4);
+    rst_n = 1;
+    wait (!clk_in_reset);
+    tick(2);
+    wait_walk();
+  endtask
+
+  // Threads at or above THREADS make no lookups, which tells the bench how
+  // many threads the design has without looking inside it
+  task automatic probe_threads();
+    bit [31:0] lookups_then;
+    bit [31:0] after;
+    bit [47:0] pc;
+    bit [47:0] goal;
+    model.threads = 4;
+    for (int t = 3; t >= 1; t--) begin
+      read_counter(LOOKUPS, lookups_then);
+      pc   = hash48(3, t, 1);
+      goal = hash48(4, t, 1);
+      predict(t, {pc[47:2], 2'b00}, {goal[47:6], 6'b0});
+      tick(30);
+      read_counter(LOOKUPS, after);
+      if (after != lookups_then) break;
+      model.threads = t;
+    end
+    $display("design has %0d threads with call-target prefetch", model.threads);
+    clk_reset_pulse();
+  endtask
+
+  // Age every tracker entry out, so that later lookups are not repeats
+  task automatic flush_trackers();
+    write_register(ADDR_TRACK_AGE, 32'd1);
+    tick(150);
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+  endtask
+
+  // Every counter against the model, with the traffic settled
+  task automatic check_counters(string where);
+    bit [31:0] value;
+    longint    expected;
+    int        rate = fdp_rate;
+    fdp_rate = 0;
+    tick(60);
+    for (int n = 0; n < 16; n++) begin
+      read_counter(n, value);
+      expected = model.counter[n];
+      if (n == CALL_REQUESTS) expected = call_seen_count;
+      if (n == FDP_REQUESTS) expected = fdp_seen_count;
+      // Two age-outs of one signature entry close together may both write,
+      // and an update that changes nothing may be left out
+      if (n == WRITES && value != 32'(expected) && value >= 32'(expected - model.useful_saturated)
+          && value <= 32'(expected + model.useful_uncertain)) begin
+        $display("note: WRITES = %0d against %0d, within %0d saturated and %0d concurrent useful updates",
+                 value, expected, model.useful_saturated, model.useful_uncertain);
+        continue;
+      end
+      if (value !== 32'(expected)) begin
+        error($sformatf("%s: counter %0d = %0d, model %0d", where, n, value, expected));
+        if (n == WRITES) begin
+          $display("  model: %0d useful updates skipped as stale (%0d concurrent), %0d saturated",
+                   model.useful_stale, model.useful_uncertain, model.useful_saturated);
+        end
+      end
+    end
+    fdp_rate = rate;
+  endtask
+
+  task automatic set_exact(bit on);
+    exact = on;
+    model.expected.delete();
+    model.expected_time.delete();
+  endtask
+
+  // ==========================================================================
+  // Programs
+  // ==========================================================================
+
+  call_t program_of [4][$];
+
+  task automatic build_program(int t, int length, int salt, int body_lines = 4);
+    program_of[t].delete();
+    for (int j = 0; j < length; j++) program_of[t].push_back(make_call(t, j, salt, body_lines));
+  endtask
+
+  task automatic run_program(int t, int iterations, int gap = 24);
+    for (int i = 0; i < iterations; i++) begin
+      foreach (program_of[t][j]) invoke(t, program_of[t][j], gap);
+    end
+  endtask
+
+  // Invocations of several threads in turn
+  task automatic run_interleaved(bit [3:0] threads, int iterations, int gap = 24);
+    int longest = 0;
+    for (int t = 0; t < 4; t++) if (threads[t] && program_of[t].size() > longest) longest = program_of[t].size();
+    for (int i = 0; i < iterations; i++) begin
+      for (int j = 0; j < longest; j++) begin
+        for (int t = 0; t < 4; t++) begin
+          if (threads[t] && j < program_of[t].size()) invoke(t, program_of[t][j], gap);
+          if (debug && threads[t] && j < program_of[t].size()) check_counters($sformatf("thread %0d call %0d", t, j));
+        end
+      end
+    end
+  endtask
+
+  function automatic int source1_of(int t, bit [41:0] line, longint after);
+    int count = 0;
+    foreach (seen_log[i]) begin
+      if (seen_log[i].cycle >= after && seen_log[i].thread == t && seen_log[i].line == line && seen_log[i].source == 1) count++;
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Test: registers and the AXI reset
+  // ==========================================================================
+
+  task automatic test_axi();
+    bit [31:0] data;
+    bit [1:0]  response;
+    bit [11:0] unmapped [5] = '{12'h020, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
+
+    // Reset values
+    expect_register(ADDR_CTRL,        32'h000000F1, "reset value of CTRL");
+    expect_register(ADDR_USEFUL_INIT, 32'h00000001, "reset value of USEFUL_INIT");
+    expect_register(ADDR_TRACK_AGE,   32'h00000040, "reset value of TRACK_AGE");
+    expect_register(ADDR_STATUS,      32'h00000000, "STATUS after the walk");
+    for (int t = 0; t < 4; t++) expect_register(ADDR_CTX0 + 12'(4 * t), 32'h0, "reset value of CTX");
+    for (int n = 0; n < 16; n++) expect_register(ADDR_COUNTERS + 12'(4 * n), 32'h0, "counter after reset");
+
+    // Read and write, unused bits read as zero
+    write_register(ADDR_CTRL, 32'hFFFFFFFF);
+    expect_register(ADDR_CTRL, 32'h000000F1, "CTRL after writing all ones");
+    write_register(ADDR_CTRL, 32'h00000000);
+    expect_register(ADDR_CTRL, 32'h00000000, "CTRL after writing zero");
+    write_register(ADDR_CTRL, 32'h000000A1);
+    expect_register(ADDR_CTRL, 32'h000000A1, "CTRL thread enables");
+    write_register(ADDR_USEFUL_INIT, 32'hFFFFFFFE);
+    expect_register(ADDR_USEFUL_INIT, 32'h00000002, "USEFUL_INIT");
+    write_register(ADDR_TRACK_AGE, 32'h12345AFF);
+    expect_register(ADDR_TRACK_AGE, 32'h000000FF, "TRACK_AGE");
+    for (int t = 0; t < 4; t++) write_register(ADDR_CTX0 + 12'(4 * t), 32'hABCDEF00 | (t * 17 + 3));
+    for (int t = 0; t < 4; t++) expect_register(ADDR_CTX0 + 12'(4 * t), 32'(t * 17 + 3), "CTX");
+
+    // Byte strobes
+    axi_write(ADDR_CTX0 + 8, 32'h000000EE, 4'b0000, response);
+    expect_register(ADDR_CTX0 + 8, 32'h00000025, "CTX2 after a write with no strobes");
+    axi_write(ADDR_CTX0 + 8, 32'h0000EEEE, 4'b1110, response);
+    expect_register(ADDR_CTX0 + 8, 32'h00000025, "CTX2 after a write to its upper bytes");
+    axi_write(ADDR_CTX0 + 8, 32'hEEEEEE5C, 4'b0001, response);
+    if (response !== OKAY) error("strobed write: response not OKAY");
+    expect_register(ADDR_CTX0 + 8, 32'h0000005C, "CTX2 after a write to byte 0");
+    axi_write(ADDR_TRACK_AGE, 32'h00000033, 4'b0010, response);
+    expect_register(ADDR_TRACK_AGE, 32'h000000FF, "TRACK_AGE after a write to byte 1");
+
+    // Read-only registers
+    axi_write(ADDR_STATUS, 32'hFFFFFFFF, 4'hF, response);
+    if (response !== OKAY) error($sformatf("write to STATUS: response %0d, expected OKAY", response));
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after a write");
+    axi_write(ADDR_COUNTERS, 32'h00001234, 4'hF, response);
+    if (response !== OKAY) error($sformatf("write to LOOKUPS: response %0d, expected OKAY", response));
+    expect_register(ADDR_COUNTERS, 32'h0, "LOOKUPS after a write");
+
+    // Address bits 1 and 0 are ignored
+    expect_register(ADDR_CTRL + 1, 32'h000000A1, "CTRL read at byte address 1");
+    axi_write(ADDR_CTX0 + 4 + 3, 32'h00000042, 4'hF, response);
+    expect_register(ADDR_CTX0 + 4, 32'h00000042, "CTX1 after a write at byte address 0x017");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, response);
+      if (response !== SLVERR) error($sformatf("read of unmapped %h: response %0d, expected SLVERR", unmapped[i], response));
+      axi_write(unmapped[i], 32'h1, 4'hF, response);
+      if (response !== SLVERR) error($sformatf("write to unmapped %h: response %0d, expected SLVERR", unmapped[i], response));
+    end
+
+    // Enables: a disabled thread and a disabled block make no lookups
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    for (int t = 0; t < 4; t++) write_register(ADDR_CTX0 + 12'(4 * t), 32'h0);
+    write_register(ADDR_USEFUL_INIT, 32'h1);
+    write_register(ADDR_CTRL, 32'hF1);
+    set_exact(1);
+    fdp_rate = 30;
+    build_program(0, 5, 11);
+    build_program(1, 5, 12);
+    run_interleaved(4'b0011, 2);
+
+    // The calls and commit records of a disabled thread are ignored
+    write_register(ADDR_CTRL, 32'h000000D1);
+    run_interleaved(4'b0011, 1);
+    write_register(ADDR_CTRL, 32'h000000F0);
+    run_interleaved(4'b0011, 1);
+    write_register(ADDR_CTRL, 32'h000000F1);
+    run_interleaved(4'b0011, 2);
+    check_counters("after the enable changes");
+
+    // Contexts: thread 1 trains and predicts under context 5
+    write_register(ADDR_CTX0 + 4, 32'h5);
+    run_program(1, 3);
+    check_counters("after context 5");
+
+    // A write left waiting for its response, then the AXI reset with
+    // transfers offered in its first cycle
+    axi_step();
+    s_axi_awvalid = 1;
+    s_axi_awaddr  = ADDR_CTX0 + 12;
+    s_axi_wvalid  = 1;
+    s_axi_wdata   = 32'h77;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 0;
+    fork
+      begin
+        predict(1, program_of[1][0].pc, target_of(program_of[1][0]));
+        tick(30);
+        commit_body(1, program_of[1][0], 24);
+      end
+      begin
+        bit address_now;
+        bit data_now;
+        repeat (12) begin
+          address_now = s_axi_awvalid && s_axi_awready === 1'b1;
+          data_now    = s_axi_wvalid && s_axi_wready === 1'b1;
+          axi_step();
+          if (address_now) s_axi_awvalid = 0;
+          if (data_now) s_axi_wvalid = 0;
+        end
+        if (s_axi_bvalid !== 1'b1) error("write response not offered while BREADY is low");
+        s_axi_awvalid = 0;
+        s_axi_wvalid  = 0;
+        axi_rst_n     = 0;
+        wait (axi_in_reset);
+        axi_step();
+        s_axi_arvalid = 1;
+        s_axi_araddr  = ADDR_CTRL;
+        s_axi_awvalid = 1;
+        s_axi_awaddr  = ADDR_CTX0;
+        s_axi_wvalid  = 1;
+        s_axi_wdata   = 32'h99;
+        s_axi_rready  = 1;
+        s_axi_bready  = 1;
+        if (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1) begin
+          error("AXI transfer accepted in the first cycle of the axi_clk reset");
+        end
+        axi_step();
+        s_axi_arvalid = 0;
+        s_axi_awvalid = 0;
+        s_axi_wvalid  = 0;
+        s_axi_rready  = 0;
+        repeat (3) axi_step();
+        axi_rst_n = 1;
+        wait (!axi_in_reset);
+        repeat (6) begin
+          axi_step();
+          if (s_axi_bvalid === 1'b1) error("write response of a transfer abandoned by the axi_clk reset");
+          if (s_axi_rvalid === 1'b1) error("read data of a transfer offered in reset");
+        end
+        s_axi_bready = 0;
+      end
+    join
+
+    // Access in the first cycle after the AXI reset ends
+    wait (axi_reset_end > 0);
+    expect_register(ADDR_CTX0 + 4, 32'h0, "CTX1 read in the first cycle after the axi_clk reset");
+    expect_register(ADDR_CTX0 + 12, 32'h0, "CTX3 after the abandoned write");
+    expect_register(ADDR_TRACK_AGE, 32'h40, "TRACK_AGE after the axi_clk reset");
+    if (axi_reset_end - axi_reset_start < 4) error("axi_clk reset too short to be seen");
+
+    // The clk domain continues with the reset values
+    run_program(1, 2);
+    check_counters("after the axi_clk reset");
+  endtask
+
+  // ==========================================================================
+  // Test: clk reset in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset();
+    bit [31:0] data;
+    bit [1:0]  response;
+    longint    released;
+    longint    start;
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(1);
+    fdp_rate = 40;
+    build_program(0, 6, 21);
+    run_program(0, 2);
+    check_counters("before the clk reset");
+
+    // Calls in flight and fetch-directed traffic when the reset comes
+    for (int j = 0; j < 3; j++) begin
+      predict(0, program_of[0][j].pc, target_of(program_of[0][j]));
+      tick(3);
+    end
+    tick(6);
+    fdp_force = 1;
+    rst_n <= 0;
+    wait (clk_in_reset);
+    predict(0, program_of[0][3].pc, target_of(program_of[0][3]));
+    commit(0, KIND_CALL, program_of[0][0].pc, target_of(program_of[0][0]));
+    fork
+      begin
+        axi_read(ADDR_COUNTERS, data, response);
+        if (response !== SLVERR) error($sformatf("counter read in clk reset: response %0d, expected SLVERR", response));
+        axi_write(ADDR_COUNTERS + 4, 32'h0, 4'hF, response);
+        if (response !== SLVERR) error($sformatf("counter write in clk reset: response %0d, expected SLVERR", response));
+        axi_read(ADDR_STATUS, data, response);
+        if (response !== OKAY || data[1] !== 1'b1) error($sformatf("STATUS in clk reset = %h, response %0d", data, response));
+        expect_register(ADDR_CTRL, 32'hF1, "CTRL in clk reset");
+      end
+      tick(20);
+    join
+    set_exact(1);
+    rst_n <= 1;
+    wait (!clk_in_reset);
+    released = cycle;
+
+    // First cycle after the reset: a request is offered and must be taken
+    tick(1);
+    #2ps;
+    if (fdp_req_valid !== 1'b1) error("bench: no request offered in the first cycle after the clk reset");
+    if (fdp_req_ready !== 1'b1) error("fdp_req_ready low in the first cycle after the clk reset with an empty queue");
+    fdp_force = 0;
+
+    // Initialization walk, with calls and commits during it
+    axi_read(ADDR_STATUS, data, response);
+    if (data[0] !== 1'b1) error($sformatf("STATUS.INIT_BUSY low at the start of the walk (STATUS %h)", data));
+    tick(30);
+    for (int j = 0; j < 3; j++) begin
+      commit_body(0, program_of[0][j], 8);
+    end
+    predict(0, program_of[0][3].pc, target_of(program_of[0][3]));
+    tick(4);
+    while (cycle < released + WALK_CYCLES - 30) tick(1);
+    axi_read(ADDR_STATUS, data, response);
+    if (data[0] !== 1'b1) error($sformatf("STATUS.INIT_BUSY low %0d cycles into the walk", cycle - released));
+    while (cycle < released + WALK_CYCLES + 30) tick(1);
+    axi_read(ADDR_STATUS, data, response);
+    if (data[0] !== 1'b0) error($sformatf("STATUS.INIT_BUSY high %0d cycles after the clk reset", cycle - released));
+    tick(4);
+    model.in_walk = 0;
+    commit_body(0, program_of[0][3], 24);
+    check_counters("after the clk reset and walk");
+
+    // Prefetching resumes once trained again
+    start = cycle;
+    for (int j = 4; j < 6; j++) invoke(0, program_of[0][j]);
+    run_program(0, 3);
+    tick(60);
+    check_drained(0);
+    if (source1_by_thread[0] == 0) error("no call-target request after the clk reset");
+    check_counters("after retraining");
+
+    // A second reset with a counter read in its first cycles
+    fork
+      begin
+        rst_n <= 0;
+        wait (clk_in_reset);
+        tick(24);
+        rst_n <= 1;
+      end
+      begin
+        wait (clk_in_reset);
+        axi_read(ADDR_COUNTERS + 8, data, response);
+        if (response !== SLVERR) error($sformatf("counter read in the second clk reset: response %0d", response));
+      end
+    join
+    wait (!clk_in_reset);
+    tick(2);
+    wait_walk();
+    check_counters("after the second clk reset");
+  endtask
+
+  // ==========================================================================
+  // Test: predictions at distance 2 with line vectors
+  // ==========================================================================
+
+  task automatic test_predict();
+    longint requests_before;
+    int     other;
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(1);
+    fdp_rate = 25;
+    build_program(0, 7, 31, 5);
+    build_program(1, 5, 32, 3);
+    run_interleaved(4'b0011, 3);
+    requests_before = source1_count;
+    if (requests_before < 8) error($sformatf("only %0d call-target requests in the trained loops", requests_before));
+    check_counters("after two threads");
+
+    flush_trackers();
+    run_interleaved(4'b0011, 1);
+    check_counters("after fresh predictions");
+
+    // Another thread runs thread 0's calls under context 3
+    other = (model.threads > 2) ? 2 : 1;
+    write_register(ADDR_CTX0 + 12'(4 * other), 32'h3);
+    program_of[other] = program_of[0];
+    run_interleaved(4'b0001 | (4'b0001 << other), 2);
+    flush_trackers();
+    run_interleaved(4'b0001 | (4'b0001 << other), 1);
+    check_drained(0);
+    check_counters("after a second context");
+  endtask
+
+  // ==========================================================================
+  // Test: history repair
+  // ==========================================================================
+
+  task automatic test_repair();
+    call_t  wrong;
+    call_t  stray;
+    longint start;
+    longint predicted;
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(1);
+    fdp_rate = 20;
+    build_program(0, 8, 41);
+    run_program(0, 2);
+
+    // Wrong indirect target at the site of call 1, wrong-path call 2,
+    // then the correct path predicted before anything commits
+    wrong      = program_of[0][1];
+    wrong.line = wrong.line + 42'h100;
+    stray      = make_call(0, 99, 41);
+    predict(0, program_of[0][0].pc, target_of(program_of[0][0]));
+    tick(24);
+    predict(0, wrong.pc, target_of(wrong));
+    tick(24);
+    predict(0, stray.pc, target_of(stray));
+    tick(24);
+    for (int j = 1; j <= 3; j++) begin
+      predict(0, program_of[0][j].pc, target_of(program_of[0][j]));
+      tick(24);
+    end
+    for (int j = 0; j <= 3; j++) commit_body(0, program_of[0][j], 24);
+    for (int j = 4; j < 8; j++) invoke(0, program_of[0][j]);
+    run_program(0, 2);
+    check_counters("after a wrong indirect target");
+
+    // A committed call that was never predicted
+    predict(0, program_of[0][0].pc, target_of(program_of[0][0]));
+    tick(24);
+    predict(0, program_of[0][1].pc, target_of(program_of[0][1]));
+    tick(24);
+    commit_body(0, program_of[0][0], 24);
+    commit_body(0, make_call(0, 98, 41), 24);
+    commit_body(0, program_of[0][1], 24);
+    for (int j = 2; j < 8; j++) invoke(0, program_of[0][j]);
+    run_program(0, 2);
+    check_counters("after a call never predicted");
+
+    // More wrong-path calls than the in-flight queue holds
+    for (int j = 0; j < 20; j++) begin
+      call_t noise = make_call(0, 200 + j, 41);
+      predict(0, noise.pc, target_of(noise));
+      tick(4);
+    end
+    tick(30);
+    run_program(0, 2);
+    flush_trackers();
+    start = cycle;
+    predicted = source1_by_thread[0];
+    run_program(0, 1);
+    tick(60);
+    check_drained(0);
+    if (source1_by_thread[0] - predicted < 4) begin
+      error($sformatf("only %0d call-target requests in the loop after the wrong path", source1_by_thread[0] - predicted));
+    end
+    check_counters("after a long wrong path");
+
+    // A repair while calls keep coming, eight in flight and a commit every
+    // other cycle: the replay must end and the lookups go on
+    set_exact(0);
+    for (int j = 0; j < 20; j++) begin
+      call_t noise = make_call(0, 400 + j, 41);
+      predict(0, noise.pc, target_of(noise));
+      tick(2);
+    end
+    for (int j = 0; j < 8; j++) begin
+      predict(0, program_of[0][j].pc, target_of(program_of[0][j]));
+      tick(4);
+    end
+    fork
+      begin
+        for (int j = 8; j < 168; j++) begin
+          predict(0, program_of[0][j % 8].pc, target_of(program_of[0][j % 8]));
+          tick(1);
+          commit(0, KIND_CALL, program_of[0][(j - 8) % 8].pc, target_of(program_of[0][(j - 8) % 8]));
+          tick(1);
+        end
+      end
+      begin
+        bit [31:0] first [2];
+        bit [31:0] last [2];
+        tick(40);
+        read_counter(LOOKUPS, first[0]);
+        read_counter(LOOKUP_DROPS, first[1]);
+        tick(200);
+        read_counter(LOOKUPS, last[0]);
+        read_counter(LOOKUP_DROPS, last[1]);
+        if ((last[0] + last[1]) - (first[0] + first[1]) < 60) begin
+          error($sformatf("only %0d lookups in %0d cycles of calls after a repair: the replay does not end",
+                          (last[0] + last[1]) - (first[0] + first[1]), 200));
+        end
+      end
+    join
+
+    // The same with two threads, each with a call predicted and a call
+    // committed every other cycle
+    build_program(1, 8, 42);
+    tick(100);
+    for (int j = 0; j < 40; j++) begin
+      call_t noise = make_call(j % 2, 500 + j, 41);
+      predict(j % 2, noise.pc, target_of(noise));
+      tick(1);
+    end
+    fork
+      begin
+        for (int j = 0; j < 400; j++) begin
+          int t = j % 2;
+          int n = j / 2;
+          predict(t, program_of[t][n % 8].pc, target_of(program_of[t][n % 8]));
+          if (n >= 8) commit(t, KIND_CALL, program_of[t][(n - 8) % 8].pc, target_of(program_of[t][(n - 8) % 8]));
+          else commit(t, KIND_LINE, 0, 48'h0);
+          tick(1);
+        end
+      end
+      begin
+        bit [31:0] first [2];
+        bit [31:0] last [2];
+        tick(100);
+        read_counter(LOOKUPS, first[0]);
+        read_counter(LOOKUP_DROPS, first[1]);
+        tick(200);
+        read_counter(LOOKUPS, last[0]);
+        read_counter(LOOKUP_DROPS, last[1]);
+        if ((last[0] + last[1]) - (first[0] + first[1]) < 120) begin
+          error($sformatf("only %0d lookups in 200 cycles of calls on two threads after a repair: the replay does not end",
+                          (last[0] + last[1]) - (first[0] + first[1])));
+        end
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Test: changed and alternating targets
+  // ==========================================================================
+
+  task automatic test_retarget();
+    call_t  moved;
+    call_t  target_b;
+    call_t  path_y [5];
+    call_t  path_z [5];
+    call_t  common [5];
+    call_t  final_a;
+    call_t  final_b;
+    longint start;
+    int     a_seen;
+    int     b_seen;
+    bit [31:0] lengthened;
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(1);
+    fdp_rate = 20;
+
+    // A context whose target changes: the call at position 4 now goes to the
+    // function that position 5 called, and position 5 goes elsewhere
+    build_program(0, 6, 51);
+    run_program(0, 2);
+    moved      = program_of[0][5];
+    moved.pc   = program_of[0][4].pc;
+    target_b   = program_of[0][5];
+    target_b.line = target_b.line + 42'h40;
+    program_of[0][4] = moved;
+    program_of[0][5] = target_b;
+    run_program(0, 3);
+    flush_trackers();
+    start = cycle;
+    run_program(0, 1);
+    tick(60);
+    check_drained(0);
+    if (source1_of(0, target_b.line, start) != 1) error("changed target not predicted exactly once in the last loop");
+    check_counters("after a changed target");
+
+    // One context alternating between two targets
+    for (int j = 0; j < 5; j++) begin
+      path_y[j] = make_call(1, 10 + j, 52);
+      path_z[j] = make_call(1, 20 + j, 52);
+      common[j] = make_call(1, 30 + j, 52);
+    end
+    final_a = make_call(1, 40, 52);
+    final_b = make_call(1, 41, 52);
+    final_b.pc = final_a.pc;
+    a_seen = 0;
+    b_seen = 0;
+    for (int round = 0; round < 8; round++) begin
+      flush_trackers();
+      if (round == 6) start = cycle;
+      for (int j = 0; j < 4; j++) invoke(1, (round % 2 == 0) ? path_y[j] : path_z[j]);
+      for (int j = 0; j < 5; j++) invoke(1, common[j]);
+      invoke(1, (round % 2 == 0) ? final_a : final_b);
+    end
+    tick(60);
+    check_drained(0);
+    a_seen = source1_of(1, final_a.line, start);
+    b_seen = source1_of(1, final_b.line, start);
+    if (a_seen == 0 || b_seen == 0) error($sformatf("alternating targets: A requested %0d, B %0d times in the last rounds", a_seen, b_seen));
+    read_counter(LENGTHENED, lengthened);
+    if (lengthened == 0) error("alternating targets never allocated a longer signature");
+    check_counters("after alternating targets");
+  endtask
+
+  // ==========================================================================
+  // Test: useful bits and age-out
+  // ==========================================================================
+
+  task automatic test_useful();
+    bit [7:0]  sets [4];
+    bit [17:0] tags [4];
+    bit [7:0]  hot_set;
+    bit [17:0] hot_tag;
+    int        hot_way;
+    call_t     hot_call;
+    call_t     stream;
+    longint    start;
+    int        attempts;
+    int        other;
+    bit [31:0] value;
+    write_register(ADDR_TRACK_AGE, 32'd16);
+    set_exact(1);
+    fdp_rate = 0;
+
+    // Hot loop, used often enough to saturate its useful bits
+    build_program(0, 6, 61);
+    run_program(0, 4);
+    tick(400);
+
+    // The entry trained after call 0 of the loop predicts call 2
+    hot_call = program_of[0][2];
+    hot_way  = -1;
+    for (int w = 0; w < 6 && hot_way < 0; w++) begin
+      for (int s = 0; s < 256 && hot_way < 0; s++) begin
+        bit [31:0] word = model.sig_table[0][s][w];
+        if (word[31] && {model.tgt_table[word[12:6]][word[5:2]][62:28], word[12:6]} == hot_call.line
+            && word[1:0] == 3) begin
+          hot_set = s;
+          hot_way = w;
+          hot_tag = word[30:13];
+        end
+      end
+    end
+    if (hot_way < 0) begin
+      error("bench: no saturated hot entry in the model");
+      return;
+    end
+    if (model.sig_table[0][hot_set][hot_way][1:0] != 3) begin
+      error($sformatf("bench: hot entry useful bits %0d in the model, expected 3",
+                      model.sig_table[0][hot_set][hot_way][1:0]));
+    end
+
+    // Thread 1 allocates a stream of new signatures in the hot set
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    for (int j = 0; j < 36; j++) begin
+      attempts = 0;
+      do begin
+        bit [15:0] saved [$];
+        stream = make_call(1, 1000 * j + attempts, 62, 2);
+        stream.ret = 0;
+        saved = model.spec_history[1];
+        saved.push_front(element_of(stream.pc, target_of(stream)));
+        signature_of(saved, 0, sets, tags);
+        attempts++;
+      end while (sets[0] != hot_set && attempts < 5000);
+      invoke(1, stream);
+    end
+    if (model.sig_table[0][hot_set][hot_way][30:13] != hot_tag) error("bench: hot entry replaced in the model");
+    start = cycle;
+    run_program(0, 2);
+    tick(60);
+    check_drained(0);
+    if (source1_of(0, hot_call.line, start) == 0) error("hot entry lost to a stream of allocations");
+    check_counters("after the allocation stream");
+
+    // A prediction that ages out unused asks for a longer signature
+    other = (model.threads > 2) ? 2 : 1;
+    build_program(other, 6, 63);
+    run_program(other, 1);
+    predict(other, program_of[other][0].pc, target_of(program_of[other][0]));
+    tick(24);
+    write_register(ADDR_TRACK_AGE, 32'd2);
+    tick(200);
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    read_counter(AGED_UNUSED, value);
+    commit_body(other, program_of[other][0], 24);
+    invoke(other, program_of[other][1]);
+    program_of[other][2].line = program_of[other][2].line + 42'h80;
+    invoke(other, program_of[other][2]);
+    if (model.counter[LENGTHENED] == 0) error("bench: the model allocated no longer signature after the age-out");
+    for (int j = 3; j < 6; j++) invoke(other, program_of[other][j]);
+    run_program(other, 2);
+    tick(60);
+    check_drained(0);
+    check_counters("after an unused age-out");
+  endtask
+
+  // ==========================================================================
+  // Test: a vector write-back never restores a replaced target
+  // ==========================================================================
+
+  function automatic call_t call_in_set(int t, int index, bit [6:0] set);
+    call_t call = make_call(t, index, 71, 3);
+    call.line[6:0] = set;
+    call.ret = 0;
+    return call;
+  endfunction
+
+  task automatic test_writeback();
+    bit [6:0] set = 7'h2A;
+    call_t    prefix0 [6];
+    call_t    prefix1 [6];
+    call_t    thread1 [$];
+    call_t    call_a;
+    int       way_a;
+    longint   start;
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    write_register(ADDR_CTX0 + 4, 32'h1);
+    set_exact(1);
+    fdp_rate = 20;
+
+    for (int j = 0; j < 6; j++) begin
+      prefix0[j] = make_call(0, 500 + j, 71, 0);
+      prefix0[j].ret = 0;
+      prefix1[j] = make_call(1, 500 + j, 71, 0);
+      prefix1[j].ret = 0;
+    end
+    call_a     = call_in_set(0, 1, set);
+    call_a.body = 16'b0000_0000_0001_0101;
+
+    // Thread 1: X and Y in the set, two writes elsewhere
+    for (int j = 0; j < 6; j++) thread1.push_back(prefix1[j]);
+    thread1.push_back(call_in_set(1, 10, set));
+    thread1.push_back(call_in_set(1, 11, set));
+    thread1.push_back(make_call(1, 12, 71, 0));
+    thread1.push_back(make_call(1, 13, 71, 0));
+    thread1[8].ret = 0;
+    thread1[9].ret = 0;
+    foreach (thread1[j]) invoke(1, thread1[j]);
+
+    // Thread 0 calls A and stays in it
+    for (int j = 0; j < 6; j++) invoke(0, prefix0[j]);
+    predict(0, call_a.pc, target_of(call_a));
+    tick(24);
+    commit(0, KIND_CALL, call_a.pc, target_of(call_a));
+    tick(24);
+    for (int k = 1; k <= 16; k++) if (call_a.body[k - 1]) commit(0, KIND_LINE, 0, {call_a.line + 42'(k), 6'b0});
+    tick(8);
+    way_a = model.target_way(call_a.line);
+
+    // Thread 1 fills the set, then B takes the oldest way, which holds A
+    for (int j = 0; j < 14; j++) begin
+      call_t call = call_in_set(1, 20 + j, set);
+      thread1.push_back(call);
+      invoke(1, call);
+    end
+    if (model.target_way(call_a.line) >= 0 || way_a < 0
+        || model.target_way(thread1[thread1.size() - 1].line) != way_a) begin
+      error($sformatf("bench: the model did not place B in A's way %0d", way_a));
+    end
+
+    // The return of A finds its entry stale
+    commit(0, KIND_RETURN, call_a.pc + 4, call_a.pc + 4);
+    tick(40);
+
+    // Both threads run again: B predicted for thread 1, nothing for A
+    start = cycle;
+    foreach (thread1[j]) invoke(1, thread1[j]);
+    for (int j = 0; j < 6; j++) invoke(0, prefix0[j]);
+    invoke(0, call_a);
+    tick(60);
+    check_drained(0);
+    if (source1_of(1, thread1[thread1.size() - 1].line, start) == 0) error("target B lost to the write-back of A");
+    if (source1_of(0, call_a.line, start) != 0) error("replaced target A predicted again");
+    check_counters("after the write-back");
+  endtask
+
+  // ==========================================================================
+  // Test: L1I held not ready
+  // ==========================================================================
+
+  task automatic test_stall();
+    bit [41:0] candidates [4][$];
+    bit [15:0] vectors    [4][$];
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [31:0] repeats_before;
+    bit [31:0] repeats_after;
+    int        taken [4];
+    int        candidate_count;
+    int        taken_count;
+    longint    start;
+    longint    stall_start;
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(1);
+    fdp_rate = 30;
+    for (int t = 0; t < model.threads; t++) build_program(t, 6, 81 + t, 8);
+    run_interleaved(4'b1111 >> (4 - model.threads), 2, 16);
+    tick(60);
+    check_drained(0);
+
+    // Predictions while the L1I takes nothing for 1,000 cycles
+    flush_trackers();
+    set_exact(0);
+    read_counter(EXPANSION_DROPS, drops_before);
+    l1i_ready_rate = 0;
+    stall_start    = cycle;
+    log_requests   = 1;
+    seen_log.delete();
+    lookup_log.delete();
+    lookup_thread.delete();
+    for (int j = 0; j < 6; j++) begin
+      for (int t = 0; t < model.threads; t++) begin
+        predict(t, program_of[t][j].pc, target_of(program_of[t][j]));
+        tick(30);
+      end
+    end
+    tick(20);
+    foreach (lookup_log[i]) begin
+      if (lookup_log[i].found && !lookup_log[i].repeated) begin
+        candidates[lookup_thread[i]].push_back(lookup_log[i].line);
+        vectors[lookup_thread[i]].push_back(lookup_log[i].vector);
+      end
+    end
+    while (cycle < stall_start + 1000) tick(1);
+    if (seen_log.size() != 0) error("requests taken while the L1I was not ready");
+    start = cycle;
+    l1i_ready_rate = 100;
+    tick(300);
+    read_counter(EXPANSION_DROPS, drops_after);
+
+    // Every target entered in the tracker was requested with its vector
+    candidate_count = 0;
+    taken_count     = 0;
+    for (int t = 0; t < model.threads; t++) begin
+      taken[t] = 0;
+      foreach (candidates[t][i]) begin
+        int count = source1_of(t, candidates[t][i], start);
+        candidate_count++;
+        if (count > 1) error($sformatf("thread %0d target %h requested %0d times", t, candidates[t][i], count));
+        if (count > 0) begin
+          taken[t]++;
+          for (int k = 1; k <= 16; k++) begin
+            if (vectors[t][i][k - 1]) begin
+              bit found = 0;
+              foreach (seen_log[n]) begin
+                if (seen_log[n].thread == t && seen_log[n].source == 2 && seen_log[n].line == candidates[t][i] + 42'(k)) found = 1;
+              end
+              if (!found) error($sformatf("thread %0d target %h: vector line +%0d not requested", t, candidates[t][i], k));
+            end
+          end
+        end
+      end
+      taken_count += taken[t];
+      if (candidates[t].size() >= 2 && taken[t] < 2) error($sformatf("thread %0d: only %0d targets kept with two expansions", t, taken[t]));
+    end
+    if (drops_after - drops_before != candidate_count - taken_count) begin
+      error($sformatf("EXPANSION_DROPS rose by %0d, expected %0d targets dropped of %0d",
+                      drops_after - drops_before, candidate_count - taken_count, candidate_count));
+    end
+
+    // Dropped targets were never tracked, so they are requested now, and the
+    // requested ones are suppressed as repeats
+    read_counter(REPEATS, repeats_before);
+    start = cycle;
+    for (int j = 0; j < 6; j++) begin
+      for (int t = 0; t < model.threads; t++) begin
+        predict(t, program_of[t][j].pc, target_of(program_of[t][j]));
+        tick(30);
+      end
+    end
+    tick(60);
+    read_counter(REPEATS, repeats_after);
+    for (int t = 0; t < model.threads; t++) begin
+      foreach (candidates[t][i]) begin
+        int was_seen = 0;
+        foreach (seen_log[n]) begin
+          if (seen_log[n].cycle < start && seen_log[n].thread == t && seen_log[n].source == 1
+              && seen_log[n].line == candidates[t][i]) was_seen = 1;
+        end
+        if (was_seen && source1_of(t, candidates[t][i], start) != 0) begin
+          error($sformatf("thread %0d target %h requested again while tracked", t, candidates[t][i]));
+        end
+        if (!was_seen && source1_of(t, candidates[t][i], start) != 1) begin
+          error($sformatf("thread %0d target %h dropped at the stall and not requested after it", t, candidates[t][i]));
+        end
+      end
+    end
+    if (repeats_after - repeats_before != taken_count) begin
+      error($sformatf("REPEATS rose by %0d, expected %0d", repeats_after - repeats_before, taken_count));
+    end
+    fdp_rate = 0;
+    tick(40);
+    if (fdp_outstanding.size() != 0) error($sformatf("%0d fetch-directed requests lost after the stall", fdp_outstanding.size()));
+  endtask
+
+  // ==========================================================================
+  // Test: random traffic with invariant checks
+  // ==========================================================================
+
+  task automatic test_random();
+    int     position [4] = '{0, 0, 0, 0};
+    longint predicted_calls = 0;
+    longint committed_calls = 0;
+    longint returns = 0;
+    bit [31:0] value [16];
+    longint    start_fdp;
+    write_register(ADDR_TRACK_AGE, 32'd24);
+    for (int t = 0; t < 4; t++) write_register(ADDR_CTX0 + 12'(4 * t), 32'(t % 2));
+    set_exact(0);
+    fdp_rate = 40;
+    l1i_ready_rate = 85;
+    for (int t = 0; t < 4; t++) build_program(t, 5 + t * 2, 90 + t, 1 + t * 3);
+
+    for (int step = 0; step < 1200; step++) begin
+      int t      = $urandom % 4;
+      int choice = $urandom % 100;
+      call_t call;
+      position[t] = ($urandom % 8 == 0) ? $urandom % program_of[t].size() : (position[t] + 1) % program_of[t].size();
+      call = program_of[t][position[t]];
+      if (choice < 10) begin
+        call_t noise = make_call(t, 300 + $urandom % 50, 99, 2);
+        predict(t, noise.pc, target_of(noise));
+        predicted_calls++;
+      end else if (choice < 14) begin
+        commit(t, KIND_CALL, call.pc + 8, target_of(call));
+        committed_calls++;
+        note_call_commit(t, target_of(call));
+      end else if (choice < 16) begin
+        commit(t, 2'd3, call.pc, target_of(call));
+      end else begin
+        predict(t, call.pc, target_of(call));
+        predicted_calls++;
+        tick($urandom % 4);
+        commit(t, KIND_CALL, call.pc, target_of(call));
+        committed_calls++;
+        for (int k = 1; k <= 16; k++) if (call.body[k - 1]) commit(t, KIND_LINE, 0, {call.line + 42'(k), 6'b0});
+        if ($urandom % 4 != 0) begin
+          commit(t, KIND_RETURN, 0, 0);
+          returns++;
+        end
+      end
+      if (step % 300 == 299) begin
+        bit [31:0] data;
+        bit [1:0]  response;
+        axi_read(ADDR_COUNTERS + 12'(4 * ($urandom % 16)), data, response);
+        if (response !== OKAY) error("counter read in traffic not OKAY");
+      end
+      tick(1 + $urandom % 6);
+    end
+
+    // Settle and check the counters against the port traffic
+    fdp_rate = 0;
+    l1i_ready_rate = 100;
+    tick(400);
+    if (fdp_outstanding.size() != 0) error($sformatf("%0d fetch-directed requests never sent", fdp_outstanding.size()));
+    for (int n = 0; n < 16; n++) read_counter(n, value[n]);
+    if (value[CALL_REQUESTS] != 32'(call_seen_count)) error($sformatf("CALL_REQUESTS %0d, seen %0d", value[CALL_REQUESTS], call_seen_count));
+    if (value[FDP_REQUESTS] != 32'(fdp_seen_count)) error($sformatf("FDP_REQUESTS %0d, seen %0d", value[FDP_REQUESTS], fdp_seen_count));
+    if (value[TARGET_HITS] - value[REPEATS] - value[EXPANSION_DROPS] != 32'(source1_count)) begin
+      error($sformatf("TARGET_HITS %0d - REPEATS %0d - EXPANSION_DROPS %0d differs from %0d target requests",
+                      value[TARGET_HITS], value[REPEATS], value[EXPANSION_DROPS], source1_count));
+    end
+    if (value[LOOKUPS] + value[LOOKUP_DROPS] > 32'(predicted_calls)) error("more lookups than predicted calls");
+    if (value[SIG_HITS] > value[LOOKUPS] || value[TARGET_HITS] > value[SIG_HITS]) error("hit counters exceed lookups");
+    if (value[TRAININGS] + value[TRAIN_DROPS_WAYS] > 32'(committed_calls)) error("more trainings than committed calls");
+    if (value[LENGTHENED] > value[TRAININGS]) error("LENGTHENED exceeds TRAININGS");
+    if (value[USED] > 32'(source1_count) || value[AGED_UNUSED] > 32'(source1_count)) error("USED or AGED_UNUSED exceeds tracked targets");
+    if (value[REPAIRS] > 32'(committed_calls)) error("REPAIRS exceeds committed calls");
+    if (value[WRITES] > value[TRAININGS] + 32'(returns) + 32'(source1_count)) error("WRITES exceeds trainings, returns and tracked targets");
+    if (value[LOOKUPS] == 0 || source1_count == 0) error("random traffic made no lookups or no call-target requests");
+    $display("random: %0d predicted, %0d committed, %0d lookups, %0d target requests, %0d fetch-directed",
+             predicted_calls, committed_calls, value[LOOKUPS], source1_count, fdp_seen_count);
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload and its figures
+  // ==========================================================================
+
+  // Counters LOOKUPS and WRITES at one instant: WRITES is read on both sides
+  // of LOOKUPS and the triple is repeated until no write fell between them
+  task automatic sample_slots(output longint lookups, output longint writes, output longint taken);
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] middle;
+    longint    ignore;
+    bit [1:0]  response;
+    int        tries = 0;
+    do begin
+      axi_read_timed(ADDR_COUNTERS + 4 * WRITES, first, response, ignore);
+      axi_read_timed(ADDR_COUNTERS + 4 * LOOKUPS, middle, response, taken);
+      axi_read_timed(ADDR_COUNTERS + 4 * WRITES, second, response, ignore);
+      tries++;
+    end while (first != second && tries < 12);
+    if (first != second) error("table writes never paused for the counter sample");
+    lookups = middle;
+    writes  = first;
+  endtask
+
+  // Quiet window: calls of the last thread, which never commits, miss and
+  // keep the slot busy with lookups, while the commit records name lines
+  // only, so that the writes drain and no repair follows
+  task automatic quiet_window(int length, int salt, int workers);
+    for (int i = 0; i < length; i++) begin
+      bit [47:0] pc   = hash48(salt, i, 1);
+      bit [47:0] goal = hash48(salt, i, 2);
+      predict(model.threads - 1, {pc[47:2], 2'b00}, {goal[47:6], 6'b0});
+      commit(i % workers, KIND_LINE, 0, 48'h0);
+    end
+  endtask
+
+  call_t workload_functions [4][$];
+
+  // One site in four calls one of two functions in alternate passes, so
+  // that about one committed call in four needs training
+  function automatic call_t workload_call(int t, int position);
+    call_t call = workload_functions[t][position % 24];
+    if (position % 4 == 3 && (position / 24) % 2 == 1) call.line = call.line + 42'h200;
+    return call;
+  endfunction
+
+  task automatic test_workload();
+    int        lag = 8;
+    int        workers;
+    int        position_predict [4];
+    int        position_commit  [4];
+    longint    lookups_start, writes_start, taken_start;
+    longint    lookups_end, writes_end, taken_end;
+    bit [31:0] drops_lookup [2];
+    bit [31:0] drops_queue [2];
+    bit [31:0] drops_ways [2];
+    longint    window;
+    longint    busy;
+    longint    lost_lines;
+    longint    both;
+    longint    latency;
+    int        latency_samples;
+    int        latency_max;
+    int        used [];
+    int        available [];
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(0);
+    workers = model.threads - 1;
+    lag     = (24 / workers > 14) ? 14 : ((24 / workers < 8) ? 8 : 24 / workers);
+    $display("note: threads 0 to %0d carry the workload, thread %0d the calls of the quiet windows", workers - 1, workers);
+
+    // Functions with long bodies
+    for (int t = 0; t < 4; t++) begin
+      for (int j = 0; j < 24; j++) workload_functions[t].push_back(make_call(t, j, 111, 10));
+    end
+
+    // Warm-up trains targets and line vectors, the threads side by side
+    fdp_rate = 50;
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      for (int j = 0; j < 24; j++) begin
+        for (int t = 0; t < workers; t++) predict(t, workload_functions[t][j].pc, target_of(workload_functions[t][j]));
+        tick(12);
+        for (int t = 0; t < workers; t++) begin
+          call_t call = workload_functions[t][j];
+          commit(t, KIND_CALL, call.pc, target_of(call));
+          note_call_commit(t, target_of(call));
+          for (int k = 1; k <= 16; k++) if (call.body[k - 1]) commit(t, KIND_LINE, 0, {call.line + 42'(k), 6'b0});
+          commit(t, KIND_RETURN, 0, 0);
+        end
+        tick(4 * 13);
+      end
+    end
+    tick(100);
+
+    // Latency of a call that meets no contention
+    fdp_rate = 0;
+    write_register(ADDR_TRACK_AGE, 32'd1);
+    tick(200);
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    tick(40);
+    log_requests = 1;
+    latency_samples = 0;
+    latency_max     = 0;
+    for (int j = 0; j < 12; j++) begin
+      longint called;
+      int     first_seen = seen_log.size();
+      predict(0, workload_functions[0][j].pc, target_of(workload_functions[0][j]));
+      tick(1);
+      called = call_cycle[call_cycle.size() - 1];
+      tick(40);
+      for (int i = first_seen; i < seen_log.size(); i++) begin
+        if (seen_log[i].source == 1) begin
+          latency = seen_log[i].cycle - called;
+          latency_samples++;
+          if (latency > latency_max) latency_max = latency;
+          break;
+        end
+      end
+    end
+    if (latency_samples < 4) error($sformatf("only %0d uncontended calls produced a request", latency_samples));
+    log_requests = 0;
+    seen_log.delete();
+    for (int j = 0; j < 12; j++) commit(0, KIND_CALL, workload_functions[0][j].pc, target_of(workload_functions[0][j]));
+    tick(40);
+
+    // Sustained traffic: a call predicted and a call committed every cycle
+    fdp_rate       = 100;
+    l1i_ready_rate = 100;
+    for (int t = 0; t < 4; t++) begin
+      position_predict[t] = 12;
+      position_commit[t]  = 12;
+    end
+    fork
+      begin
+        for (int i = 0; i < 9000; i++) begin
+          int t = i % workers;
+          call_t call = workload_call(t, position_predict[t]);
+          predict(t, call.pc, target_of(call));
+          position_predict[t]++;
+          if (position_predict[t] - position_commit[t] > lag) begin
+            call = workload_call(t, position_commit[t]);
+            commit(t, KIND_CALL, call.pc, target_of(call));
+            note_call_commit(t, target_of(call));
+            position_commit[t]++;
+          end else begin
+            commit(t, KIND_LINE, 0, 0);
+          end
+          if (i == 1500 || i == 7500) quiet_window(64, i, workers);
+          while (bp_queue.size() > 2) tick(1);
+        end
+      end
+      begin
+        while (bp_queue.size() < 40) tick(1);
+        wait (position_predict[0] > 1500 / workers);
+        tick(40);
+        sample_slots(lookups_start, writes_start, taken_start);
+        read_counter(LOOKUP_DROPS, drops_lookup[0]);
+        read_counter(TRAIN_DROPS_QUEUE, drops_queue[0]);
+        read_counter(TRAIN_DROPS_WAYS, drops_ways[0]);
+        log_requests = 1;
+        wait (position_predict[0] > 7500 / workers);
+        tick(40);
+        sample_slots(lookups_end, writes_end, taken_end);
+        log_requests = 0;
+        read_counter(LOOKUP_DROPS, drops_lookup[1]);
+        read_counter(TRAIN_DROPS_QUEUE, drops_queue[1]);
+        read_counter(TRAIN_DROPS_WAYS, drops_ways[1]);
+      end
+    join
+    tick(200);
+
+    // Table slot figures
+    window = taken_end - taken_start;
+    busy   = (lookups_end - lookups_start) + (writes_end - writes_start);
+    $display("workload: window %0d cycles from %0d, %0d lookups, %0d writes", window, taken_start,
+             lookups_end - lookups_start, writes_end - writes_start);
+    if (window < 1000) error("workload window too short");
+
+    // Line slot figures from the port traffic in the same window
+    used      = new[window];
+    available = new[window];
+    foreach (seen_log[i]) begin
+      longint at = seen_log[i].cycle - taken_start;
+      if (at >= 0 && at < window) used[at]++;
+    end
+    foreach (fdp_emit_log_cycle[i]) begin
+      for (longint c = fdp_emit_log_accept[i] + fdp_min_latency; c <= fdp_emit_log_cycle[i]; c++) begin
+        if (c - taken_start >= 0 && c - taken_start < window) available[c - taken_start]++;
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      longint open_start [$];
+      longint open_last [$];
+      bit [41:0] open_base [$];
+      bit [41:0] open_line [$];
+      foreach (seen_log[i]) begin
+        if (seen_log[i].thread != t) continue;
+        if (seen_log[i].source == 1) begin
+          open_start.push_back(seen_log[i].cycle);
+          open_last.push_back(seen_log[i].cycle);
+          open_base.push_back(seen_log[i].line);
+          open_line.push_back(seen_log[i].line);
+        end else if (seen_log[i].source == 2) begin
+          foreach (open_base[e]) begin
+            bit [41:0] offset = seen_log[i].line - open_base[e];
+            if (offset >= 1 && offset <= 16 && seen_log[i].line > open_line[e] && open_last[e] < seen_log[i].cycle) begin
+              open_last[e] = seen_log[i].cycle;
+              open_line[e] = seen_log[i].line;
+              break;
+            end
+          end
+        end
+      end
+      foreach (open_start[e]) begin
+        for (longint c = open_start[e]; c <= open_last[e]; c++) begin
+          if (c - taken_start >= 0 && c - taken_start < window) available[c - taken_start]++;
+        end
+      end
+    end
+    lost_lines = 0;
+    for (int c = 0; c < window; c++) begin
+      int could = (available[c] > 2) ? 2 : available[c];
+      if (could > used[c]) lost_lines += could - used[c];
+    end
+    both = 0;
+    foreach (both_slots_log[i]) begin
+      if (both_slots_log[i] >= taken_start && both_slots_log[i] < taken_end) both++;
+    end
+
+    $display("FIGURE table_lost_slots %0d", (window > busy) ? window - busy : 0);
+    $display("FIGURE table_busy_pct %0d", (100 * busy) / window);
+    $display("FIGURE line_lost_slots %0d", lost_lines);
+    $display("FIGURE line_busy_pct %0d", (100 * both) / window);
+    $display("FIGURE call_to_request_cycles %0d", latency_max);
+    $display("FIGURE lookups_per_cycle %0.3f", real'(lookups_end - lookups_start) / real'(window));
+    $display("FIGURE writes_per_cycle %0.3f", real'(writes_end - writes_start) / real'(window));
+    $display("FIGURE lookup_drops %0d", drops_lookup[1] - drops_lookup[0]);
+    $display("FIGURE train_drops_queue %0d", drops_queue[1] - drops_queue[0]);
+    $display("FIGURE train_drops_ways %0d", drops_ways[1] - drops_ways[0]);
+    $display("FIGURE workload_start_ns %0.1f", real'(taken_start) * period_ns);
+    $display("FIGURE workload_end_ns %0.1f", real'(taken_end) * period_ns);
+    if (busy > window) error($sformatf("table slots: %0d operations in %0d cycles", busy, window));
+    begin
+      bit [31:0] value;
+      string     text = "workload counters:";
+      for (int n = 0; n < 16; n++) begin
+        read_counter(n, value);
+        text = {text, $sformatf(" %0d", value)};
+      end
+      $display("%s", text);
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    longint limit;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "predict";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    debug = $test$plusargs("debug");
+    void'($urandom(seed));
+    fdp_rate         = 0;
+    fdp_force        = 0;
+    l1i_ready_rate   = 100;
+    fdp_min_latency  = 1000;
+    fdp_last_sequence[0] = -1;
+    fdp_last_sequence[1] = -1;
+    for (int t = 0; t < 4; t++) bench_context[t] = 0;
+    $display("test %s seed %0d", test_name, seed);
+    power_on();
+    probe_threads();
+    log_requests = (test_name != "workload");
+    case (test_name)
+      "axi":       test_axi();
+      "reset":     test_reset();
+      "predict":   test_predict();
+      "repair":    test_repair();
+      "retarget":  test_retarget();
+      "useful":    test_useful();
+      "writeback": test_writeback();
+      "stall":     test_stall();
+      "random":    test_random();
+      "workload":  test_workload();
+      default:     error($sformatf("unknown test %s", test_name));
+    endcase
+    tick(100);
+    check_drained(0);
+    if (exact && model.expected.size() != 0) error("call-target requests missing at the end");
+    finish_test();
+  end
+
+  // Watchdog
+  initial begin
+    #(400000 * 1ns);
+    error("watchdog: the test did not finish");
+    finish_test();
+  end
+
+endmodule
