@@ -53,7 +53,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=axi",
       "+test=reset",
@@ -64,6 +64,7 @@
       "+test=writeback",
       "+test=stall",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

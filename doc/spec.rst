@@ -196,7 +196,7 @@ Cycle  Stage   Work
 5      TADDR   Target address and enables at the macros
 6      TREAD   Target read, forwarding, context check, result registered
 7      TRACK   Tracker compare and insert, expansion loaded
-8      ISSUE   Request chosen, L1I output register loaded
+8      ISSUE   Request chosen, L1I output register or skid entry loaded
 9              ``l1i_req*_valid`` high
 =====  ======  ===============================================================
 
@@ -376,9 +376,13 @@ speculative history is rebuilt as the committed history followed by the
 remaining entries, replayed one per cycle (``REPAIRS``). The replay issues no
 lookup for an entry that had one. Calls predicted for the thread during the
 replay are appended to the queue and get their lookups when the replay
-reaches them, so the thread's lookups wait until the replay ends. A commit during a replay restarts it from the new committed history, and only
-a commit that is not a head match clears ways and counts a repair. A commit
-with no match on an empty queue counts as a repair.
+reaches them, so the thread's lookups wait until the replay ends. A commit that is not a head match restarts a replay in progress from the new
+committed history, clears ways and counts a repair. A head match leaves the
+rebuilt history as it was, so it restarts the replay only when the replay has
+not yet passed the head, and the replay otherwise goes on. A commit with no
+match on an empty queue counts as a repair. Calls that the predictor never
+sees, committed in a steady stream, restart the replay each time and can hold
+off the thread's lookups for as long as the stream lasts.
 
 3.10 Issue
 ----------
@@ -389,9 +393,20 @@ increasing order (source 2). Each L1I slot carries one request and has its own
 output register. In each cycle the fetch-directed queue is served first, and
 expansions fill the remaining slots round-robin over the index
 ``thread * 2 + expansion``, at most one request from each expansion a cycle.
-Slot 0 takes the first choice and slot 1 the second, and when only one slot is
-free it takes the first choice. A request waits in its output register
-unchanged until the L1I takes it. A new target goes to expansion 0 of its
+Slot 0 takes the first choice and slot 1 the second, and when only one slot
+can take a request it takes the first choice. A request waits in its output
+register unchanged until the L1I takes it.
+
+Each slot has an output register and a skid entry behind it. A slot can take
+a new request when its skid entry is empty, so the choice of requests depends
+only on registered state and never on ``l1i_req*_ready`` of the same cycle.
+When the L1I takes the request in the output register, the register loads the
+skid entry if it holds a request, and otherwise the request chosen for the
+slot in that cycle. A request chosen while the output register is held enters
+the skid entry, so each slot delivers its requests in the order they were
+chosen. With the L1I always ready the skid entries stay empty and each slot
+carries a request every cycle. The fetch-directed queue advances when its
+entries are chosen. A new target goes to expansion 0 of its
 thread when that is idle, else to expansion 1. A request carries the thread,
 the line and a 2-bit source. The two slots are independent, and the L1I takes
 duplicate and reordered requests.
@@ -407,8 +422,8 @@ Source            Meaning
 3.11 Fetch-directed queue
 -------------------------
 
-The 4-entry queue behind the ``fdp_`` port loads requests into the L1I output
-registers in order, with source 0. Because the two slots are independent, the
+The 4-entry queue behind the ``fdp_`` port loads requests into the L1I slots
+in order, with source 0. Because the two slots are independent, the
 L1I can take a newer request in one slot ahead of an older one held in the
 other. ``fdp_req_ready`` is a register that is high when the
 queue can take a request in that cycle. Requests of every thread pass,

@@ -32,7 +32,8 @@ module ipf_fdp_queue (
   wire [2:0] count_next;
 
   // The reset gates the ready register directly, so that no request is taken
-  // in the first cycle of a reset.
+  // in the first cycle of a reset. The register itself resets high, because
+  // the empty queue takes a request in the first cycle after the reset.
   assign fdp_req_ready = ready_held & ~rst;
   assign push          = fdp_req_valid & fdp_req_ready;
   assign pops          = {1'b0, fq_take[0]} + {1'b0, fq_take[1]};
@@ -43,7 +44,7 @@ module ipf_fdp_queue (
       head       <= 2'd0;
       tail       <= 2'd0;
       count      <= 3'd0;
-      ready_held <= 1'b0;
+      ready_held <= 1'b1;
     end else begin
       head       <= head + pops;
       tail       <= tail + {1'b0, push};

@@ -48,21 +48,24 @@ module ipf_issue #(
 
   reg  slot0_valid;
   reg  slot1_valid;
-  wire free0;
-  wire free1;
-  wire any_free;
-  wire both_free;
+  reg  skid0_valid;
+  reg  skid1_valid;
+  wire open0;
+  wire open1;
+  wire any_open;
+  wire both_open;
 
   // The reset gates the valid registers directly
   assign l1i_req0_valid = slot0_valid & ~rst;
   assign l1i_req1_valid = slot1_valid & ~rst;
 
-  // The ready inputs arrive late, so they only steer the final load
-  // selects and the advance enables below.
-  assign free0     = ~slot0_valid | l1i_req0_ready;
-  assign free1     = ~slot1_valid | l1i_req1_ready;
-  assign any_free  = free0 | free1;
-  assign both_free = free0 & free1;
+  // A slot takes a new request whenever its skid entry is empty. The choice
+  // below therefore sees registered state only, and the ready inputs steer
+  // just the output and skid loads.
+  assign open0     = ~skid0_valid;
+  assign open1     = ~skid1_valid;
+  assign any_open  = open0 | open1;
+  assign both_open = open0 & open1;
 
   // ==========================================================================
   // Expansion candidates
@@ -178,10 +181,10 @@ module ipf_issue #(
   wire advance_first;
   wire advance_second;
 
-  assign fq_take[0]     = fdp_first & any_free;
-  assign fq_take[1]     = fdp_second & both_free;
-  assign advance_first  = first_found & ((~fdp_first & any_free) | (fdp_first & ~fdp_second & both_free));
-  assign advance_second = second_found & ~fdp_first & both_free;
+  assign fq_take[0]     = fdp_first & any_open;
+  assign fq_take[1]     = fdp_second & both_open;
+  assign advance_first  = first_found & ((~fdp_first & any_open) | (fdp_first & ~fdp_second & both_open));
+  assign advance_second = second_found & ~fdp_first & both_open;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -266,50 +269,131 @@ module ipf_issue #(
   endgenerate
 
   // ==========================================================================
+  // Requests for each slot
+  // ==========================================================================
+
+  wire        pick0_valid;
+  wire        pick1_valid;
+  wire [1:0]  pick1_thread;
+  wire [41:0] pick1_line;
+  wire [1:0]  pick1_source;
+
+  assign pick0_valid  = open0 & first_valid;
+  assign pick1_valid  = open1 & (open0 ? second_valid : first_valid);
+  assign pick1_thread = open0 ? second_thread : first_thread;
+  assign pick1_line   = open0 ? second_line : first_line;
+  assign pick1_source = open0 ? second_source : first_source;
+
+  // ==========================================================================
+  // Skid entries
+  // ==========================================================================
+
+  wire        skid0_load;
+  wire        skid1_load;
+  wire        skid0_clk;
+  wire        skid1_clk;
+  reg  [1:0]  skid0_thread;
+  reg  [41:0] skid0_line;
+  reg  [1:0]  skid0_source;
+  reg  [1:0]  skid1_thread;
+  reg  [41:0] skid1_line;
+  reg  [1:0]  skid1_source;
+
+  // The pick parks here when the output register is held
+  assign skid0_load = pick0_valid & slot0_valid & ~l1i_req0_ready;
+  assign skid1_load = pick1_valid & slot1_valid & ~l1i_req1_ready;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      skid0_valid <= 1'b0;
+      skid1_valid <= 1'b0;
+    end else begin
+      skid0_valid <= (skid0_valid & ~l1i_req0_ready) | skid0_load;
+      skid1_valid <= (skid1_valid & ~l1i_req1_ready) | skid1_load;
+    end
+  end
+
+  ipf_clock_gate u_skid0_gate (
+    .clk         (clk),
+    .enable      (skid0_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (skid0_clk)
+  );
+
+  ipf_clock_gate u_skid1_gate (
+    .clk         (clk),
+    .enable      (skid1_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (skid1_clk)
+  );
+
+  always @(posedge skid0_clk) begin
+    skid0_thread <= first_thread;
+    skid0_line   <= first_line;
+    skid0_source <= first_source;
+  end
+
+  always @(posedge skid1_clk) begin
+    skid1_thread <= pick1_thread;
+    skid1_line   <= pick1_line;
+    skid1_source <= pick1_source;
+  end
+
+  // ==========================================================================
   // Output registers
   // ==========================================================================
 
+  wire take0;
+  wire take1;
+  wire slot0_load;
+  wire slot1_load;
   wire slot0_clk;
   wire slot1_clk;
+
+  // The skid entry is older than the pick, so it goes out first
+  assign take0      = ~slot0_valid | l1i_req0_ready;
+  assign take1      = ~slot1_valid | l1i_req1_ready;
+  assign slot0_load = take0 & (skid0_valid | pick0_valid);
+  assign slot1_load = take1 & (skid1_valid | pick1_valid);
 
   always @(posedge clk) begin
     if (rst) begin
       slot0_valid <= 1'b0;
       slot1_valid <= 1'b0;
     end else begin
-      if (free0) begin
-        slot0_valid <= first_valid;
+      if (take0) begin
+        slot0_valid <= skid0_valid | pick0_valid;
       end
-      if (free1) begin
-        slot1_valid <= free0 ? second_valid : first_valid;
+      if (take1) begin
+        slot1_valid <= skid1_valid | pick1_valid;
       end
     end
   end
 
   ipf_clock_gate u_slot0_gate (
     .clk         (clk),
-    .enable      (free0 | rst),
+    .enable      (slot0_load | rst),
     .test_enable (scan_en),
     .gated_clk   (slot0_clk)
   );
 
   ipf_clock_gate u_slot1_gate (
     .clk         (clk),
-    .enable      (free1 | rst),
+    .enable      (slot1_load | rst),
     .test_enable (scan_en),
     .gated_clk   (slot1_clk)
   );
 
   always @(posedge slot0_clk) begin
-    l1i_req0_thread <= first_thread;
-    l1i_req0_line   <= first_line;
-    l1i_req0_source <= first_source;
+    l1i_req0_thread <= skid0_valid ? skid0_thread : first_thread;
+    l1i_req0_line   <= skid0_valid ? skid0_line : first_line;
+    l1i_req0_source <= skid0_valid ? skid0_source : first_source;
   end
 
   always @(posedge slot1_clk) begin
-    l1i_req1_thread <= free0 ? second_thread : first_thread;
-    l1i_req1_line   <= free0 ? second_line : first_line;
-    l1i_req1_source <= free0 ? second_source : first_source;
+    l1i_req1_thread <= skid1_valid ? skid1_thread : pick1_thread;
+    l1i_req1_line   <= skid1_valid ? skid1_line : pick1_line;
+    l1i_req1_source <= skid1_valid ? skid1_source : pick1_source;
   end
 
   // ==========================================================================

@@ -192,7 +192,11 @@ module ipf_signature #(
 
   wire call    = call_valid & (call_thread == ID);
   wire discard = call & count[4] & ~(commit & match_any);
-  wire restart = commit & (repair | replay_active);
+  // A head match leaves the rebuilt history unchanged, so a replay that has
+  // passed the head goes on. Restarting it at every commit never let a replay
+  // under steady commits finish.
+  wire replay_at_head = replay_active & (replay_left == count);
+  wire restart        = commit & (repair | replay_at_head);
 
   wire [3:0] head_next  = head_after + {3'b000, discard};
   wire [4:0] count_next = count_after - {4'b0000, discard} + {4'b0000, call};
