@@ -36,7 +36,7 @@ The findings are listed below.
      - A commit is compared with every in-flight entry. Older entries are
        dropped on a later match, the queue is kept on no match, and the
        history is rebuilt and replayed.
-     - Bench runs ``repair`` and ``reset_clk``
+     - Bench runs ``repair`` and ``reset``
    * - DR-2
      - A training took a search slot and a write slot, so one training in
        four commits halved the lookup rate while the throughput figures
@@ -45,14 +45,14 @@ The findings are listed below.
      - Every table update takes one slot, its write. Ways are recorded by the
        lookup, and the target search rides on a target access that a lookup
        leaves unused.
-     - Bench run ``sustained`` (``table_lost_slots``, ``table_busy_pct``)
+     - Bench run ``workload`` (``table_lost_slots``, ``table_busy_pct``)
    * - DR-3
      - A context whose target changed was allocated in a second way with the
        same tag, so one set held the tag twice and every change added a copy.
      - serious
      - The lookup records the way that hit, a training on that tag rewrites
        it, and a double hit takes the lower way.
-     - Bench run ``target_change``, with the check that no set holds one tag
+     - Bench run ``retarget``, with the check that no set holds one tag
        in two ways
    * - DR-4
      - The lengthen request was made when the wrong prefetch aged out, after
@@ -61,14 +61,14 @@ The findings are listed below.
      - serious
      - A training compares its own signatures with the thread's unused
        tracker entries, and a match at length L allocates 2L.
-     - Bench run ``lengthen``
+     - Bench run ``retarget``
    * - DR-5
      - Useful bits were only decremented, so a hot entry lost its place to
        new allocations in its set.
      - serious
      - An age-out increments the useful bits of a used entry and decrements
        those of an unused one.
-     - Bench run ``useful_hot_entry``
+     - Bench run ``useful``
    * - DR-6
      - The in-flight queue compared call sites only, so a mispredicted
        indirect target stayed in the history for up to 32 lookups.
@@ -82,7 +82,7 @@ The findings are listed below.
      - serious
      - The registered reset gates ``fdp_req_ready``, ``l1i_req*_valid`` and
        the AXI ready and valid outputs directly, within the port budgets.
-     - Bench runs ``reset_clk`` and ``reset_axi``, with transfers in the
+     - Bench runs ``reset`` and ``axi``, with transfers in the
        first cycle of each reset and in the first cycle after it
    * - DR-8
      - Eight target rows did not fit the die height, the target pair did not
@@ -105,7 +105,7 @@ The findings are listed below.
      - minor
      - A target is tracked only when its thread has a free expansion, and a
        drop is counted in ``EXPANSION_DROPS``.
-     - Bench run ``l1i_stall``
+     - Bench run ``stall``
    * - DR-11
      - The IR budget left out the 3.2 mW of Liberty clock power of each
        macro, so the grid sized for 94 mW would drop about 5.9%.
@@ -148,14 +148,14 @@ The findings are listed below.
        queue, and enough of them filled it for good.
      - serious
      - A predicted call that finds the queue full discards the oldest entry.
-     - Bench run ``inflight_overflow``, with more than 16 wrong-path calls
+     - Bench run ``repair``, with more than 16 wrong-path calls
    * - R2-3
      - The reset asserted asynchronously, so its assertion reached running
        logic and the handshake gates on untimed paths.
      - serious
      - The reset is synchronized in assertion and release, and the outputs
        are gated from the registered reset.
-     - Bench runs ``reset_clk`` and ``reset_axi``, and sign-off timing of the
+     - Bench runs ``reset`` and ``axi``, and sign-off timing of the
        reset register paths
    * - R2-4
      - A vector write-back could overwrite a target that had meanwhile
@@ -164,11 +164,11 @@ The findings are listed below.
      - Tracker entries watch target writes that place a new target at their
        index and pass the stale bit to the stack entry, whose write-back is
        then skipped.
-     - Bench run ``stale_writeback``
+     - Bench run ``writeback``
    * - R2-5
      - A prefetch that aged out unused asked for no longer signature, once
        its tracker entry had gone.
      - serious
      - An unused age-out enters the thread's lengthen list, which training
        compares as well.
-     - Bench run ``ageout_lengthen`` and the ``LENGTHENED`` counter
+     - Bench run ``useful`` and the ``LENGTHENED`` counter
