@@ -47,6 +47,10 @@ set_design_rules -same_polarity
 read_rtl -top marjoram_ipf {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The reset synchronizers' scan bypass is instantiated kit cells, kept as
+# written so that case analysis on scan_mode cuts rst_n from the logic
+set_dont_touch {u_reset_clk u_reset_axi}
+
 # ---------------------------------------------------------------- synthesis
 
 synthesize

@@ -15,7 +15,7 @@ SYNTH_RUN = $(PINNED) env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
               SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
 
 # Summary line of the synthesis log: cells, registers, area and slack estimate
-SYNTH_SUMMARY = grep -m1 "FLOW-040"
+SYNTH_SUMMARY = grep -m1 "\[FLOW-040\]"
 
 # ---------------------------------------------------------------- layout
 
