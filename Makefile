@@ -21,7 +21,9 @@ DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*
 FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
                 SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check picture FORCE
+SIGNOFF     = $(PINNED) signoff run signoff/marjoram_ipf.toml -j $(FLOW_THREADS)
+
+.PHONY: synth floorplan place check scan-flush picture ci FORCE
 
 synth:     $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -68,16 +70,35 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 
 # ---------------------------------------------------------------- placement
 
+# Global placement, fanout trees and scan chains, repair, detailed placement
 $(BUILD)/place.def: $(STAMPS)/place.sha
 	$(FLOW) do-place
-	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl > /dev/null
+	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$@ STAGE_VERILOG=$(BUILD)/place.v \
+	  $(PNR_RUN) flow/write_def.tcl > /dev/null
 
 # ---------------------------------------------------------------- checks and picture
 
 check: $(BUILD)/place.def
 	LAYOUT_DEF=$< $(PINNED) openroad -exit scripts/floorplan_check.tcl
+	LAYOUT_DEF=$< $(PINNED) openroad -exit scripts/scan_check.tcl
+
+# Every chain of the placed netlist flushed in the simulator, about 12 minutes
+scan-flush: $(BUILD)/place.def
+	$(PINNED) python3 scripts/scan_flush.py $(BUILD)/place.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush
 
 picture: $(BUILD)/place.png
 
 $(BUILD)/place.png: $(BUILD)/place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PINNED) openroad -exit scripts/layout_picture.tcl
+
+# ---------------------------------------------------------------- continuous integration
+
+# Sign-off's lock, design and bench, the flow through placement at full
+# size, sign-off's early constraint checks on the placed DEF, and the
+# floorplan and scan checks. The first failure stops the run.
+ci:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff_ci
+	$(MAKE) --no-print-directory place
+	$(SIGNOFF) --early $(BUILD)/place.def --out build/signoff_ci_early
+	$(MAKE) --no-print-directory check

@@ -722,15 +722,16 @@ branches of the tree get hold buffers in repair.
 7. Floorplan
 ============
 
-The die is a rectangle at about 1.4:1, long east-west, with its origin at the
-south-west corner, sized for 60% utilization (placed standard cells, taps and
-clock cells included, plus macros, over the core less the keep-out). The
-floorplan follows the data flow from west to east in five bands: west (input
-registers, fetch-directed queue, speculative histories), signature (24 macros
-in 4 rows of 3 facing pairs), centre (committed histories, table controller,
-registers and counters at the south end), target (16 macros in 8 rows of one
-facing pair) and east (commit input, trackers, stacks, issue at the north
-end).
+The die is a rectangle of 260.658 x 186.300 um (1.40:1), long east-west, with
+its origin at the south-west corner. It is sized for 60% utilization of the
+placed design, where utilization is placed standard cells (taps, clock cells,
+fanout trees and repair included) plus macros, over the core less the
+keep-out. The floorplan follows the data flow from west to east in five
+bands: west (input registers, fetch-directed queue, speculative histories),
+signature (24 macros in 4 rows of 3 facing pairs), centre (committed
+histories, table controller, registers and counters at the south end), target
+(16 macros in 8 rows of one facing pair) and east (commit input, trackers,
+stacks, issue at the north end).
 
 The keep-out of the process and thermal monitor lies at (114.048, 112.050) to
 (129.048, 127.050) um. No cell or macro is placed there, and M1 to M4 are
@@ -738,93 +739,113 @@ blocked over it. Pins are on M4 at the west and east edges and on M5 at the
 north and south edges. Signals use M1 to M7, and M8 and M9 are left to the
 chip grid.
 
-7.1 Size estimate
------------------
+7.1 Die size
+------------
 
-The die and band figures below are the plan's estimate. They are recomputed
-from the first synthesis, which gives each unit's area. The estimate of the
-cell area takes about 25,000 scan flops of 0.3645 um2 (``SDFHx1``), about
-60,000 other cells of about 0.09 um2, and adds 15% for the clock tree and
-repair. The areas are listed below.
+The target column sets the height. Stacked macros stand 1 um apart, rounded up
+to 1.008 um so that every macro origin lies on the 0.048 um M4 track pitch
+and the macro pins lie on M4 tracks. Their top and bottom edges carry no
+signal pins, so the column ends with a 1 um halo at the core edge, the same
+clearance as between stacked macros. The core margin is 2.16 um, eight rows.
+The height is derived below.
+
+===============================================  ===========
+Item                                             Height (um)
+===============================================  ===========
+8 target macros of 21.6 um                       172.800
+7 gaps of 1.008 um                               7.056
+Halos at the top and bottom, 2 x 1.0             2.000
+Lowest macro on an M4 track, at most             0.048
+Core, rounded up to 674 rows of 0.27 um          181.980
+Die, with 2 x 2.16 um of core margin             186.300
+===============================================  ===========
+
+The signature column is 4 x 42.0 + 3 x 1.008 = 171.024 um and is centred in
+the same height.
+
+The width follows from the placed area. Taps, port buffers, the ``scan_en``
+and reset trees and placement repair added 9% to the scan netlist's cell
+area in the first placement, and the die is sized for that growth. The
+areas of the current netlist and the width are listed below.
 
 =====================================================  ===========
 Item                                                   Area (um2)
 =====================================================  ===========
+Standard cells of the scan netlist                     12,520
+Placed standard cells, netlist x 1.09                  13,647
 24 signature macros, 8.36 x 42.0 um                    8,427
 16 target macros, 16.72 x 21.6 um                      5,779
-Standard cells, taps and clock cells                   16,700
-Total placed                                           30,906
-Keep-out                                               225
-Core at 60% utilization, with the keep-out             51,735
+Total placed                                           27,852
+Core at 60% utilization, 27,852 / 0.60 + 225 keep-out  46,645
 =====================================================  ===========
 
-At 1.4:1 this gives a die of 269 x 192 um (51,648 um2), with the core equal
-to the die. Its utilization is 30,906 / (51,648 - 225) = 60.1%.
+The core width is 46,645 / 181.98 = 256.32 um, rounded up to 4,747 sites of
+0.054 um (256.338 um), and the die adds the margins for 260.658 um. Its
+aspect ratio is 260.658 / 186.300 = 1.40. The placed design measured 27,874
+um2 of cells and macros, 60.0% of the 46,423 um2 core less the keep-out.
 
 7.2 Bands
 ---------
 
-The macro bands are set by the macro pitches, and the logic bands share
-the rest of the width. A facing pair is two macro columns with their pins
-towards a shared channel, the west column mirrored (MY) and the east column
-in R0. Stacked macros are 1 um apart, because their top and bottom edges
-carry no signal pins, and each macro band has a 2 um halo at each side. The
+The macro bands are set by the macro pitches, and the logic bands share the
+rest of the width in the ratio 50 to 57. A facing pair is two macro columns
+with their pins towards a shared channel, the west column mirrored (MY) and
+the east column in R0. Each macro band has a 2 um halo at each side. The
 bands are listed below from west to east.
 
-=========  ===============  =====  ===============================================  =================================================
-Band       x (um)           Width  Derivation                                       Contents
-=========  ===============  =====  ===============================================  =================================================
-West       0 to 24          24     Remainder                                        ``bp_`` and ``fdp_`` registers, fetch-directed queue, speculative histories
-Signature  24 to 112.16     88.16  3 pairs of 8.36 + 10 + 8.36, 2 um apart, halos   24 macros in 4 rows of 3 pairs, compare logic in the channels
-Centre     112.16 to 162    49.84  Remainder                                        Committed histories, table controller, longest match, registers and counters at the south end
-Target     162 to 212       50     1 pair of 16.72 + 12 + 16.72 (49.44 with halos)  16 macros in 8 rows of 1 pair, compare and way select in the channel
-East       212 to 269       57     Remainder                                        Commit input, trackers, stacks, issue at the north end
-=========  ===============  =====  ===============================================  =================================================
+=========  ================  ======  ===============================================  =================================================
+Band       x (um)            Width   Derivation                                       Contents
+=========  ================  ======  ===============================================  =================================================
+West       0 to 24           24      Fixed                                            ``bp_`` and ``fdp_`` registers, fetch-directed queue, speculative histories
+Signature  24 to 112.16      88.16   3 pairs of 8.36 + 10 + 8.36, 2 um apart, halos   24 macros in 4 rows of 3 pairs, compare logic in the channels
+Centre     112.16 to 158.45  46.29   50 / 107 of the remainder                        Committed histories, table controller, longest match, registers and counters at the south end
+Target     158.45 to 207.89  49.44   1 pair of 16.72 + 12 + 16.72, halos              16 macros in 8 rows of 1 pair, compare and way select in the channel
+East       207.89 to 260.66  52.77   57 / 107 of the remainder                        Commit input, trackers, stacks, issue at the north end
+=========  ================  ======  ===============================================  =================================================
 
-The four signature rows are 4 x 42.0 + 3 x 1.0 = 171 um tall and the eight
-target rows 8 x 21.6 + 7 x 1.0 = 179.8 um, which leaves 21 um and 12.2 um of
-the 192 um height for halos and routing. The keep-out lies 1.9 um inside the
-west side of the centre band, so the routes from the signature channels to
-the target channel pass south or north of it, or over it on M5 to M7.
+The keep-out lies 1.9 um inside the west side of the centre band, so the
+routes from the signature channels to the target channel pass south or north
+of it, or over it on M5 to M7.
 
 7.3 Pins
 --------
 
 The pin counts follow from the ports. They are placed as listed below, and
-every north and south pin lies west of revision B's east edge.
+every north and south pin lies at least 5 um west of revision B's east edge
+(section 7.4).
 
-=====  ====  =====  ==================  ==============================================
-Edge   Pins  Layer  Span                Placement
-=====  ====  =====  ==================  ==============================================
-West   141   M4     Middle of the edge  ``bp_`` and ``fdp_``
-North  96    M5     x = 212 to 238 um   ``l1i_``, 0.24 um pitch (5 tracks)
-East   97    M4     Middle of the edge  ``cmt_``, same order and y in both revisions
-South  150   M5     x = 112 to 200 um   ``s_axi_``, clocks near x = 135, resets, scan
-=====  ====  =====  ==================  ==============================================
+=====  ====  =====  =====================  ==============================================
+Edge   Pins  Layer  Span                   Placement
+=====  ====  =====  =====================  ==============================================
+West   141   M4     Middle of the edge     ``bp_`` and ``fdp_``, 0.576 um pitch
+North  96    M5     x = 206.6 to 229.4 um  ``l1i_``, 0.24 um pitch (5 tracks), centred on x = 218
+East   97    M4     Middle of the edge     ``cmt_``, same order and y in both revisions
+South  150   M5     x = 112 to 200 um      ``s_axi_``, clocks at x = 135 and 136.9, resets, scan
+=====  ====  =====  =====================  ==============================================
 
 7.4 Revision B
 --------------
 
-Revision B moves the east edge west until the same netlist reaches 66%
-utilization, 30,906 / 0.66 + 225 = 47,052 um2, which is 245 x 192 um. The
-two outlines compare as follows.
+Revision B keeps the height, the cells and the west, north and south pins,
+and moves the east edge west until the same placed design fills 66% of the
+core. The core is then 27,852 / 0.66 + 225 = 42,425 um2, which is 233.13 um
+wide at 181.98 um, and the east edge lies at 237.49 um (237.6 um from the
+measured placed area). The last north pin, at 229.4 um, is 8 um west of it.
+The two outlines compare as follows.
 
 =========================================  ==========  ==========
 Figure                                     A           B
 =========================================  ==========  ==========
-East edge (um)                             269         245
-Aspect ratio                               1.40        1.28
-Utilization                                60.1%       66.0%
-East band width (um)                       57          33
-East band density, stacks in the band      43%         74%
-East band density, stacks moved west                   45%
+East edge (um)                             260.66      237.49
+Aspect ratio                               1.40        1.27
+Utilization                                60.0%       66.0%
+East band width (um)                       52.77       29.60
 =========================================  ==========  ==========
 
-The densities take the trackers (64 x 78 flops), stacks (64 x 58 flops) and
-issue and commit registers as about 9,400 flops of 0.5 um2 with their
-comparators and repair. Revision B's east band would exceed the 65% local
-density limit with the stacks in it, so they move to the centre band or the
-signature channels there.
+Revision B's east band is 44% narrower than revision A's. No band may exceed
+65% local density, so the call-target stacks move to the centre band or the
+signature channels there if the east band's logic does not fit. The band
+densities of both revisions are computed from the placed unit areas.
 
 8. Power grid
 =============

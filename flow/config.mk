@@ -41,6 +41,8 @@ export MACRO_ROWS_HALO_Y   = 2
 
 # ---------------------------------------------------------------- placement
 
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/global_place_post.tcl
+
 # Rows hold about 55% cells once macros, halos and keep-out are taken out;
 # the density sits a fifth of the way from that to full.
 export PLACE_DENSITY_LB_ADDON = 0.20

@@ -9,9 +9,18 @@ namespace eval ::plan {
   # ---------------------------------------------------------------- outline
 
   variable utilization   0.60
-  variable aspect        1.4
   variable core_margin   2.16
   variable site          asap7sc7p5t
+
+  # Taps, port buffers, the scan_en and reset trees and placement repair add
+  # this share to the scan netlist's cell area, as measured on the placed
+  # layout. The die is sized for the placed cells, not the netlist's.
+  variable placed_growth 1.09
+
+  # Revision B moves the east edge west until the same cells fill 66% of the
+  # core. North and south pins keep this margin to that edge.
+  variable revision_b_utilization 0.66
+  variable revision_b_margin      5.0
 
   # Keep-out of the process and thermal monitor, fixed by the chip floorplan
   variable keepout       {114.048 112.050 129.048 127.050}
@@ -21,7 +30,17 @@ namespace eval ::plan {
 
   variable sig_master      fakeram7_256x32
   variable target_master   fakeram7_128x64
+
+  # Halos: 2 um at the sides of a band, where the pins face the channels.
+  # Top and bottom edges carry no signal pins, so a column ends 1 um from
+  # the core edge, as far as stacked macros stand apart.
   variable macro_halo      2.0
+  variable macro_end_halo  1.0
+
+  # Stacked macros stand 1 um apart, rounded up to the M4 track pitch, so
+  # that every macro origin and signal pin lies on an M4 track
+  variable macro_track     0.048
+  variable stack_gap       1.008
 
   # Signature band: 4 rows, one per length, of 3 facing pairs
   variable sig_band_west   24.0
@@ -29,12 +48,10 @@ namespace eval ::plan {
   variable sig_pairs       3
   variable sig_channel     10.0
   variable sig_pair_gap    2.0
-  variable sig_row_gap     1.0
 
   # Target band: 8 rows of one facing pair
   variable target_rows     8
   variable target_channel  12.0
-  variable target_row_gap  1.0
 
   # Logic bands east of the signature band share the width in this ratio
   variable centre_share    50.0
@@ -46,10 +63,9 @@ namespace eval ::plan {
   variable side_layer      M4
   variable end_layer       M5
   variable side_pitch      0.576
-  variable north_range     {212.0 238.0}
+  variable north_range     {206.0 230.0}
   variable south_range     {112.0 200.0}
   variable clock_x         135.0
-  variable revision_b_x    240.0
 
   # ---------------------------------------------------------------- routing
 

@@ -27,20 +27,26 @@ proc macros_of {block master_name} {
   return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
 }
 
-# Lower-left corner on the site and row grid, orientation, fixed, with halo
+# Lower-left corner on the site grid in x and on an M4 track in y,
+# orientation, fixed, with halo
 proc place_macro {inst x y orient} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   lassign [::plan::site_size] site_width row_height
   set core_x1 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-  set core_y1 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
   set x [expr {$core_x1 + round(($x - $core_x1) / $site_width) * $site_width}]
-  set y [expr {$core_y1 + round(($y - $core_y1) / $row_height) * $row_height}]
+  set y [expr {round($y / $::plan::macro_track) * $::plan::macro_track}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  set halo [expr {round($::plan::macro_halo * $dbu)}]
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  set side [expr {round($::plan::macro_halo * $dbu)}]
+  set end  [expr {round($::plan::macro_end_halo * $dbu)}]
+  odb::dbBox_create $inst $side $end $side $end
+}
+
+# Lowest y at or above a height that lies on an M4 track
+proc on_macro_track {y} {
+  expr {ceil($y / $::plan::macro_track - 1e-6) * $::plan::macro_track}
 }
 
 # ---------------------------------------------------------------- signature band
@@ -52,9 +58,9 @@ if {[llength $sig_macros] != $::plan::sig_rows * $::plan::sig_pairs * 2} {
 set sig_master [[lindex $sig_macros 0] getMaster]
 set sig_width  [expr {[$sig_master getWidth] / double($dbu)}]
 set sig_height [expr {[$sig_master getHeight] / double($dbu)}]
-set sig_pitch  [expr {ceil(($sig_height + $::plan::sig_row_gap) / $row_height) * $row_height}]
+set sig_pitch  [expr {$sig_height + $::plan::stack_gap}]
 set sig_stack  [expr {($::plan::sig_rows - 1) * $sig_pitch + $sig_height}]
-set sig_bottom [expr {($core_y1 + $core_y2 - $sig_stack) / 2.0}]
+set sig_bottom [on_macro_track [expr {($core_y1 + $core_y2 - $sig_stack) / 2.0}]]
 set sig_pair_width [expr {2.0 * $sig_width + $::plan::sig_channel}]
 
 set index 0
@@ -84,9 +90,12 @@ if {[llength $target_macros] != $::plan::target_rows * 2} {
 set target_master [[lindex $target_macros 0] getMaster]
 set target_width  [expr {[$target_master getWidth] / double($dbu)}]
 set target_height [expr {[$target_master getHeight] / double($dbu)}]
-set target_pitch  [expr {ceil(($target_height + $::plan::target_row_gap) / $row_height) * $row_height}]
+set target_pitch  [expr {$target_height + $::plan::stack_gap}]
 set target_stack  [expr {($::plan::target_rows - 1) * $target_pitch + $target_height}]
-set target_bottom [expr {($core_y1 + $core_y2 - $target_stack) / 2.0}]
+set target_bottom [on_macro_track [expr {$core_y1 + $::plan::macro_end_halo}]]
+if {$target_bottom + $target_stack + $::plan::macro_end_halo > $core_y2 + 1e-6} {
+  utl::error FLW 913 "Target column of $target_stack um does not fit the core."
+}
 
 set logic_width  [expr {$core_x2 + $::plan::core_margin - $sig_band_east - $::plan::target_band}]
 set centre_width [expr {$logic_width * $::plan::centre_share / ($::plan::centre_share + $::plan::east_share)}]

@@ -41,4 +41,4 @@ tapcell \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master  $::env(TAP_CELL_NAME) \
   -halo_width_x   $::plan::macro_halo \
-  -halo_width_y   $::plan::macro_halo
+  -halo_width_y   $::plan::macro_end_halo

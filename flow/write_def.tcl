@@ -1,6 +1,9 @@
 # ============================================================================
-# write_def.tcl : DEF copy of a stage's database
+# write_def.tcl : DEF and netlist copies of a stage's database
 # ============================================================================
 
 read_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
+if {[info exists ::env(STAGE_VERILOG)]} {
+  write_verilog $::env(STAGE_VERILOG)
+}

@@ -37,6 +37,16 @@ proc overlaps {box x1 y1 x2 y2} {
 # may add up to 5 points before the bands pass the 65% local density limit.
 set target [expr {100.0 * $::plan::utilization}]
 set utilization [utilization_by_plan]
+
+# Revision B's east edge: the same cells at 66% of a core of this height
+set core [$block getCoreArea]
+lassign $::plan::keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set used_area [expr {$utilization / 100.0 * ([$core dx] * [$core dy] / double($dbu * $dbu)
+                                             - ($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1))}]
+set revision_b_core [expr {($used_area / $::plan::revision_b_utilization
+                            + ($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1)) / ([$core dy] / double($dbu))}]
+set revision_b_x [expr {$revision_b_core + 2.0 * $::plan::core_margin}]
+puts [format "revision B east edge %.3f um" $revision_b_x]
 if {$utilization < $target - 1.0 || $utilization > $target + 5.0} {
   miss [format "utilization %.2f%% outside %.0f%% to %.0f%%" $utilization [expr {$target - 1.0}] [expr {$target + 5.0}]]
 }
@@ -44,7 +54,6 @@ puts [format "utilization %.2f %%" $utilization]
 
 # ---------------------------------------------------------------- keep-out
 
-lassign $::plan::keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]} {
     miss "instance [$inst getName] in the keep-out"
@@ -146,8 +155,8 @@ foreach bterm [$block getBTerms] {
   if {$edge eq "south" && ($x < $south_west || $x > $south_east)} {
     miss [format "pin %s at x %.3f, outside %.0f to %.0f" $name $x $south_west $south_east]
   }
-  if {$edge in {north south} && $x >= $::plan::revision_b_x} {
-    miss [format "pin %s at x %.3f, east of revision B's edge" $name $x]
+  if {$edge in {north south} && $x > $revision_b_x - $::plan::revision_b_margin} {
+    miss [format "pin %s at x %.3f, within %.0f um of revision B's edge" $name $x $::plan::revision_b_margin]
   }
   if {$name in {clk axi_clk} && abs($x - $::plan::clock_x) > 3.0} {
     miss [format "clock pin %s at x %.3f, more than 3 um from %.0f" $name $x $::plan::clock_x]
@@ -158,7 +167,8 @@ foreach bterm [$block getBTerms] {
 
 # A mirrored macro faces an R0 macro across its channel at the same height,
 # the mirrored one to the west
-set halo [expr {round($::plan::macro_halo * $dbu)}]
+set halo     [expr {round($::plan::macro_halo * $dbu)}]
+set end_halo [expr {round($::plan::macro_end_halo * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -169,8 +179,8 @@ foreach inst [$block getInsts] {
     miss "macro [$inst getName] in $orient"
   }
   set box [$inst getHalo]
-  if {$box eq "NULL" || [$box xMin] < $halo || [$box yMin] < $halo || [$box xMax] < $halo || [$box yMax] < $halo} {
-    miss "macro [$inst getName] has no $::plan::macro_halo um halo"
+  if {$box eq "NULL" || [$box xMin] < $halo || [$box yMin] < $end_halo || [$box xMax] < $halo || [$box yMax] < $end_halo} {
+    miss "macro [$inst getName] has no halo of $::plan::macro_halo um at its sides and $::plan::macro_end_halo um at its ends"
   }
   if {$master eq $::plan::sig_master} {
     set channel $::plan::sig_channel
@@ -202,8 +212,8 @@ if {[llength $macros] != 40} {
 set halo_boxes {}
 foreach macro $macros {
   set outline [$macro getBBox]
-  lappend halo_boxes [list [expr {[$outline xMin] - $halo}] [expr {[$outline yMin] - $halo}] \
-                           [expr {[$outline xMax] + $halo}] [expr {[$outline yMax] + $halo}] [$macro getName]]
+  lappend halo_boxes [list [expr {[$outline xMin] - $halo}] [expr {[$outline yMin] - $end_halo}] \
+                           [expr {[$outline xMax] + $halo}] [expr {[$outline yMax] + $end_halo}] [$macro getName]]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue

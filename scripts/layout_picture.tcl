@@ -2,7 +2,7 @@
 # layout_picture.tcl : PNG of a layout's placement
 # ============================================================================
 # Run in openroad under QT_QPA_PLATFORM=offscreen, with LAYOUT_DEF and
-# LAYOUT_PICTURE set.
+# LAYOUT_PICTURE set, and LAYOUT_PICTURE_WIDTH in pixels if not 1800.
 
 source [file join [file dirname [info script]] layout_load.tcl]
 
@@ -12,4 +12,8 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1800 {*}$options $::env(LAYOUT_PICTURE)
+set width 1800
+if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+  set width $::env(LAYOUT_PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(LAYOUT_PICTURE)

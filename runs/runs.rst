@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. runs.rst : table of the layout runs
+.. ===========================================================================
+
+==========
+Runs
+==========
+
+1. Runs
+=======
+
+Each run that decided something is listed below with its figures at the
+last stage it reached. Slacks are at SS, from the flow's own timing where no
+sign-off run was made.
+
+=====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
+Run    Commit    Stage reached   WNS       TNS       Hold     Overflow  DRC count  Area (um2)      Record
+=====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
+R01    f13577d   Synthesis       -62 ps    n/a       n/a      n/a       n/a        25,141          First synthesis and THREADS
+R02    0f5ebff   Placement       -257 ps   -324 ns   +0.7 ps  0.099     not run    27,874 placed   Placement at the 60% die and chains
+=====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
+
+R02 ran on the working tree above that commit, with the issue unit's skid
+registers in progress. Its hold figure rests on ideal clocks.
