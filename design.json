@@ -65,6 +65,7 @@
       "+test=stall",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=pipeline",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

@@ -1744,6 +1744,200 @@ module marjoram_ipf_tb;
   endtask
 
   // ==========================================================================
+  // Test: calls in flight, wrong paths and table ways
+  // ==========================================================================
+
+  // Several calls of one thread in flight, committed in order
+  task automatic pipelined_calls(int t, int salt, int count);
+    build_program(t, count, salt);
+    for (int pass = 0; pass < 3; pass++) begin
+      check_drained(120);
+      foreach (program_of[t][j]) begin
+        predict(t, program_of[t][j].pc, target_of(program_of[t][j]));
+        tick(8);
+      end
+      tick(24);
+      foreach (program_of[t][j]) commit_body(t, program_of[t][j], 6);
+    end
+    tick(40);
+    check_counters($sformatf("thread %0d after %0d calls in flight", t, count));
+  endtask
+
+  // Wrong paths of one to five calls, each followed by the correct path
+  task automatic wrong_paths(int t, int salt);
+    build_program(t, 8, salt);
+    run_program(t, 2, 12);
+    for (int length = 1; length <= 5; length++) begin
+      check_drained(120);
+      predict(t, program_of[t][0].pc, target_of(program_of[t][0]));
+      tick(8);
+      for (int i = 0; i < length; i++) begin
+        call_t noise = make_call(t, 700 + 10 * length + i, salt);
+        predict(t, noise.pc, target_of(noise));
+        tick(8);
+      end
+      for (int j = 1; j <= 3; j++) begin
+        predict(t, program_of[t][j].pc, target_of(program_of[t][j]));
+        tick(8);
+      end
+      tick(24);
+      for (int j = 0; j <= 3; j++) commit_body(t, program_of[t][j], 6);
+      for (int j = 4; j < 8; j++) invoke(t, program_of[t][j], 12);
+      check_counters($sformatf("thread %0d after a wrong path of %0d calls", t, length));
+    end
+  endtask
+
+  // A full in-flight queue, then a committed call that was never predicted:
+  // every queued call loses its ways, wherever it sits in the queue
+  task automatic full_queue_repair(int t, int salt);
+    call_t fresh [16];
+    call_t stray = make_call(t, 900, salt);
+    for (int j = 0; j < 16; j++) fresh[j] = make_call(t, 800 + j, salt);
+    check_drained(120);
+    for (int j = 0; j < 16; j++) begin
+      predict(t, fresh[j].pc, target_of(fresh[j]));
+      tick(8);
+    end
+    tick(30);
+    commit_body(t, stray, 6);
+    for (int j = 0; j < 16; j++) commit_body(t, fresh[j], 6);
+    tick(40);
+    check_counters($sformatf("thread %0d after a repair of a full queue", t));
+  endtask
+
+  // A call whose lookup reads the given set of one component, from the
+  // thread's history as it stands
+  function automatic call_t call_to_set(int t, int comp, bit [7:0] set, int salt, int index);
+    call_t     call;
+    bit [7:0]  sets [4];
+    bit [17:0] tags [4];
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      bit [15:0] history [$] = model.spec_history[t];
+      call = make_call(t, 100000 * (index + 1) + attempt, salt, 3);
+      history.push_front(element_of(call.pc, target_of(call)));
+      signature_of(history, 0, sets, tags);
+      if (sets[comp] == set) return call;
+    end
+    error($sformatf("bench: no call leads to set %0d of component %0d", set, comp));
+    return call;
+  endfunction
+
+  // One set filled in components 0 and 1. A call s whose lookup reads the
+  // set trains the call two later into it, and a second call between them
+  // lets the next lookup of the set see that training. A component 1 entry
+  // needs a context whose component 0 prediction went unused.
+  task automatic component_ways(int t, bit [7:0] set, int salt);
+    call_t prefix [7];
+    call_t fill [$];
+    call_t opener [6];
+    call_t between [6];
+    call_t first [6];
+    call_t second [6];
+    for (int j = 0; j < 7; j++) prefix[j] = make_call(t, 600 + j, salt);
+
+    // Ways 0 to 3 in component 0
+    foreach (prefix[j]) fill.push_back(prefix[j]);
+    foreach (prefix[j]) invoke(t, prefix[j], 12);
+    for (int j = 0; j < 4; j++) begin
+      fill.push_back(call_to_set(t, 0, set, salt, j));
+      invoke(t, fill[fill.size() - 1], 12);
+      for (int k = 0; k < 2; k++) begin
+        fill.push_back(make_call(t, 610 + 2 * j + k, salt));
+        invoke(t, fill[fill.size() - 1], 12);
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (!model.sig_table[0][set][w][31]) error($sformatf("bench: way %0d of component 0 set %0d not filled", w, set));
+    end
+
+    // Ways 0 to 5 in component 1
+    for (int j = 0; j < 6; j++) begin
+      between[j] = make_call(t, 620 + j, salt);
+      first[j]   = make_call(t, 630 + j, salt);
+      second[j]  = make_call(t, 640 + j, salt);
+      foreach (prefix[i]) invoke(t, prefix[i], 12);
+      opener[j] = call_to_set(t, 1, set, salt, 10 + j);
+      invoke(t, opener[j], 12);
+      invoke(t, between[j], 12);
+      invoke(t, first[j], 12);
+      foreach (prefix[i]) invoke(t, prefix[i], 12);
+      invoke(t, opener[j], 12);
+      invoke(t, between[j], 12);
+      invoke(t, second[j], 12);
+    end
+    for (int w = 0; w < 6; w++) begin
+      if (!model.sig_table[1][set][w][31]) error($sformatf("bench: way %0d of component 1 set %0d not filled", w, set));
+    end
+
+    // Every context predicts its own target again
+    foreach (fill[j]) invoke(t, fill[j], 12);
+    for (int j = 0; j < 6; j++) begin
+      foreach (prefix[i]) invoke(t, prefix[i], 12);
+      invoke(t, opener[j], 12);
+      invoke(t, between[j], 12);
+      invoke(t, second[j], 12);
+    end
+    tick(60);
+    check_drained(0);
+    check_counters($sformatf("thread %0d after filling set %0d", t, set));
+  endtask
+
+  function automatic int valid_ways(bit [6:0] set);
+    int count = 0;
+    for (int w = 0; w < 16; w++) count += model.tgt_table[set][w][63];
+    return count;
+  endfunction
+
+  // Two threads train one new line a few cycles apart into a set whose
+  // first twelve ways are taken. The line must be stored once, so the
+  // vector that thread 0 writes back reaches thread 1's prediction.
+  task automatic same_line_trainings(bit [6:0] set, int gap, int salt);
+    call_t lead [2][5];
+    call_t shared;
+    for (int t = 0; t < 2; t++) begin
+      for (int j = 0; j < 5; j++) lead[t][j] = make_call(t, 660 + j, salt);
+    end
+    shared      = call_in_set(0, 670, set);
+    shared.line = shared.line ^ 42'(salt << 7);
+    shared.body = 16'b0000_0000_0100_1010;
+    for (int j = 0; j < 16 && valid_ways(set) < 12; j++) invoke(j % 2, call_in_set(j % 2, 680 + salt * 16 + j, set), 12);
+    for (int t = 0; t < 2; t++) begin
+      for (int j = 0; j < 5; j++) invoke(t, lead[t][j], 12);
+      predict(t, shared.pc, target_of(shared));
+      tick(12);
+    end
+    if (valid_ways(set) != 12) error($sformatf("bench: target set %0d holds %0d targets, not 12", set, valid_ways(set)));
+    tick(24);
+    commit(0, KIND_CALL, shared.pc, target_of(shared));
+    tick(gap);
+    commit(1, KIND_CALL, shared.pc, target_of(shared));
+    tick(24);
+    for (int k = 1; k <= 16; k++) if (shared.body[k - 1]) commit(0, KIND_LINE, 0, {shared.line + 42'(k), 6'b0});
+    tick(8);
+    commit(0, KIND_RETURN, 0, 0);
+    tick(40);
+    for (int j = 0; j < 5; j++) invoke(1, lead[1][j], 12);
+    tick(60);
+    check_drained(0);
+  endtask
+
+  // Calls are 8 cycles apart, so that both expansions of the thread are
+  // free for every target found
+  task automatic test_pipeline();
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(1);
+    fdp_rate = 0;
+    for (int t = 0; t < model.threads; t++) begin
+      pipelined_calls(t, 120 + t, 12);
+      wrong_paths(t, 130 + t);
+      full_queue_repair(t, 140 + t);
+    end
+    component_ways(0, 8'h5C, 150);
+    for (int gap = 0; gap < 6; gap++) same_line_trainings(7'h31 + 7'(gap), gap + 1, 160 + gap);
+    check_counters("after trainings of one line");
+  endtask
+
+  // ==========================================================================
   // Test: random traffic with invariant checks
   // ==========================================================================
 
@@ -2107,6 +2301,7 @@ module marjoram_ipf_tb;
       "stall":     test_stall();
       "random":    test_random();
       "workload":  test_workload();
+      "pipeline":  test_pipeline();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
     tick(100);
