@@ -244,7 +244,8 @@ entry matched, and component 3 when that is component 3. ``USEFUL_INIT`` is
 taken when the training is assembled, and ``CTX`` when it is decided. In the
 component chosen, the training rewrites the way recorded as hit, or else the
 recorded victim. The training waits in the 8-entry training queue for
-a target search. The search finds the way of the target's set that holds the
+a target search. It enters the queue in C4, together with and ahead of any
+write-back or useful-bit update presented in that cycle. The search finds the way of the target's set that holds the
 target line, or else a victim: the lowest invalid way, else the way with the
 largest ``(epoch - age) mod 16``, the lower way on a tie. The decision then
 enters the 4-entry pending-write buffer. Its signature part is
@@ -556,8 +557,13 @@ above ``THREADS`` are dropped there.
 -------------------------------------------------------------------------
 
 A committed call of thread ``t`` arrives in cycle C1 at the signature unit
-and the tracker, and each registers its part for cycle C2, in which
-``ipf_table_ctrl`` assembles the training.
+and the tracker. The signature unit, the tracker (``tk_match``) and the stack
+(``st_link``) register their parts for C2, and ``ipf_table_ctrl`` registers
+them again for C3, so that the wires from the west and east bands end at
+registers. The trackers register ``train_sets`` and ``train_tags`` in C1,
+compare them in C2 and present ``tk_lengthen`` in C3. In C3 the training is
+decided and ``tk_lengthen`` is registered with the call. The component is
+chosen and the training enters the training queue in C4.
 
 =======================  =====  ================================================
 Signal                   Width  Meaning
@@ -570,7 +576,7 @@ Signal                   Width  Meaning
 ``tr_ways_valid``        1      Recorded ways of call n-2 are valid
 ``tr_ways``              4x7    Per component: hit, hit way, victim way
 ``tk_match``             1      Tracker: the call matched an entry
-``tk_lengthen``          3      Tracker: bit k set asks for component k+1
+``tk_lengthen``          3      Tracker: bit k set asks for component k+1, valid in C3
 ``st_link``              8      Stack: position and push serial of the new entry
 =======================  =====  ================================================
 

@@ -123,14 +123,28 @@ module ipf_call_stack #(
   wire [41:0] offset;
   wire        offset_in_range;
   wire        mark;
-  wire [3:0]  mark_index;
 
   // Bit k-1 stands for the line k lines after the target, k from 1 to 16
   assign offset          = staged_line - top_line;
   assign offset_in_range = (offset[41:5] == 37'd0) & (offset[4:0] != 5'd0)
                          & (~offset[4] | (offset[3:0] == 4'd0));
   assign mark            = staged_valid & (staged_kind == KIND_LINE) & not_empty & offset_in_range;
-  assign mark_index      = offset[3:0] - 4'd1;
+
+  // The mark is registered and set in the top entry's vector one cycle
+  // later. A line record neither pushes nor pops, so the entry is still the
+  // top then, and a return in that cycle takes the mark with the vector.
+  reg         mark_pending;
+  reg  [3:0]  mark_index;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      mark_pending <= 1'b0;
+      mark_index   <= 4'd0;
+    end else begin
+      mark_pending <= mark;
+      mark_index   <= offset[3:0] - 4'd1;
+    end
+  end
 
   // ==========================================================================
   // Entries
@@ -176,7 +190,7 @@ module ipf_call_stack #(
       reg  [3:0]  tgt_way;
 
       assign push_here = push & (push_position == i);
-      assign mark_here = mark & (top == i);
+      assign mark_here = mark_pending & (top == i);
 
       // Index from the training's write, or stale from another target write
       assign entry_link_hit[i]  = link_for_thread & (ws_link == {POSITION, serial});
@@ -287,6 +301,9 @@ module ipf_call_stack #(
   assign pop_tgt_way   = pop_link_hit ? ws_tgt_way : entry_tgt_way[top];
   assign write_back    = pop & pop_has_index & ~pop_stale;
 
+  // A mark still pending belongs to the popped entry
+  wire [15:0] mark_vector = {15'd0, mark_pending} << mark_index;
+
   // Fields are zero without a request, so that the threads can be ORed
   always @(posedge clk) begin
     if (rst | ~write_back) begin
@@ -300,7 +317,7 @@ module ipf_call_stack #(
       wb_tgt_set <= pop_tgt_set;
       wb_tgt_way <= pop_tgt_way;
       wb_line    <= entry_line[top];
-      wb_vector  <= entry_vector[top];
+      wb_vector  <= entry_vector[top] | mark_vector;
     end
   end
 

@@ -123,10 +123,10 @@ module ipf_signature #(
   // In-flight queue state
   // ==========================================================================
 
-  reg  [3:0]  head;
-  reg  [4:0]  count;
+  reg  [3:0]  held_head;
+  reg  [4:0]  held_count;
   reg  [5:0]  tail;
-  reg  [15:0] entry_live;
+  reg  [15:0] held_live;
 
   wire [255:0] entry_element;
   wire [31:0]  entry_generation;
@@ -135,9 +135,68 @@ module ipf_signature #(
   wire [15:0]  entry_ways_valid;
   wire [447:0] entry_ways;
 
-  reg         replay_active;
-  reg  [3:0]  replay_pointer;
-  reg  [4:0]  replay_left;
+  reg         held_replay_active;
+  reg  [3:0]  held_replay_pointer;
+  reg  [4:0]  held_replay_left;
+
+  // A commit that matches a later entry registers that entry, and the entries
+  // from the head to it leave in the next cycle. Every reader of the queue
+  // takes the state below, with that drop applied, so the timing of the
+  // oldest-match choice never shows.
+  reg         drop_pending;
+  reg  [15:0] drop_first;
+  reg         drop_keep_head;
+
+  function [3:0] encode16;
+    input [15:0] onehot;
+    integer      bit_index;
+    begin
+      encode16 = 4'd0;
+      for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+        if (onehot[bit_index]) begin
+          encode16 = encode16 | bit_index[3:0];
+        end
+      end
+    end
+  endfunction
+
+  // Positions as one-hot vectors, so that the drop reaches the compares and
+  // the replay mux without an adder
+  wire [15:0] drop_next_onehot = {drop_first[14:0], drop_first[15]};
+  wire [15:0] held_head_onehot = 16'd1 << held_head;
+  wire [15:0] kept_onehot      = drop_keep_head ? held_head_onehot : 16'd0;
+
+  reg  [15:0] from_held_head;
+  reg  [15:0] up_to_first;
+
+  always @* begin
+    for (c = 0; c < DEPTH; c = c + 1) begin
+      from_held_head[c] = (c[3:0] >= held_head);
+      up_to_first[c]    = |(drop_first & ~((16'd1 << c) - 16'd1));
+    end
+  end
+
+  wire        drop_no_wrap = |(drop_first & from_held_head);
+  wire [15:0] drop_range   = drop_no_wrap ? (from_held_head & up_to_first) : (from_held_head | up_to_first);
+  wire [15:0] drop_leave   = drop_pending ? (drop_range & ~kept_onehot) : 16'd0;
+
+  wire [3:0] drop_head  = encode16(drop_next_onehot);
+  wire [3:0] drop_span  = drop_head - held_head;
+  wire [4:0] drop_count = drop_pending ? ((drop_span == 4'd0) ? 5'd16 : {1'b0, drop_span}) : 5'd0;
+
+  // Queue state seen in this cycle. A replay left and a count drop by the
+  // same amount, so their equality is taken from the held values.
+  wire [15:0] head_onehot    = drop_pending ? drop_next_onehot : held_head_onehot;
+  wire [3:0]  head           = drop_pending ? drop_head : held_head;
+  wire [4:0]  count          = held_count - drop_count;
+  wire        full           = held_count[4] & ~drop_pending;
+  wire [15:0] entry_live     = held_live & ~drop_leave;
+  wire [15:0] replay_onehot  = drop_pending ? drop_next_onehot : (16'd1 << held_replay_pointer);
+  wire [3:0]  replay_pointer = drop_pending ? drop_head : held_replay_pointer;
+  wire [4:0]  replay_left    = held_replay_left - drop_count;
+  wire        replay_at_end  = (held_replay_left == held_count);
+  wire        replay_active  = drop_pending ? |(drop_next_onehot & held_live & ~(held_head_onehot & ~kept_onehot))
+                                            : held_replay_active;
 
   // ==========================================================================
   // Commit compare, C1
@@ -154,114 +213,122 @@ module ipf_signature #(
     end
   endgenerate
 
-  // Oldest match, counted from the head
-  wire [15:0] match_ordered;
-
-  generate
-    for (g = 0; g < DEPTH; g = g + 1) begin : order
-      wire [3:0] slot = g[3:0] + head;
-
-      assign match_ordered[g] = entry_match[slot];
-    end
-  endgenerate
-
-  reg  [3:0] match_offset;
-  reg        match_any;
+  // The head is compared on its own, so that the repair decision does not
+  // wait for the oldest-match choice
+  reg  [15:0] head_element;
+  reg  [15:0] replay_element;
 
   always @* begin
-    match_offset = 4'd0;
-    match_any    = 1'b0;
-    for (c = DEPTH - 1; c >= 0; c = c - 1) begin
-      if (match_ordered[c]) begin
-        match_offset = c[3:0];
-        match_any    = 1'b1;
-      end
+    head_element   = 16'd0;
+    replay_element = 16'd0;
+    for (c = 0; c < DEPTH; c = c + 1) begin
+      head_element   = head_element   | ({16{head_onehot[c]}}   & entry_element[16*c +: 16]);
+      replay_element = replay_element | ({16{replay_onehot[c]}} & entry_element[16*c +: 16]);
     end
   end
 
-  wire       head_match = commit & match_any & (match_offset == 4'd0);
-  wire       repair     = commit & ~head_match;
-  wire [4:0] leaving    = (commit & match_any) ? ({1'b0, match_offset} + 5'd1) : 5'd0;
+  wire        head_match   = commit & (|(head_onehot & entry_live)) & (head_element == commit_element);
+  wire        match_any    = |entry_match;
+  wire        repair       = commit & ~head_match;
 
-  wire [3:0] head_after  = head + leaving[3:0];
-  wire [4:0] count_after = count - leaving;
+  // Oldest later match, registered as a drop
+  reg  [15:0] at_or_after_head;
+  reg  [15:0] match_first;
+  reg         match_below;
+
+  always @* begin
+    for (c = 0; c < DEPTH; c = c + 1) begin
+      at_or_after_head[c] = |(head_onehot & ((16'd2 << c) - 16'd1));
+    end
+  end
+
+  wire [15:0] match_upper = entry_match & at_or_after_head;
+  wire [15:0] match_pick  = (|match_upper) ? match_upper : entry_match;
+
+  always @* begin
+    match_below = 1'b0;
+    for (c = 0; c < DEPTH; c = c + 1) begin
+      match_first[c] = match_pick[c] & ~match_below;
+      match_below    = match_below | match_pick[c];
+    end
+  end
+
+  wire drop_start = repair & match_any;
 
   // ==========================================================================
   // Predicted call and replay
   // ==========================================================================
 
   wire call    = call_valid & (call_thread == ID);
-  wire discard = call & count[4] & ~(commit & match_any);
+  wire discard = call & full & ~(commit & match_any);
   // A head match leaves the rebuilt history unchanged, so a replay that has
   // passed the head goes on. Restarting it at every commit never let a replay
   // under steady commits finish.
-  wire replay_at_head = replay_active & (replay_left == count);
+  wire replay_at_head = replay_active & replay_at_end;
   wire restart        = commit & (repair | replay_at_head);
 
-  wire [3:0] head_next  = head_after + {3'b000, discard};
-  wire [4:0] count_next = count_after - {4'b0000, discard} + {4'b0000, call};
+  // A head match and a discard each take the head, and never both
+  wire       leave_one  = head_match | discard;
+  wire [4:0] count_stay = count + {4'b0000, call};
+  wire [4:0] count_less = count_stay - 5'd1;
+  wire [3:0] head_next  = leave_one ? (head + 4'd1) : head;
+  wire [4:0] count_next = leave_one ? count_less : count_stay;
+  wire       any_next   = leave_one ? (count_less != 5'd0) : (count_stay != 5'd0);
 
-  wire [15:0] replay_element = entry_element[16*replay_pointer +: 16];
-  wire        replay_lookup  = ~entry_looked[replay_pointer] & ~init_busy;
+  wire        replay_lookup  = ~(|(replay_onehot & entry_looked)) & ~init_busy;
 
   assign replay_request = replay_active & replay_lookup;
 
-  wire step        = replay_active & ~restart & (~replay_lookup | replay_grant);
+  // The history registers take the step or the call without regard to a
+  // restart in this cycle, because a restart reloads them in the next cycle
+  wire step_early  = replay_active & (~replay_lookup | replay_grant);
+  wire call_early  = call & ~replay_active;
+  wire step        = step_early & ~restart;
   wire step_lookup = step & replay_lookup;
-  wire call_shift  = call & ~replay_active & ~restart;
+  wire call_shift  = call_early & ~restart;
   wire call_lookup = call_shift & ~init_busy;
 
   // A discarded entry that the replay has not reached takes the pointer along
-  wire pointer_move = step | (discard & (replay_left == count));
-
-  // Live entries, kept as a vector so that the commit compare starts at a
-  // register. Entries up to the oldest match leave, found by a prefix OR in
-  // queue order.
-  reg  [15:0] leave_ordered;
-  reg         match_before;
-
-  always @* begin
-    match_before = 1'b0;
-    for (c = 0; c < DEPTH; c = c + 1) begin
-      leave_ordered[c] = commit & match_any & ~match_before;
-      match_before     = match_before | match_ordered[c];
-    end
-  end
+  wire pointer_move = step | (discard & replay_at_end);
 
   wire [15:0] live_next;
 
   generate
     for (g = 0; g < DEPTH; g = g + 1) begin : live
-      wire [3:0] offset = g[3:0] - head;
-
-      assign live_next[g] = (entry_live[g] & ~leave_ordered[offset] &
-                             ~(discard & (head == g))) |
+      assign live_next[g] = (entry_live[g] & ~(leave_one & head_onehot[g])) |
                             (call & (tail[3:0] == g));
     end
   endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
-      entry_live     <= 16'd0;
-      head           <= 4'd0;
-      count          <= 5'd0;
-      tail           <= 6'd0;
-      replay_active  <= 1'b0;
-      replay_pointer <= 4'd0;
-      replay_left    <= 5'd0;
+      held_live           <= 16'd0;
+      held_head           <= 4'd0;
+      held_count          <= 5'd0;
+      tail                <= 6'd0;
+      held_replay_active  <= 1'b0;
+      held_replay_pointer <= 4'd0;
+      held_replay_left    <= 5'd0;
+      drop_pending        <= 1'b0;
+      drop_first          <= 16'd0;
+      drop_keep_head      <= 1'b0;
     end else begin
-      entry_live <= live_next;
-      head       <= head_next;
-      count      <= count_next;
-      tail       <= tail + {5'b00000, call};
+      held_live      <= live_next;
+      held_head      <= head_next;
+      held_count     <= count_next;
+      tail           <= tail + {5'b00000, call};
+      drop_pending   <= drop_start;
+      drop_first     <= drop_start ? match_first : 16'd0;
+      drop_keep_head <= call & (tail[3:0] == head);
       if (restart) begin
-        replay_active  <= (count_next != 5'd0);
-        replay_pointer <= head_next;
-        replay_left    <= count_next;
-      end else if (replay_active) begin
-        replay_active  <= (replay_left - {4'b0000, pointer_move} + {4'b0000, call}) != 5'd0;
-        replay_pointer <= replay_pointer + {3'b000, pointer_move};
-        replay_left    <= replay_left - {4'b0000, pointer_move} + {4'b0000, call};
+        held_replay_active  <= any_next;
+        held_replay_pointer <= head_next;
+        held_replay_left    <= count_next;
+      end else if (held_replay_active) begin
+        held_replay_active  <= replay_active &
+                               ((replay_left - {4'b0000, pointer_move} + {4'b0000, call}) != 5'd0);
+        held_replay_pointer <= replay_pointer + {3'b000, pointer_move};
+        held_replay_left    <= replay_left - {4'b0000, pointer_move} + {4'b0000, call};
       end
     end
   end
@@ -278,7 +345,7 @@ module ipf_signature #(
       wire allocate    = call & (tail[3:0] == g);
       wire record_ways = ways_here & (ways_index == g) & (ways_serial[5:4] == entry_generation[2*g +: 2]) &
                          entry_pending[g];
-      wire mark_lookup = step_lookup & (replay_pointer == g);
+      wire mark_lookup = step_lookup & replay_onehot[g];
       wire entry_clk;
 
       reg  [15:0] element;
@@ -351,18 +418,36 @@ module ipf_signature #(
   reg  [31:0]  previous_sets;
   reg  [71:0]  previous_tags;
 
-  wire [15:0]  shift_element = step ? replay_element : call_element;
-  wire         spec_shift    = call_shift | step;
-  wire [103:0] spec_advanced = advance(spec_sets, spec_tags, spec_history, shift_element);
+  // A restart reloads the history from the committed history in the next
+  // cycle, when that holds the commit. The restart then selects no wide mux
+  // in its own cycle, and the registers take the step or the call regardless
+  // of it, since the reload replaces what they take.
+  reg restart_pending;
+
+  wire [511:0] spec_history_now = restart_pending ? committed_history : spec_history;
+  wire [31:0]  spec_sets_now    = restart_pending ? committed_sets    : spec_sets;
+  wire [71:0]  spec_tags_now    = restart_pending ? committed_tags    : spec_tags;
+
+  wire [15:0]  shift_element = step_early ? replay_element : call_element;
+  wire         spec_shift    = call_early | step_early;
+  wire [103:0] spec_advanced = advance(spec_sets_now, spec_tags_now, spec_history_now, shift_element);
 
   wire [511:0] committed_history_next = {committed_history[495:0], commit_element};
   wire [103:0] committed_advanced     = advance(committed_sets, committed_tags, committed_history, commit_element);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      restart_pending <= 1'b0;
+    end else begin
+      restart_pending <= restart;
+    end
+  end
 
   wire spec_clk;
 
   ipf_clock_gate u_spec_gate (
     .clk         (clk),
-    .enable      (spec_shift | restart | rst),
+    .enable      (spec_shift | restart_pending | rst),
     .test_enable (scan_en),
     .gated_clk   (spec_clk)
   );
@@ -372,14 +457,14 @@ module ipf_signature #(
       spec_history <= 512'd0;
       spec_sets    <= 32'd0;
       spec_tags    <= 72'd0;
-    end else if (restart) begin
-      spec_history <= committed_history_next;
-      spec_sets    <= committed_advanced[31:0];
-      spec_tags    <= committed_advanced[103:32];
-    end else begin
-      spec_history <= {spec_history[495:0], shift_element};
+    end else if (spec_shift) begin
+      spec_history <= {spec_history_now[495:0], shift_element};
       spec_sets    <= spec_advanced[31:0];
       spec_tags    <= spec_advanced[103:32];
+    end else begin
+      spec_history <= spec_history_now;
+      spec_sets    <= spec_sets_now;
+      spec_tags    <= spec_tags_now;
     end
   end
 
@@ -394,7 +479,7 @@ module ipf_signature #(
     end else begin
       lookup_valid  <= call_lookup | step_lookup;
       lookup_replay <= step_lookup;
-      lookup_serial <= step ? {entry_generation[2*replay_pointer +: 2], replay_pointer} : tail;
+      lookup_serial <= step_early ? {entry_generation[2*replay_pointer +: 2], replay_pointer} : tail;
       lookup_sets   <= spec_advanced[31:0];
       lookup_tags   <= spec_advanced[103:32];
     end

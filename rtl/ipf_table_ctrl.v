@@ -255,6 +255,8 @@ module ipf_table_ctrl #(
   // ==========================================================================
 
   reg  [3:0]          lookup_count;
+  reg  [2:0]          lookup_head;
+  reg  [2:0]          lookup_tail;
   wire [LR_WIDTH-1:0] lookup_entry [0:7];
   reg  [2:0]          buffer_count;
   wire [PW_WIDTH-1:0] buffer_entry [0:3];
@@ -264,8 +266,11 @@ module ipf_table_ctrl #(
   wire lookup_waiting     = ~lookup_queue_empty | new_valid | replay_valid;
   wire write_waiting      = (buffer_count != 3'd0);
 
-  wire take_lookup = ~slot_init & lookup_waiting & (~write_waiting | ~write_turn);
-  wire take_write  = ~slot_init & write_waiting  & (~lookup_waiting | write_turn);
+  // Slot free for a lookup, from registered state only
+  wire lookup_slot_open = ~slot_init & (~write_waiting | ~write_turn);
+
+  wire take_lookup = lookup_waiting & lookup_slot_open;
+  wire take_write  = ~slot_init & write_waiting & (~lookup_waiting | write_turn);
 
   // Alternate only in cycles where both kinds wait, lookup first
   always @(posedge clk) begin
@@ -277,53 +282,57 @@ module ipf_table_ctrl #(
   end
 
   wire [LR_WIDTH-1:0] first_request = new_valid ? new_record : replay_record;
-  wire [LR_WIDTH-1:0] slot_record   = lookup_queue_empty ? first_request : lookup_entry[0];
+  wire [LR_WIDTH-1:0] slot_record   = lookup_queue_empty ? first_request : lookup_entry[lookup_head];
 
   // ==========================================================================
   // Lookup queue
   // ==========================================================================
 
-  wire                bypass         = lookup_queue_empty & take_lookup;
+  // Entries stay in place between a head and a tail pointer, and a request
+  // is written at the registered tail, so that no write position waits for
+  // the slot choice. A dequeue from a non-empty queue depends on registered
+  // state only, so full can still count it: the head is read in the cycle
+  // in which the tail overwrites it.
+  wire                bypass         = lookup_queue_empty & lookup_slot_open & (new_valid | replay_valid);
   wire                lookup_dequeue = take_lookup & ~lookup_queue_empty;
 
   wire                enqueue0_valid = bypass ? (new_valid & replay_valid) : (new_valid | replay_valid);
-  wire [LR_WIDTH-1:0] enqueue0       = bypass ? replay_record : first_request;
+  wire [LR_WIDTH-1:0] enqueue0       = (new_valid & ~bypass) ? new_record : replay_record;
   wire                enqueue1_valid = ~bypass & new_valid & replay_valid;
   wire [LR_WIDTH-1:0] enqueue1       = replay_record;
 
-  wire [3:0] lookup_base     = lookup_count - {3'b000, lookup_dequeue};
-  wire       lookup_accept0  = enqueue0_valid & (lookup_base < 4'd8);
-  wire       lookup_accept1  = enqueue1_valid & (lookup_base < 4'd7);
-  wire [1:0] lookup_drops    = {1'b0, enqueue0_valid & ~lookup_accept0} +
-                               {1'b0, enqueue1_valid & ~lookup_accept1};
+  wire [3:0] lookup_base    = lookup_count - {3'b000, lookup_dequeue};
+  wire       lookup_accept0 = enqueue0_valid & (lookup_base < 4'd8);
+  wire       lookup_accept1 = enqueue1_valid & (lookup_base < 4'd7);
+  wire [2:0] lookup_next    = lookup_tail + 3'd1;
+  wire [1:0] lookup_drops   = {1'b0, enqueue0_valid & ~lookup_accept0} +
+                              {1'b0, enqueue1_valid & ~lookup_accept1};
 
   always @(posedge clk) begin
     if (rst) begin
       lookup_count <= 4'd0;
+      lookup_head  <= 3'd0;
+      lookup_tail  <= 3'd0;
     end else begin
       lookup_count <= lookup_base + {3'b000, lookup_accept0} + {3'b000, lookup_accept1};
+      lookup_head  <= lookup_head + {2'b00, lookup_dequeue};
+      lookup_tail  <= lookup_tail + {2'b00, lookup_accept0} + {2'b00, lookup_accept1};
     end
   end
 
   generate
     for (g = 0; g < 8; g = g + 1) begin : lookup_slot
-      wire                write0 = lookup_accept0 & (lookup_base == g);
-      wire                write1 = lookup_accept1 & (lookup_base + 4'd1 == g);
+      wire                at_tail = (lookup_tail == g);
+      wire                write0  = lookup_accept0 & at_tail;
+      wire                write1  = lookup_accept1 & (lookup_next == g);
       wire                entry_clk;
-      wire [LR_WIDTH-1:0] shifted;
       reg  [LR_WIDTH-1:0] stored;
 
       assign lookup_entry[g] = stored;
 
-      if (g < 7) begin : inner
-        assign shifted = lookup_entry[g + 1];
-      end else begin : last
-        assign shifted = {LR_WIDTH{1'b0}};
-      end
-
       ipf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (lookup_dequeue | write0 | write1 | rst),
+        .enable      (write0 | write1 | rst),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -331,12 +340,10 @@ module ipf_table_ctrl #(
       always @(posedge entry_clk) begin
         if (rst) begin
           stored <= {LR_WIDTH{1'b0}};
-        end else if (write0) begin
+        end else if (at_tail) begin
           stored <= enqueue0;
-        end else if (write1) begin
+        end else begin
           stored <= enqueue1;
-        end else if (lookup_dequeue) begin
-          stored <= shifted;
         end
       end
     end
@@ -427,11 +434,17 @@ module ipf_table_ctrl #(
     .gated_clk   (select_clk)
   );
 
+  // The target part is registered twice in SREAD, so that the copy that
+  // feeds the target table's forwarding can be placed beside it.
+  reg  [71:0] read_target;
+
   always @(posedge read_clk) begin
     if (rst) begin
-      read_entry <= {PW_WIDTH{1'b0}};
+      read_entry  <= {PW_WIDTH{1'b0}};
+      read_target <= 72'd0;
     end else begin
-      read_entry <= head;
+      read_entry  <= head;
+      read_target <= {head[PW_TGT_V], head[PW_TGT_SET +: 7], head[PW_TGT_WAY +: 4], head[PW_TGT_WORD +: 60]};
     end
   end
 
@@ -493,13 +506,8 @@ module ipf_table_ctrl #(
   // Forwarding candidates and stale sources
   // ==========================================================================
 
-  wire [3:0] buffer_live = (buffer_count == 3'd0) ? 4'b0000 :
-                           (buffer_count == 3'd1) ? 4'b0001 :
-                           (buffer_count == 3'd2) ? 4'b0011 :
-                           (buffer_count == 3'd3) ? 4'b0111 : 4'b1111;
-
   // Signature part: write in SREAD, then buffer entries oldest first
-  assign forward_sig_valid[0]   = read_write & read_entry[PW_SIG_V];
+  assign forward_sig_valid[0]   = 1'b1;
   assign forward_sig_way[2:0]   = read_entry[PW_SIG_WAY +: 3];
   assign forward_sig_word[31:0] = read_entry[PW_SIG_WORD +: 32];
 
@@ -510,19 +518,19 @@ module ipf_table_ctrl #(
   assign forward_target_way[3:0]  = select_entry[PW_TGT_WAY +: 4];
   assign forward_target_word[63:0] = {select_entry[PW_TGT_WORD +: 60], epoch_count};
 
-  assign forward_target_valid[1]    = read_write & read_entry[PW_TGT_V];
-  assign forward_target_set[13:7]   = read_entry[PW_TGT_SET +: 7];
-  assign forward_target_way[7:4]    = read_entry[PW_TGT_WAY +: 4];
-  assign forward_target_word[127:64] = {read_entry[PW_TGT_WORD +: 60], epoch_count};
+  assign forward_target_valid[1]    = read_write & read_target[71];
+  assign forward_target_set[13:7]   = read_target[70:64];
+  assign forward_target_way[7:4]    = read_target[63:60];
+  assign forward_target_word[127:64] = {read_target[59:0], epoch_count};
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : buffer_forward
-      assign forward_sig_valid[g + 1]            = buffer_live[g] & buffer_entry[g][PW_SIG_V];
+      assign forward_sig_valid[g + 1]            = 1'b1;
       assign forward_sig_way[3*(g+1) +: 3]       = buffer_entry[g][PW_SIG_WAY +: 3];
       assign forward_sig_word[32*(g+1) +: 32]    = buffer_entry[g][PW_SIG_WORD +: 32];
 
       // A buffered target is forwarded with the current epoch as its age
-      assign forward_target_valid[g + 2]         = buffer_live[g] & buffer_entry[g][PW_TGT_V];
+      assign forward_target_valid[g + 2]         = buffer_entry[g][PW_TGT_V];
       assign forward_target_set[7*(g+2) +: 7]    = buffer_entry[g][PW_TGT_SET +: 7];
       assign forward_target_way[4*(g+2) +: 4]    = buffer_entry[g][PW_TGT_WAY +: 4];
       assign forward_target_word[64*(g+2) +: 64] = {buffer_entry[g][PW_TGT_WORD +: 60], epoch_count};
@@ -540,61 +548,180 @@ module ipf_table_ctrl #(
   assign stale_sig_way1   = head_way;
 
   // ==========================================================================
-  // Training assembly, C2
+  // Training parts, registered into C3
   // ==========================================================================
 
+  // The signature units' parts are merged by their own valid bits on the way
+  // in, and the tracker and stack parts are registered per thread, so that
+  // the routes from the west and east bands end at these registers.
   wire [3:0] part_select = tr_valid & THREAD_MASK;
 
-  reg  [1:0]   part_thread;
   reg  [41:0]  part_line;
   reg  [31:0]  part_sets;
   reg  [71:0]  part_tags;
   reg          part_ways_valid;
   reg  [27:0]  part_ways;
-  reg          part_match;
-  reg  [2:0]   part_lengthen;
-  reg  [7:0]   part_link;
 
   always @* begin
-    part_thread     = 2'd0;
     part_line       = 42'd0;
     part_sets       = 32'd0;
     part_tags       = 72'd0;
     part_ways_valid = 1'b0;
     part_ways       = 28'd0;
-    part_match      = 1'b0;
-    part_lengthen   = 3'd0;
-    part_link       = 8'd0;
     for (t = 0; t < 4; t = t + 1) begin
-      part_thread     = part_thread     | ({2{part_select[t]}}  & t[1:0]);
       part_line       = part_line       | ({42{part_select[t]}} & tr_line[42*t +: 42]);
       part_sets       = part_sets       | ({32{part_select[t]}} & tr_sets[32*t +: 32]);
       part_tags       = part_tags       | ({72{part_select[t]}} & tr_tags[72*t +: 72]);
       part_ways_valid = part_ways_valid | (part_select[t] & tr_ways_valid[t]);
       part_ways       = part_ways       | ({28{part_select[t]}} & tr_ways[28*t +: 28]);
-      part_match      = part_match      | (part_select[t] & tk_match[t]);
-      part_lengthen   = part_lengthen   | ({3{part_select[t]}}  & tk_lengthen[3*t +: 3]);
-      part_link       = part_link       | ({8{part_select[t]}}  & st_link[8*t +: 8]);
     end
   end
 
-  wire       part_call  = (|part_select) & ~init_busy & ~part_match;
-  wire       train_new  = part_call & part_ways_valid;
-  wire       drop_ways  = part_call & ~part_ways_valid;
+  reg  [3:0]   assembly_select;
+  reg  [41:0]  assembly_line;
+  reg  [31:0]  assembly_sets;
+  reg  [71:0]  assembly_tags;
+  reg          assembly_ways_valid;
+  reg  [27:0]  assembly_ways;
+  reg  [3:0]   assembly_match;
+  reg  [31:0]  assembly_link;
 
-  wire [1:0] train_comp = part_lengthen[2] ? 2'd3 :
-                          part_lengthen[1] ? 2'd2 :
-                          part_lengthen[0] ? 2'd1 : 2'd0;
+  always @(posedge clk) begin
+    if (rst) begin
+      assembly_select <= 4'd0;
+    end else begin
+      assembly_select <= part_select;
+    end
+  end
 
-  wire [6:0]  train_ways  = part_ways[7*train_comp +: 7];
+  wire assembly_clk;
+
+  ipf_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      ((|part_select) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clk)
+  );
+
+  always @(posedge assembly_clk) begin
+    if (rst) begin
+      assembly_line       <= 42'd0;
+      assembly_sets       <= 32'd0;
+      assembly_tags       <= 72'd0;
+      assembly_ways_valid <= 1'b0;
+      assembly_ways       <= 28'd0;
+      assembly_match      <= 4'd0;
+      assembly_link       <= 32'd0;
+    end else begin
+      assembly_line       <= part_line;
+      assembly_sets       <= part_sets;
+      assembly_tags       <= part_tags;
+      assembly_ways_valid <= part_ways_valid;
+      assembly_ways       <= part_ways;
+      assembly_match      <= tk_match & THREAD_MASK;
+      assembly_link       <= st_link;
+    end
+  end
+
+  // ==========================================================================
+  // Training decision, C3
+  // ==========================================================================
+
+  reg          part_match;
+  reg  [7:0]   part_link;
+
+  always @* begin
+    part_match = 1'b0;
+    part_link  = 8'd0;
+    for (t = 0; t < 4; t = t + 1) begin
+      part_match = part_match | (assembly_select[t] & assembly_match[t]);
+      part_link  = part_link  | ({8{assembly_select[t]}} & assembly_link[8*t +: 8]);
+    end
+  end
+
+  wire       part_call  = (|assembly_select) & ~init_busy & ~part_match;
+  wire       train_new  = part_call & assembly_ways_valid;
+  wire       drop_ways  = part_call & ~assembly_ways_valid;
+
+  // The call is registered once more before the component is chosen,
+  // because the lengthen request arrives from the east band late in C3 and
+  // the queue entries that the choice steers are spread across the centre
+  // band. The training enters the queue in C4.
+  reg         train_held;
+  reg  [3:0]  held_select;
+  reg  [11:0] held_lengthen;
+  reg  [41:0] held_line;
+  reg  [31:0] held_sets;
+  reg  [71:0] held_tags;
+  reg  [27:0] held_ways;
+  reg  [7:0]  held_link;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      train_held <= 1'b0;
+    end else begin
+      train_held <= train_new;
+    end
+  end
+
+  wire train_held_clk;
+
+  ipf_clock_gate u_train_held_gate (
+    .clk         (clk),
+    .enable      (train_new | rst),
+    .test_enable (scan_en),
+    .gated_clk   (train_held_clk)
+  );
+
+  always @(posedge train_held_clk) begin
+    if (rst) begin
+      held_select   <= 4'd0;
+      held_lengthen <= 12'd0;
+      held_line     <= 42'd0;
+      held_sets     <= 32'd0;
+      held_tags     <= 72'd0;
+      held_ways     <= 28'd0;
+      held_link     <= 8'd0;
+    end else begin
+      held_select   <= assembly_select;
+      held_lengthen <= tk_lengthen;
+      held_line     <= assembly_line;
+      held_sets     <= assembly_sets;
+      held_tags     <= assembly_tags;
+      held_ways     <= assembly_ways;
+      held_link     <= part_link;
+    end
+  end
+
+  // ==========================================================================
+  // Training record, C4
+  // ==========================================================================
+
+  reg  [1:0] held_thread;
+  reg  [2:0] held_component;
+
+  always @* begin
+    held_thread    = 2'd0;
+    held_component = 3'd0;
+    for (t = 0; t < 4; t = t + 1) begin
+      held_thread    = held_thread    | ({2{held_select[t]}} & t[1:0]);
+      held_component = held_component | ({3{held_select[t]}} & held_lengthen[3*t +: 3]);
+    end
+  end
+
+  wire [1:0] train_comp = held_component[2] ? 2'd3 :
+                          held_component[1] ? 2'd2 :
+                          held_component[0] ? 2'd1 : 2'd0;
+
+  wire [6:0]  train_ways  = held_ways[7*train_comp +: 7];
   wire [2:0]  train_way   = train_ways[6] ? train_ways[5:3] : train_ways[2:0];
-  wire [7:0]  train_set   = part_sets[8*train_comp +: 8];
-  wire [17:0] train_tag   = part_tags[18*train_comp +: 18];
+  wire [7:0]  train_set   = held_sets[8*train_comp +: 8];
+  wire [17:0] train_tag   = held_tags[18*train_comp +: 18];
 
   // Target index and way are filled in by the search
-  wire [TQ_WIDTH-1:0] train_record = {KIND_TRAIN, part_thread, train_comp, train_set, train_way,
+  wire [TQ_WIDTH-1:0] train_record = {KIND_TRAIN, held_thread, train_comp, train_set, train_way,
                                       1'b1, train_tag, 11'd0, useful_init,
-                                      7'd0, 4'd0, part_line, 16'd0, part_link};
+                                      7'd0, 4'd0, held_line, 16'd0, held_link};
 
   wire [TQ_WIDTH-1:0] back_record  = {KIND_BACK, wb_thread, 2'd0, 8'd0, 3'd0,
                                       32'd0,
@@ -604,17 +731,20 @@ module ipf_table_ctrl #(
                                        uu_word,
                                        7'd0, 4'd0, 42'd0, 16'd0, 8'd0};
 
-  wire back_new   = wb_valid & ~init_busy;
-  wire useful_new = uu_valid & ~init_busy;
+  wire queue_train_new = train_held & ~init_busy;
+  wire back_new        = wb_valid & ~init_busy;
+  wire useful_new      = uu_valid & ~init_busy;
 
   // ==========================================================================
   // Training queue
   // ==========================================================================
 
   reg  [3:0]          train_count;
+  reg  [2:0]          train_head;
+  reg  [2:0]          train_tail;
   wire [TQ_WIDTH-1:0] train_entry [0:7];
 
-  wire [TQ_WIDTH-1:0] queue_head       = train_entry[0];
+  wire [TQ_WIDTH-1:0] queue_head       = train_entry[train_head];
   wire                queue_head_valid = (train_count != 4'd0);
   wire                head_is_train    = (queue_head[TQ_KIND +: 2] == KIND_TRAIN);
 
@@ -641,10 +771,10 @@ module ipf_table_ctrl #(
   reg                 search_decide_valid;
   reg  [SR_WIDTH-1:0] search_decide_entry;
 
-  // Every search in TADDR, TREAD and DECIDE holds a buffer place
-  wire [2:0] buffer_claimed = buffer_count + {2'b00, search_access_valid} +
-                              {2'b00, search_read_valid} + {2'b00, search_decide_valid};
-  wire       buffer_room    = (buffer_claimed < 3'd4);
+  // Every search in TADDR, TREAD and DECIDE holds a buffer place. The room
+  // is registered without the search in TADDR, because a search or a move
+  // is never started in that cycle: the launched training is still the head.
+  reg        buffer_room;
 
   // A search takes the TADDR access of the operation now in SEL when that
   // operation leaves it unused. The launch only feeds registers, and the
@@ -662,45 +792,48 @@ module ipf_table_ctrl #(
 
   wire train_dequeue = search_access_valid | move_ready;
 
-  // Up to three requests a cycle: training, write-back, useful update
+  // Up to three requests a cycle: training, write-back, useful update. Each
+  // entry's data is chosen by the registered tail alone, and the dequeue of
+  // the same cycle only reaches the clock enables through the full check.
   wire [3:0] train_base = train_count - {3'b000, train_dequeue};
-  wire [3:0] position1  = train_base + {3'b000, train_new};
+  wire [3:0] position1  = train_base + {3'b000, queue_train_new};
   wire [3:0] position2  = position1  + {3'b000, back_new};
-  wire       accept0    = train_new  & (train_base < 4'd8);
+  wire       accept0    = queue_train_new & (train_base < 4'd8);
   wire       accept1    = back_new   & (position1  < 4'd8);
   wire       accept2    = useful_new & (position2  < 4'd8);
-  wire [1:0] train_drops = {1'b0, train_new  & ~accept0} +
+  wire [2:0] tail1      = train_tail + {2'b00, queue_train_new};
+  wire [2:0] tail2      = tail1      + {2'b00, back_new};
+  wire [1:0] train_drops = {1'b0, queue_train_new & ~accept0} +
                            {1'b0, back_new   & ~accept1} +
                            {1'b0, useful_new & ~accept2};
 
   always @(posedge clk) begin
     if (rst) begin
       train_count <= 4'd0;
+      train_head  <= 3'd0;
+      train_tail  <= 3'd0;
     end else begin
       train_count <= train_base + {3'b000, accept0} + {3'b000, accept1} + {3'b000, accept2};
+      train_head  <= train_head + {2'b00, train_dequeue};
+      train_tail  <= train_tail + {2'b00, accept0} + {2'b00, accept1} + {2'b00, accept2};
     end
   end
 
   generate
     for (g = 0; g < 8; g = g + 1) begin : train_slot
-      wire                write0 = accept0 & (train_base == g);
-      wire                write1 = accept1 & (position1  == g);
-      wire                write2 = accept2 & (position2  == g);
+      wire                at_tail0 = queue_train_new & (train_tail == g);
+      wire                at_tail1 = back_new  & (tail1 == g);
+      wire                write0   = accept0 & at_tail0;
+      wire                write1   = accept1 & at_tail1;
+      wire                write2   = accept2 & (tail2 == g);
       wire                entry_clk;
-      wire [TQ_WIDTH-1:0] shifted;
       reg  [TQ_WIDTH-1:0] stored;
 
       assign train_entry[g] = stored;
 
-      if (g < 7) begin : inner
-        assign shifted = train_entry[g + 1];
-      end else begin : last
-        assign shifted = {TQ_WIDTH{1'b0}};
-      end
-
       ipf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (train_dequeue | write0 | write1 | write2 | rst),
+        .enable      (write0 | write1 | write2 | rst),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -708,14 +841,12 @@ module ipf_table_ctrl #(
       always @(posedge entry_clk) begin
         if (rst) begin
           stored <= {TQ_WIDTH{1'b0}};
-        end else if (write0) begin
+        end else if (at_tail0) begin
           stored <= train_record;
-        end else if (write1) begin
+        end else if (at_tail1) begin
           stored <= back_record;
-        end else if (write2) begin
+        end else begin
           stored <= useful_record;
-        end else if (train_dequeue) begin
-          stored <= shifted;
         end
       end
     end
@@ -799,7 +930,7 @@ module ipf_table_ctrl #(
   generate
     for (g = 0; g < 4; g = g + 1) begin : buffer_source
       assign sig_source[g + 2]      = buffer_entry[g];
-      assign sig_source_live[g + 2] = buffer_live[g];
+      assign sig_source_live[g + 2] = 1'b1;
     end
 
     for (g = 0; g < 6; g = g + 1) begin : sig_compare
@@ -846,39 +977,54 @@ module ipf_table_ctrl #(
   // Pending-write buffer
   // ==========================================================================
 
+  // Entries shift towards entry 0, oldest first, and an entry above the count
+  // is always zero, so its valid bits need no mask from the count. Each entry
+  // prepares its value for both outcomes of the slot choice, which selects
+  // last.
   wire                buffer_dequeue = take_write;
   wire [2:0]          buffer_base    = buffer_count - {2'b00, buffer_dequeue};
   wire                buffer_put0    = decision_valid | move_ready;
   wire [PW_WIDTH-1:0] buffer_in0     = decision_valid ? decision : moved;
   wire                buffer_put1    = decision_valid & move_ready;
+  wire [2:0]          buffer_grown   = buffer_count + {2'b00, buffer_put0} + {2'b00, buffer_put1};
+  wire [2:0]          buffer_claims  = {2'b00, search_access_valid} + {2'b00, search_read_valid};
 
   always @(posedge clk) begin
     if (rst) begin
       buffer_count <= 3'd0;
+      buffer_room  <= 1'b1;
     end else begin
-      buffer_count <= buffer_base + {2'b00, buffer_put0} + {2'b00, buffer_put1};
+      buffer_count <= buffer_grown - {2'b00, buffer_dequeue};
+      buffer_room  <= (buffer_grown - {2'b00, buffer_dequeue} + buffer_claims) < 3'd4;
     end
   end
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : buffer_slot
-      wire                write0 = buffer_put0 & (buffer_base == g);
-      wire                write1 = buffer_put1 & (buffer_base + 3'd1 == g);
+      wire                hold_put0  = buffer_put0 & (buffer_count == g);
+      wire                hold_put1  = buffer_put1 & (buffer_count + 3'd1 == g);
+      wire                shift_put0 = buffer_put0 & (buffer_count == g + 1);
+      wire                shift_put1 = buffer_put1 & (buffer_count == g);
       wire                entry_clk;
-      wire [PW_WIDTH-1:0] shifted;
+      wire [PW_WIDTH-1:0] above;
+      wire [PW_WIDTH-1:0] held_next;
+      wire [PW_WIDTH-1:0] shifted_next;
       reg  [PW_WIDTH-1:0] stored;
 
       assign buffer_entry[g] = stored;
 
       if (g < 3) begin : inner
-        assign shifted = buffer_entry[g + 1];
+        assign above = buffer_entry[g + 1];
       end else begin : last
-        assign shifted = {PW_WIDTH{1'b0}};
+        assign above = {PW_WIDTH{1'b0}};
       end
+
+      assign held_next    = hold_put0  ? buffer_in0 : hold_put1  ? moved : stored;
+      assign shifted_next = shift_put0 ? buffer_in0 : shift_put1 ? moved : above;
 
       ipf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (buffer_dequeue | write0 | write1 | rst),
+        .enable      (buffer_dequeue | hold_put0 | hold_put1 | rst),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -886,12 +1032,10 @@ module ipf_table_ctrl #(
       always @(posedge entry_clk) begin
         if (rst) begin
           stored <= {PW_WIDTH{1'b0}};
-        end else if (write0) begin
-          stored <= buffer_in0;
-        end else if (write1) begin
-          stored <= moved;
         end else if (buffer_dequeue) begin
-          stored <= shifted;
+          stored <= shifted_next;
+        end else begin
+          stored <= held_next;
         end
       end
     end
@@ -926,10 +1070,14 @@ module ipf_table_ctrl #(
     end
   end
 
-  // Sources: buffer entries 0..3, the decision, the moved entry
+  // Sources: buffer entries 0..3, the decision, the moved entry. The set
+  // match bits include the source's signature valid bit, and the write in
+  // SREAD is only matched when the slot takes it, so that the candidates
+  // reach the longest match without a valid of their own.
   wire [1:0]  source_comp [0:5];
   wire [7:0]  source_set  [0:5];
   wire [18:0] source_head [0:5];
+  wire [5:0]  source_live;
   wire [7:0]  source_match [0:5];
 
   generate
@@ -937,15 +1085,18 @@ module ipf_table_ctrl #(
       assign source_comp[g] = buffer_entry[g][PW_SIG_COMP +: 2];
       assign source_set[g]  = buffer_entry[g][PW_SIG_SET +: 8];
       assign source_head[g] = buffer_entry[g][PW_SIG_WORD + 13 +: 19];
+      assign source_live[g] = buffer_entry[g][PW_SIG_V];
     end
   endgenerate
 
   assign source_comp[4] = decide_comp;
   assign source_set[4]  = decide_set;
   assign source_head[4] = decide_head;
+  assign source_live[4] = 1'b1;
   assign source_comp[5] = queue_head[TQ_COMP +: 2];
   assign source_set[5]  = queue_head[TQ_SET +: 8];
   assign source_head[5] = queue_head[TQ_WORD + 13 +: 19];
+  assign source_live[5] = ~head_back;
 
   generate
     for (g = 0; g < 6; g = g + 1) begin : source_compare
@@ -953,7 +1104,7 @@ module ipf_table_ctrl #(
       for (comp = 0; comp < 4; comp = comp + 1) begin : component
         localparam [1:0] COMP = comp;
 
-        assign source_match[g][comp]     = (source_comp[g] == COMP) &
+        assign source_match[g][comp]     = source_live[g] & (source_comp[g] == COMP) &
                                            (source_set[g] == read_lookup_sets[8*comp +: 8]);
         assign source_match[g][comp + 4] = source_head[g][18] &
                                            (source_head[g][17:0] == read_lookup_tags[18*comp +: 18]);
@@ -969,7 +1120,7 @@ module ipf_table_ctrl #(
         forward_match[k] <= 8'd0;
       end
     end else begin
-      forward_match[0] <= source_match[0];
+      forward_match[0] <= source_match[0] & {8{take_write}};
       for (k = 0; k < 4; k = k + 1) begin
         if (buffer_put0 && (buffer_base == k[2:0])) begin
           forward_match[k + 1] <= decision_valid ? source_match[4] : source_match[5];

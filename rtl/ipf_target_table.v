@@ -305,17 +305,23 @@ module ipf_target_table (
   reg  [15:0]   line_match;
   reg  [15:0]   way_invalid;
   reg  [63:0]   way_age;
+  reg  [27:0]   candidate_age;
+  reg  [63:0]   way_forward_age;
 
+  // Each candidate's age is subtracted once, ahead of the per-way choice
   always @* begin
-    candidate_match[0] = copy_data[63] & (copy_data[62:28] == read_search_ltag);
+    candidate_match[0]  = copy_data[63] & (copy_data[62:28] == read_search_ltag);
+    candidate_age[3:0]  = epoch - copy_data[3:0];
     for (k = 0; k < 6; k = k + 1) begin
-      candidate_match[k + 1] = forward_target_word[64*k + 63] &
-                               (forward_target_word[64*k + 28 +: 35] == read_search_ltag);
+      candidate_match[k + 1]       = forward_target_word[64*k + 63] &
+                                     (forward_target_word[64*k + 28 +: 35] == read_search_ltag);
+      candidate_age[4*(k + 1) +: 4] = epoch - forward_target_word[64*k +: 4];
     end
     for (w = 0; w < 16; w = w + 1) begin
       way_forward[w]               = copy_valid & (copy_set == read_search_set) & (copy_way == w[3:0]);
       way_forward_match[w]         = candidate_match[0];
       way_forward_word[64*w +: 64] = copy_data;
+      way_forward_age[4*w +: 4]    = candidate_age[3:0];
       for (k = 0; k < 6; k = k + 1) begin
         if (forward_target_valid[k] &&
             (forward_target_set[7*k +: 7] == read_search_set) &&
@@ -323,6 +329,7 @@ module ipf_target_table (
           way_forward[w]               = 1'b1;
           way_forward_match[w]         = candidate_match[k + 1];
           way_forward_word[64*w +: 64] = forward_target_word[64*k +: 64];
+          way_forward_age[4*w +: 4]    = candidate_age[4*(k + 1) +: 4];
         end
       end
     end
@@ -330,7 +337,7 @@ module ipf_target_table (
       if (way_forward[w]) begin
         line_match[w]          = way_forward_match[w];
         way_invalid[w]         = ~way_forward_word[64*w + 63];
-        way_age[4*w +: 4]      = epoch - way_forward_word[64*w +: 4];
+        way_age[4*w +: 4]      = way_forward_age[4*w +: 4];
       end else begin
         line_match[w]          = read_data[64*w + 63] & (read_data[64*w + 28 +: 35] == read_search_ltag);
         way_invalid[w]         = ~read_data[64*w + 63];
@@ -404,7 +411,7 @@ module ipf_target_table (
   // DECIDE: found way, else victim
   // ==========================================================================
 
-  // Largest age, lower way on a tie, compared in parallel
+  // Largest age, lower way on a tie. Exactly one way is oldest.
   reg  [15:0] way_oldest;
   reg         older;
 
@@ -422,30 +429,34 @@ module ipf_target_table (
     end
   end
 
-  reg  [3:0] match_way;
-  reg  [3:0] victim_way;
+  // Lowest matching and lowest invalid way, one-hot, then encoded
+  reg  [15:0] match_first;
+  reg  [15:0] invalid_first;
+  reg  [3:0]  match_way;
+  reg  [3:0]  invalid_way;
+  reg  [3:0]  oldest_way;
 
   always @* begin
-    match_way  = 4'd0;
-    victim_way = 4'd0;
-    for (w = 15; w >= 0; w = w - 1) begin
-      if (way_oldest[w]) begin
-        victim_way = w[3:0];
+    for (w = 0; w < 16; w = w + 1) begin
+      match_first[w]   = decide_match[w];
+      invalid_first[w] = decide_invalid[w];
+      for (j = 0; j < w; j = j + 1) begin
+        match_first[w]   = match_first[w] & ~decide_match[j];
+        invalid_first[w] = invalid_first[w] & ~decide_invalid[j];
       end
     end
-    for (w = 15; w >= 0; w = w - 1) begin
-      if (decide_invalid[w]) begin
-        victim_way = w[3:0];
-      end
-    end
-    for (w = 15; w >= 0; w = w - 1) begin
-      if (decide_match[w]) begin
-        match_way = w[3:0];
-      end
+    match_way   = 4'd0;
+    invalid_way = 4'd0;
+    oldest_way  = 4'd0;
+    for (w = 0; w < 16; w = w + 1) begin
+      match_way   = match_way   | ({4{match_first[w]}}   & w[3:0]);
+      invalid_way = invalid_way | ({4{invalid_first[w]}} & w[3:0]);
+      oldest_way  = oldest_way  | ({4{way_oldest[w]}}    & w[3:0]);
     end
     found_valid = decide_search;
     found_hit   = |decide_match;
-    found_way   = found_hit ? match_way : victim_way;
+    found_way   = found_hit          ? match_way   :
+                  (|decide_invalid)  ? invalid_way : oldest_way;
   end
 
 endmodule

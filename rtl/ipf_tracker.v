@@ -151,12 +151,53 @@ module ipf_tracker #(
   // ==========================================================================
 
   wire        commit_here;
+  wire        list_enter;
   wire [41:0] commit_line;
   wire [15:0] commit_hit;
   wire [15:0] lengthen_hit;
 
   assign commit_here = cm_valid & (cm_thread == THREAD) & (cm_kind == KIND_CALL);
   assign commit_line = cm_target[45:4];
+
+  // Training signatures, sampled in C1 and compared in C2, because they come
+  // from the signature unit across the die
+  wire        sample_clk;
+  reg         sampled_commit;
+  reg  [31:0] sampled_sets;
+  reg  [71:0] sampled_tags;
+
+  ipf_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (commit_here | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
+    sampled_sets <= train_sets;
+    sampled_tags <= train_tags;
+  end
+
+  // The compare in C2 sees the entries as they stood in C1. An entry inserted
+  // in C1 is left out, and one that aged out in C1 is found in the lengthen
+  // list, where the entry it pushed out is kept for that cycle.
+  reg        inserted_last;
+  reg        list_shifted;
+  wire [3:0] inserted_slot;
+
+  assign inserted_slot = tail - 4'd1;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      sampled_commit <= 1'b0;
+      inserted_last  <= 1'b0;
+      list_shifted   <= 1'b0;
+    end else begin
+      sampled_commit <= commit_here;
+      inserted_last  <= insert;
+      list_shifted   <= list_enter;
+    end
+  end
 
   // ==========================================================================
   // Write broadcast compare
@@ -252,9 +293,10 @@ module ipf_tracker #(
                            & (tgt_way == ws_tgt_way);
 
       // Training signature at this entry's own length
-      assign train_set       = train_sets[8*sig_comp +: 8];
-      assign train_tag       = train_tags[18*sig_comp +: 18];
-      assign lengthen_hit[i] = commit_here & valid & ~used
+      assign train_set       = sampled_sets[8*sig_comp +: 8];
+      assign train_tag       = sampled_tags[18*sig_comp +: 18];
+      assign lengthen_hit[i] = sampled_commit & valid & ~used
+                             & ~(inserted_last & (inserted_slot == i))
                              & (sig_set == train_set)
                              & (sig_tag == train_tag);
 
@@ -334,13 +376,12 @@ module ipf_tracker #(
   // Lengthen list
   // ==========================================================================
 
-  wire       list_enter;
   wire       list_clk;
-  wire [3:0] list_hit;
-  reg  [3:0] list_valid;
-  reg  [1:0] list_comp [0:3];
-  reg  [7:0] list_set  [0:3];
-  reg [17:0] list_tag  [0:3];
+  wire [4:0] list_hit;
+  reg  [4:0] list_valid;
+  reg  [1:0] list_comp [0:4];
+  reg  [7:0] list_set  [0:4];
+  reg [17:0] list_tag  [0:4];
 
   assign list_enter = ageout & ~head_used_now;
 
@@ -351,12 +392,13 @@ module ipf_tracker #(
     .gated_clk   (list_clk)
   );
 
-  // Newest at position 0, oldest dropped
+  // Newest at position 0. Position 4 holds the entry dropped by the last
+  // shift, which the compare in C2 still needs.
   always @(posedge list_clk) begin
     if (rst) begin
-      list_valid <= 4'd0;
+      list_valid <= 5'd0;
     end else begin
-      list_valid   <= {list_valid[2:0], 1'b1};
+      list_valid   <= {list_valid[3:0], 1'b1};
       list_comp[0] <= entry_sig_comp[head];
       list_set[0]  <= entry_sig_set[head];
       list_tag[0]  <= entry_sig_tag[head];
@@ -369,16 +411,27 @@ module ipf_tracker #(
       list_comp[3] <= list_comp[2];
       list_set[3]  <= list_set[2];
       list_tag[3]  <= list_tag[2];
+      list_comp[4] <= list_comp[3];
+      list_set[4]  <= list_set[3];
+      list_tag[4]  <= list_tag[3];
     end
   end
 
   genvar j;
 
   generate
-    for (j = 0; j < 4; j = j + 1) begin : g_list_compare
-      assign list_hit[j] = commit_here & list_valid[j]
-                         & (list_set[j] == train_sets[8*list_comp[j] +: 8])
-                         & (list_tag[j] == train_tags[18*list_comp[j] +: 18]);
+    for (j = 0; j < 5; j = j + 1) begin : g_list_compare
+      wire present;
+
+      if (j == 4) begin : g_dropped
+        assign present = list_valid[j] & list_shifted;
+      end else begin : g_kept
+        assign present = list_valid[j];
+      end
+
+      assign list_hit[j] = sampled_commit & present
+                         & (list_set[j] == sampled_sets[8*list_comp[j] +: 8])
+                         & (list_tag[j] == sampled_tags[18*list_comp[j] +: 18]);
     end
   endgenerate
 
@@ -408,7 +461,7 @@ module ipf_tracker #(
         match_tgt_stale = match_tgt_stale | entry_tgt_stale[k] | ws_tgt_hit[k];
       end
     end
-    for (k = 0; k < 4; k = k + 1) begin
+    for (k = 0; k < 5; k = k + 1) begin
       if (list_hit[k]) begin
         component_hit[list_comp[k]] = 1'b1;
       end
