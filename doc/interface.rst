@@ -343,10 +343,12 @@ offset completes with SLVERR.
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
 Each is synchronized by two registers of its own clock, in assertion and in
-release. Let edge A be the first rising edge of the domain's clock at which
-the reset input is sampled low, and edge B the first at which it is sampled
-high again. The domain is in reset in the cycles that begin at edges A+1 to
-B, and out of reset from the cycle that begins at edge B+1. The synchronized
+release, and the ``clk`` reset passes one more register beside each unit. Let
+edge A be the first rising edge of the domain's clock at which the reset
+input is sampled low, and edge B the first at which it is sampled high again.
+Let d be 2 for ``clk`` and 1 for ``axi_clk``. The domain is in reset in the
+cycles that begin at edges A+d to B+d-1, and out of reset from the cycle that
+begins at edge B+d. The synchronized
 reset gates the handshake outputs directly, so no handshake completes in the
 first cycle of a reset. A reset pulse that is sampled low at one edge only
 still gives one cycle of reset. With ``scan_mode`` at 1 the synchronizers are
@@ -361,11 +363,11 @@ The cycle behaviour of each domain alone is given below.
    * - Cycles
      - ``clk`` reset alone (``rst_n``)
      - ``axi_clk`` reset alone (``axi_rst_n``)
-   * - Up to edge A+1
-     - Normal operation. Transfers at edge A+1 complete. What they started
+   * - Up to edge A+d
+     - Normal operation. Transfers at edge A+2 complete. What they started
        is then cleared.
      - Normal operation. Transfers at edge A+1 complete.
-   * - A+1 to B
+   * - A+d to B+d-1
      - ``fdp_req_ready``, ``l1i_req0_valid`` and ``l1i_req1_valid`` are low.
        ``bp_`` and ``cmt_`` records are ignored. Histories, in-flight
        queues, lookup and training queues, trackers, stacks, expansions, the
@@ -378,9 +380,9 @@ The cycle behaviour of each domain alone is given below.
        return to their reset values, and a transfer in progress is abandoned
        without a response. The ``clk`` domain continues with the reset
        values. Its counters and tables keep their contents.
-   * - From edge B+1
+   * - From edge B+d
      - ``fdp_req_ready`` is high, so a request presented in the first cycle
-       is taken at edge B+2. Records from that cycle on are taken. The
+       is taken at edge B+3. Records from that cycle on are taken. The
        initialization walk runs for 256 cycles, with ``STATUS.INIT_BUSY``
        at 1. Meanwhile fetch-directed requests pass, predicted calls update
        the histories without lookups, and commit records update the stacks,

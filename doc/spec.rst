@@ -445,9 +445,16 @@ trackers and histories without training, write-backs or useful updates.
 Each clock domain has its own reset, ``rst_n`` for ``clk`` and ``axi_rst_n``
 for ``axi_clk``. Each is synchronized in assertion and release by two
 registers of its clock, so that the reset reaches the logic and the handshake
-gates as a timed register output. A domain is in reset from the second rising
-edge at which its reset input is sampled low, until the second rising edge at
-which it is sampled high. ``scan_mode`` bypasses both synchronizers.
+gates as a timed register output. The ``clk`` reset is registered once more
+beside each unit, because a single register could not reach its 17,000
+registers across the die in one cycle. Each unit's handshake gates take the
+unit's own copy, so ports and logic enter and leave reset together. The
+``clk`` domain is therefore in reset from the third rising edge at which
+``rst_n`` is sampled low until the third rising edge at which it is sampled
+high, and the ``axi_clk`` domain from the second rising edge at which
+``axi_rst_n`` is sampled low until the second at which it is sampled high.
+``scan_mode`` bypasses both synchronizers, and the unit copies are scan
+registers.
 
 * While ``clk`` is in reset, ``fdp_req_ready`` and ``l1i_req*_valid`` are low,
   ``bp_`` and ``cmt_`` records are ignored, and the histories, queues,

@@ -19,37 +19,67 @@ module ipf_fdp_queue (
 );
 
   // ==========================================================================
-  // Pointers and ready
+  // Port register
   // ==========================================================================
 
-  reg  [1:0] head;
-  reg  [1:0] tail;
-  reg  [2:0] count;
+  // A taken request is registered at the west edge and enters the queue in
+  // the next cycle, so that the queue can sit beside the issue unit at the
+  // north edge without the port paths crossing the die.
   reg        ready_held;
+  reg        input_valid;
+  reg [1:0]  input_thread;
+  reg [41:0] input_line;
 
-  wire       push;
-  wire [1:0] pops;
-  wire [2:0] count_next;
+  wire push;
+  wire input_clk;
 
   // The reset gates the ready register directly, so that no request is taken
   // in the first cycle of a reset. The register itself resets high, because
   // the empty queue takes a request in the first cycle after the reset.
   assign fdp_req_ready = ready_held & ~rst;
   assign push          = fdp_req_valid & fdp_req_ready;
-  assign pops          = {1'b0, fq_take[0]} + {1'b0, fq_take[1]};
-  assign count_next    = count + {2'd0, push} - {1'b0, pops};
+
+  ipf_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (push | rst),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always @(posedge input_clk) begin
+    input_thread <= fdp_req_thread;
+    input_line   <= fdp_req_line;
+  end
+
+  // ==========================================================================
+  // Pointers
+  // ==========================================================================
+
+  reg  [1:0] head;
+  reg  [1:0] tail;
+  reg  [2:0] count;
+
+  wire [1:0] pops;
+  wire [2:0] count_next;
+  wire [3:0] held_next;
+
+  assign pops       = {1'b0, fq_take[0]} + {1'b0, fq_take[1]};
+  assign count_next = count + {2'd0, input_valid} - {1'b0, pops};
+  assign held_next  = {1'b0, count_next} + {3'd0, push};
 
   always @(posedge clk) begin
     if (rst) begin
-      head       <= 2'd0;
-      tail       <= 2'd0;
-      count      <= 3'd0;
-      ready_held <= 1'b1;
+      head        <= 2'd0;
+      tail        <= 2'd0;
+      count       <= 3'd0;
+      input_valid <= 1'b0;
+      ready_held  <= 1'b1;
     end else begin
-      head       <= head + pops;
-      tail       <= tail + {1'b0, push};
-      count      <= count_next;
-      ready_held <= (count_next != 3'd4);
+      head        <= head + pops;
+      tail        <= tail + {1'b0, input_valid};
+      count       <= count_next;
+      input_valid <= push;
+      ready_held  <= (held_next < 4'd4);
     end
   end
 
@@ -69,7 +99,7 @@ module ipf_fdp_queue (
       reg [1:0]  thread;
       reg [41:0] line;
 
-      assign write = push & (tail == i);
+      assign write = input_valid & (tail == i);
 
       ipf_clock_gate u_gate (
         .clk         (clk),
@@ -79,8 +109,8 @@ module ipf_fdp_queue (
       );
 
       always @(posedge entry_clk) begin
-        thread <= fdp_req_thread;
-        line   <= fdp_req_line;
+        thread <= input_thread;
+        line   <= input_line;
       end
 
       assign entry_thread[i] = thread;

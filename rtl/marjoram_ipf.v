@@ -91,6 +91,38 @@ module marjoram_ipf #(
     .rst       (axi_rst)
   );
 
+  // The synchronized clk reset is registered once more beside each unit, so
+  // that no path carries it across the die and into a unit's logic in one
+  // cycle. Each unit's port gates take its own copy, so ports and logic leave
+  // reset together.
+  reg               rst_call_in;
+  reg               rst_commit_in;
+  reg               rst_table_ctrl;
+  reg               rst_sig_table;
+  reg               rst_target_table;
+  reg               rst_tracker_shared;
+  reg               rst_fdp_queue;
+  reg               rst_issue;
+  reg               rst_counters;
+  reg [THREADS-1:0] rst_signature;
+  reg [THREADS-1:0] rst_tracker;
+  reg [THREADS-1:0] rst_call_stack;
+
+  always @(posedge clk) begin
+    rst_call_in        <= rst;
+    rst_commit_in      <= rst;
+    rst_table_ctrl     <= rst;
+    rst_sig_table      <= rst;
+    rst_target_table   <= rst;
+    rst_tracker_shared <= rst;
+    rst_fdp_queue      <= rst;
+    rst_issue          <= rst;
+    rst_counters       <= rst;
+    rst_signature      <= {THREADS{rst}};
+    rst_tracker        <= {THREADS{rst}};
+    rst_call_stack     <= {THREADS{rst}};
+  end
+
   // Chains are stitched in the flow
   assign scan_out = 16'h0000;
 
@@ -110,7 +142,7 @@ module marjoram_ipf #(
     .axi_clk           (axi_clk),
     .axi_rst           (axi_rst),
     .scan_en           (scan_en),
-    .clk_rst           (rst),
+    .clk_rst           (rst_counters),
     .init_busy         (init_busy),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
@@ -151,7 +183,7 @@ module marjoram_ipf #(
     .THREADS (THREADS)
   ) u_call_in (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_call_in),
     .enable         (cfg_enable),
     .thread_en      (cfg_thread_enable),
     .bp_call_valid  (bp_call_valid),
@@ -178,7 +210,7 @@ module marjoram_ipf #(
     .THREADS (THREADS)
   ) u_commit_in (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_commit_in),
     .scan_en        (scan_en),
     .cmt_valid      (cmt_valid),
     .cmt_thread     (cmt_thread),
@@ -345,7 +377,7 @@ module marjoram_ipf #(
           .THREAD_ID (thread)
         ) u_signature (
           .clk            (clk),
-          .rst            (rst),
+          .rst            (rst_signature[thread]),
           .scan_en        (scan_en),
           .init_busy      (init_busy),
           .call_valid     (call_valid),
@@ -402,7 +434,7 @@ module marjoram_ipf #(
     .THREADS (THREADS)
   ) u_table_ctrl (
     .clk                     (clk),
-    .rst                     (rst),
+    .rst                     (rst_table_ctrl),
     .scan_en                 (scan_en),
     .useful_init             (cfg_useful_init),
     .ctx                     (cfg_context),
@@ -496,7 +528,7 @@ module marjoram_ipf #(
 
   ipf_sig_table u_sig_table (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_sig_table),
     .scan_en           (scan_en),
     .sig_enable        (sig_enable),
     .sig_write         (sig_write),
@@ -533,7 +565,7 @@ module marjoram_ipf #(
 
   ipf_target_table u_target_table (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (rst_target_table),
     .scan_en              (scan_en),
     .ctx                  (cfg_context),
     .target_write         (target_write),
@@ -634,7 +666,7 @@ module marjoram_ipf #(
           .THREAD (thread)
         ) u_tracker (
           .clk                  (clk),
-          .rst                  (rst),
+          .rst                  (rst_tracker[thread]),
           .scan_en              (scan_en),
           .cfg_track_age        (cfg_track_age),
           .age_tick             (age_tick),
@@ -690,7 +722,7 @@ module marjoram_ipf #(
           .THREAD (thread)
         ) u_call_stack (
           .clk           (clk),
-          .rst           (rst),
+          .rst           (rst_call_stack[thread]),
           .scan_en       (scan_en),
           .cm_valid      (cm_valid),
           .cm_thread     (cm_thread),
@@ -762,7 +794,7 @@ module marjoram_ipf #(
     .THREADS (THREADS)
   ) u_tracker_shared (
     .clk                   (clk),
-    .rst                   (rst),
+    .rst                   (rst_tracker_shared),
     .age_tick              (age_tick),
     .tk_uu_valid           (tk_uu_valid),
     .tk_uu_comp            (tk_uu_comp),
@@ -800,7 +832,7 @@ module marjoram_ipf #(
 
   ipf_fdp_queue u_fdp_queue (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_fdp_queue),
     .scan_en        (scan_en),
     .fdp_req_valid  (fdp_req_valid),
     .fdp_req_ready  (fdp_req_ready),
@@ -816,7 +848,7 @@ module marjoram_ipf #(
     .THREADS (THREADS)
   ) u_issue (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_issue),
     .scan_en             (scan_en),
     .exp_valid           (exp_valid),
     .exp_line            (exp_line),
@@ -868,7 +900,7 @@ module marjoram_ipf #(
 
   ipf_counters u_counters (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_counters),
     .scan_en        (scan_en),
     .increment      (increment),
     .counter_values (counter_values)

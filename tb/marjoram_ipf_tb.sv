@@ -198,6 +198,10 @@ module marjoram_ipf_tb;
   // Reset tracking, as the specification defines a domain in reset
   int          clk_low_samples       = 0;
   int          clk_high_samples      = 0;
+  // The clk reset passes two synchronizer registers and one register beside
+  // each unit, so the domain follows rst_n three edges later
+  localparam int CLK_RESET_EDGES     = 3;
+
   bit          clk_in_reset          = 0;
   bit          clk_reset_seen        = 0;
   longint      clk_reset_start       = 0;
@@ -531,13 +535,13 @@ module marjoram_ipf_tb;
         clk_high_samples++;
         clk_low_samples = 0;
       end
-      if (clk_low_samples == 2) begin
+      if (clk_low_samples == CLK_RESET_EDGES) begin
         clk_in_reset    = 1;
         clk_reset_seen  = 1;
         clk_reset_start = cycle + 1;
         on_clk_reset_entry();
       end
-      if (clk_high_samples == 2 && clk_in_reset) begin
+      if (clk_high_samples == CLK_RESET_EDGES && clk_in_reset) begin
         clk_in_reset  = 0;
         clk_reset_end = cycle + 1;
       end
