@@ -8,6 +8,8 @@ module ipf_commit_in #(
   input  wire        clk,
   input  wire        rst,
   input  wire        scan_en,
+  input  wire        enable,
+  input  wire [3:0]  thread_en,
 
   input  wire        cmt_valid,
   input  wire [1:0]  cmt_thread,
@@ -58,11 +60,13 @@ module ipf_commit_in #(
 
   wire kind_known;
   wire thread_known;
+  wire thread_on;
   wire record_kept;
 
   assign kind_known   = (port_kind != 2'd3);
   assign thread_known = ({30'd0, port_thread} < THREADS);
-  assign record_kept  = port_valid & ~port_reset & kind_known & thread_known;
+  assign thread_on    = enable & thread_en[port_thread];
+  assign record_kept  = port_valid & ~port_reset & kind_known & thread_known & thread_on;
 
   always @(posedge clk) begin
     if (rst) begin

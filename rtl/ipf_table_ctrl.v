@@ -182,19 +182,28 @@ module ipf_table_ctrl #(
 
   reg  [7:0] init_count;
 
+  // Copies of init_busy for the slot and for the training queue, which lie
+  // far apart and each drive many loads
+  reg        init_slot;
+  reg        init_quiet;
+
   always @(posedge clk) begin
     if (rst) begin
       init_busy  <= 1'b1;
+      init_slot  <= 1'b1;
+      init_quiet <= 1'b1;
       init_count <= 8'd0;
     end else if (init_busy) begin
       init_count <= init_count + 8'd1;
       if (init_count == 8'd255) begin
-        init_busy <= 1'b0;
+        init_busy  <= 1'b0;
+        init_slot  <= 1'b0;
+        init_quiet <= 1'b0;
       end
     end
   end
 
-  wire slot_init = init_busy & ~rst;
+  wire slot_init = init_slot & ~rst;
 
   // ==========================================================================
   // Lookup request ports
@@ -639,7 +648,7 @@ module ipf_table_ctrl #(
     end
   end
 
-  wire       part_call  = (|assembly_select) & ~init_busy & ~part_match;
+  wire       part_call  = (|assembly_select) & ~init_quiet & ~part_match;
   wire       train_new  = part_call & assembly_ways_valid;
   wire       drop_ways  = part_call & ~assembly_ways_valid;
 
@@ -731,9 +740,9 @@ module ipf_table_ctrl #(
                                        uu_word,
                                        7'd0, 4'd0, 42'd0, 16'd0, 8'd0};
 
-  wire queue_train_new = train_held & ~init_busy;
-  wire back_new        = wb_valid & ~init_busy;
-  wire useful_new      = uu_valid & ~init_busy;
+  wire queue_train_new = train_held & ~init_quiet;
+  wire back_new        = wb_valid & ~init_quiet;
+  wire useful_new      = uu_valid & ~init_quiet;
 
   // ==========================================================================
   // Training queue

@@ -195,12 +195,12 @@ module marjoram_ipf #(
     .call_element   (call_element)
   );
 
-  wire        commit_valid;
+  wire        cm_valid;
   wire [1:0]  cm_thread;
   wire [1:0]  cm_kind;
   wire [45:0] cm_pc;
   wire [45:0] cm_target;
-  wire        sig_commit_valid;
+  wire        sig_cm_valid;
   wire [1:0]  sig_cm_thread;
   wire [1:0]  sig_cm_kind;
   wire [15:0] sig_cm_element;
@@ -212,26 +212,25 @@ module marjoram_ipf #(
     .clk            (clk),
     .rst            (rst_commit_in),
     .scan_en        (scan_en),
+    .enable         (cfg_enable),
+    .thread_en      (cfg_thread_enable),
     .cmt_valid      (cmt_valid),
     .cmt_thread     (cmt_thread),
     .cmt_kind       (cmt_kind),
     .cmt_pc         (cmt_pc),
     .cmt_target     (cmt_target),
-    .cm_valid       (commit_valid),
+    .cm_valid       (cm_valid),
     .cm_thread      (cm_thread),
     .cm_kind        (cm_kind),
     .cm_pc          (cm_pc),
     .cm_target      (cm_target),
-    .sig_cm_valid   (sig_commit_valid),
+    .sig_cm_valid   (sig_cm_valid),
     .sig_cm_thread  (sig_cm_thread),
     .sig_cm_kind    (sig_cm_kind),
     .sig_cm_element (sig_cm_element),
     .sig_cm_line    (sig_cm_line)
   );
 
-  // Records of a disabled thread are ignored, like its predicted calls
-  wire cm_valid     = commit_valid & cfg_enable & cfg_thread_enable[cm_thread];
-  wire sig_cm_valid = sig_commit_valid & cfg_enable & cfg_thread_enable[sig_cm_thread];
 
   // ==========================================================================
   // Table side
