@@ -427,7 +427,10 @@ The 4-entry queue behind the ``fdp_`` port loads requests into the L1I slots
 in order, with source 0. Because the two slots are independent, the
 L1I can take a newer request in one slot ahead of an older one held in the
 other. ``fdp_req_ready`` is a register that is high when the
-queue can take a request in that cycle. Requests of every thread pass,
+queue can take a request in that cycle. It is computed without the valid pin
+of the cycle before, so it always keeps room for one request that may or may
+not have been taken then, and a taken request is registered at the port
+before it enters the queue. Requests of every thread pass,
 whatever ``THREADS`` and the enables are.
 
 3.12 Initialization walk

@@ -31,7 +31,6 @@ module ipf_fdp_queue (
   reg [41:0] input_line;
 
   wire push;
-  wire input_clk;
 
   // The reset gates the ready register directly, so that no request is taken
   // in the first cycle of a reset. The register itself resets high, because
@@ -39,14 +38,8 @@ module ipf_fdp_queue (
   assign fdp_req_ready = ready_held & ~rst;
   assign push          = fdp_req_valid & fdp_req_ready;
 
-  ipf_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (push | rst),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always @(posedge input_clk) begin
+  // Loaded every cycle, with no gate behind the pins
+  always @(posedge clk) begin
     input_thread <= fdp_req_thread;
     input_line   <= fdp_req_line;
   end
@@ -63,9 +56,11 @@ module ipf_fdp_queue (
   wire [2:0] count_next;
   wire [3:0] held_next;
 
+  // Ready keeps room for a request taken in this cycle whether or not one is,
+  // so that it does not wait on the valid pin
   assign pops       = {1'b0, fq_take[0]} + {1'b0, fq_take[1]};
   assign count_next = count + {2'd0, input_valid} - {1'b0, pops};
-  assign held_next  = {1'b0, count_next} + {3'd0, push};
+  assign held_next  = {1'b0, count_next} + 4'd1;
 
   always @(posedge clk) begin
     if (rst) begin
