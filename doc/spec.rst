@@ -560,8 +560,11 @@ Signal                 Width  Meaning
 
 ``cm_valid``, ``cm_thread`` (2), ``cm_kind`` (2: 0 line, 1 call, 2 return),
 ``cm_pc`` (46, ``[47:2]``) and ``cm_target`` (46), registered at the east
-edge and again for the distance to the centre band. Kind 3 and threads at or
-above ``THREADS`` are dropped there.
+edge and again for the distance to the centre band. Kind 3, threads at or
+above ``THREADS`` and disabled threads are dropped there. Each signature unit
+takes its own copy of the record, reduced to ``cm_call`` (a committed call of
+the unit's thread) and the 16-bit history element hashed between the two
+registers, registered in the same cycle as ``cm_valid``.
 
 5.3 Training, from the signature units and trackers to ``ipf_table_ctrl``
 -------------------------------------------------------------------------

@@ -23,11 +23,9 @@ module ipf_commit_in #(
   output reg  [45:0] cm_pc,
   output reg  [45:0] cm_target,
 
-  // Copy for the signature units in the west band
-  output reg         sig_cm_valid,
-  output reg  [1:0]  sig_cm_thread,
-  output reg  [1:0]  sig_cm_kind,
-  output reg  [15:0] sig_cm_element,
+  // Copies for the signature units in the west band, one per unit
+  output wire [3:0]  sig_cm_call,
+  output wire [63:0] sig_cm_element,
   output reg  [41:0] sig_cm_line
 );
 
@@ -70,11 +68,9 @@ module ipf_commit_in #(
 
   always @(posedge clk) begin
     if (rst) begin
-      cm_valid     <= 1'b0;
-      sig_cm_valid <= 1'b0;
+      cm_valid <= 1'b0;
     end else begin
-      cm_valid     <= record_kept;
-      sig_cm_valid <= record_kept;
+      cm_valid <= record_kept;
     end
   end
 
@@ -103,10 +99,42 @@ module ipf_commit_in #(
   end
 
   always @(posedge record_clk) begin
-    sig_cm_thread  <= port_thread;
-    sig_cm_kind    <= port_kind;
-    sig_cm_element <= element;
-    sig_cm_line    <= port_target[45:4];
+    sig_cm_line <= port_target[45:4];
   end
+
+  // Signature unit copies
+  // Each signature unit compares the element with its 16 in-flight entries
+  // and acts on the result in the same cycle, so each takes its own copy,
+  // with the thread and kind already decoded.
+  genvar g;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_sig_copy
+      if (g < THREADS) begin : g_active
+        localparam [1:0] THREAD_ID = g;
+
+        reg        copy_call;
+        reg [15:0] copy_element;
+
+        always @(posedge clk) begin
+          if (rst) begin
+            copy_call <= 1'b0;
+          end else begin
+            copy_call <= record_kept & (port_thread == THREAD_ID) & (port_kind == 2'd1);
+          end
+        end
+
+        always @(posedge record_clk) begin
+          copy_element <= element;
+        end
+
+        assign sig_cm_call[g]             = copy_call;
+        assign sig_cm_element[16*g +: 16] = copy_element;
+      end else begin : g_idle
+        assign sig_cm_call[g]             = 1'b0;
+        assign sig_cm_element[16*g +: 16] = 16'd0;
+      end
+    end
+  endgenerate
 
 endmodule

@@ -15,10 +15,8 @@ module ipf_signature #(
   input  wire [1:0]  call_thread,
   input  wire [15:0] call_element,
 
-  // Commit record
-  input  wire        cm_valid,
-  input  wire [1:0]  cm_thread,
-  input  wire [1:0]  cm_kind,
+  // Commit record, a committed call of this thread
+  input  wire        cm_call,
   input  wire [15:0] cm_element,
   input  wire [47:6] cm_line,
 
@@ -202,7 +200,7 @@ module ipf_signature #(
   // Commit compare, C1
   // ==========================================================================
 
-  wire        commit         = cm_valid & (cm_thread == ID) & (cm_kind == 2'd1);
+  wire        commit         = cm_call;
   wire [15:0] commit_element = cm_element;
 
   wire [15:0] entry_match;
@@ -213,21 +211,19 @@ module ipf_signature #(
     end
   endgenerate
 
-  // The head is compared on its own, so that the repair decision does not
-  // wait for the oldest-match choice
-  reg  [15:0] head_element;
+  // The head match is taken from the entry compares by the head position,
+  // so that the repair decision waits neither for an element mux nor for
+  // the oldest-match choice
   reg  [15:0] replay_element;
 
   always @* begin
-    head_element   = 16'd0;
     replay_element = 16'd0;
     for (c = 0; c < DEPTH; c = c + 1) begin
-      head_element   = head_element   | ({16{head_onehot[c]}}   & entry_element[16*c +: 16]);
       replay_element = replay_element | ({16{replay_onehot[c]}} & entry_element[16*c +: 16]);
     end
   end
 
-  wire        head_match   = commit & (|(head_onehot & entry_live)) & (head_element == commit_element);
+  wire        head_match   = commit & (|(head_onehot & entry_match));
   wire        match_any    = |entry_match;
   wire        repair       = commit & ~head_match;
 
@@ -291,6 +287,15 @@ module ipf_signature #(
   // A discarded entry that the replay has not reached takes the pointer along
   wire pointer_move = step | (discard & replay_at_end);
 
+  // Replay position for both outcomes of the grant, selected last, because
+  // the grant depends on the other threads' requests in the same cycle
+  wire [4:0] left_still    = replay_left + {4'b0000, call};
+  wire [4:0] left_moved    = left_still - 5'd1;
+  wire [4:0] left_next     = pointer_move ? left_moved : left_still;
+  wire       active_still  = replay_active & (left_still != 5'd0);
+  wire       active_moved  = replay_active & (left_moved != 5'd0);
+  wire [3:0] pointer_ahead = replay_pointer + 4'd1;
+
   wire [15:0] live_next;
 
   generate
@@ -325,10 +330,9 @@ module ipf_signature #(
         held_replay_pointer <= head_next;
         held_replay_left    <= count_next;
       end else if (held_replay_active) begin
-        held_replay_active  <= replay_active &
-                               ((replay_left - {4'b0000, pointer_move} + {4'b0000, call}) != 5'd0);
-        held_replay_pointer <= replay_pointer + {3'b000, pointer_move};
-        held_replay_left    <= replay_left - {4'b0000, pointer_move} + {4'b0000, call};
+        held_replay_active  <= pointer_move ? active_moved : active_still;
+        held_replay_pointer <= pointer_move ? pointer_ahead : replay_pointer;
+        held_replay_left    <= left_next;
       end
     end
   end
@@ -337,16 +341,51 @@ module ipf_signature #(
   // In-flight entries
   // ==========================================================================
 
-  wire       ways_here       = ways_valid & (ways_thread == ID);
-  wire [3:0] ways_index      = ways_serial[3:0];
+  // Recorded ways are registered at the unit's input and written a cycle
+  // later, because the route from the signature band ends here. Retire and
+  // the retired-ways buffer take the registered record in that cycle.
+  reg         ways_here;
+  reg  [5:0]  ways_tag;
+  reg  [27:0] ways_word;
+
+  wire ways_in = ways_valid & (ways_thread == ID);
+  wire ways_clk;
+
+  ipf_clock_gate u_ways_in_gate (
+    .clk         (clk),
+    .enable      (ways_in | rst),
+    .test_enable (scan_en),
+    .gated_clk   (ways_clk)
+  );
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ways_here <= 1'b0;
+    end else begin
+      ways_here <= ways_in;
+    end
+  end
+
+  always @(posedge ways_clk) begin
+    if (rst) begin
+      ways_tag  <= 6'd0;
+      ways_word <= 28'd0;
+    end else begin
+      ways_tag  <= ways_serial;
+      ways_word <= ways_record;
+    end
+  end
+
+  wire [3:0] ways_index = ways_tag[3:0];
 
   generate
     for (g = 0; g < DEPTH; g = g + 1) begin : entry
       wire allocate    = call & (tail[3:0] == g);
-      wire record_ways = ways_here & (ways_index == g) & (ways_serial[5:4] == entry_generation[2*g +: 2]) &
+      wire record_ways = ways_here & (ways_index == g) & (ways_tag[5:4] == entry_generation[2*g +: 2]) &
                          entry_pending[g];
       wire mark_lookup = step_lookup & replay_onehot[g];
       wire entry_clk;
+      wire entry_ways_clk;
 
       reg  [15:0] element;
       reg  [1:0]  generation;
@@ -375,25 +414,48 @@ module ipf_signature #(
           generation <= 2'd0;
           looked     <= 1'b0;
           pending    <= 1'b0;
-          ways_ok    <= 1'b0;
-          ways       <= 28'd0;
         end else if (allocate) begin
           element    <= call_element;
           generation <= tail[5:4];
           looked     <= call_lookup;
           pending    <= call_lookup;
-          ways_ok    <= 1'b0;
-          ways       <= 28'd0;
         end else if (repair) begin
           pending    <= 1'b0;
-          ways_ok    <= 1'b0;
         end else if (mark_lookup) begin
           looked     <= 1'b1;
           pending    <= 1'b1;
         end else if (record_ways) begin
           pending    <= 1'b0;
-          ways_ok    <= 1'b1;
-          ways       <= ways_record;
+        end
+      end
+
+      // Recorded ways, kept apart from the replay mark and the commit so
+      // that they wait for neither. Ways are only recorded for a pending
+      // entry, and a pending entry is never marked, so the two never meet.
+      // The word is taken even when a repair clears ways_ok in that cycle,
+      // since it is never read without ways_ok.
+      ipf_clock_gate u_ways_gate (
+        .clk         (clk),
+        .enable      (record_ways | rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry_ways_clk)
+      );
+
+      always @(posedge entry_ways_clk) begin
+        if (rst) begin
+          ways <= 28'd0;
+        end else begin
+          ways <= ways_word;
+        end
+      end
+
+      always @(posedge entry_clk) begin
+        if (rst) begin
+          ways_ok <= 1'b0;
+        end else if (allocate | repair) begin
+          ways_ok <= 1'b0;
+        end else if (record_ways) begin
+          ways_ok <= 1'b1;
         end
       end
     end
@@ -401,9 +463,27 @@ module ipf_signature #(
 
   // Ways of the head, including ways arriving in the commit cycle
   wire        head_ways_now = ways_here & (ways_index == head) & entry_pending[head] &
-                              (ways_serial[5:4] == entry_generation[2*head +: 2]);
+                              (ways_tag[5:4] == entry_generation[2*head +: 2]);
   wire        retire_valid  = entry_ways_valid[head] | head_ways_now;
-  wire [27:0] retire_ways   = head_ways_now ? ways_record : entry_ways[28*head +: 28];
+  wire [27:0] retire_ways   = head_ways_now ? ways_word : entry_ways[28*head +: 28];
+
+  // Ways that leave the signature table in the cycle of the head's commit
+  // reach the unit a cycle later. The retired entry is remembered for that
+  // cycle, and its ways go straight into the retired-ways buffer.
+  reg        late_wait;
+  reg  [5:0] late_tag;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      late_wait <= 1'b0;
+      late_tag  <= 6'd0;
+    end else begin
+      late_wait <= commit & head_match & ~retire_valid & entry_pending[head];
+      late_tag  <= {entry_generation[2*head +: 2], head};
+    end
+  end
+
+  wire late_ways = late_wait & ways_here & (ways_tag == late_tag);
 
   // ==========================================================================
   // Speculative history
@@ -428,7 +508,9 @@ module ipf_signature #(
   wire [31:0]  spec_sets_now    = restart_pending ? committed_sets    : spec_sets;
   wire [71:0]  spec_tags_now    = restart_pending ? committed_tags    : spec_tags;
 
-  wire [15:0]  shift_element = step_early ? replay_element : call_element;
+  // A replay in progress shifts only its own elements, so the element is
+  // chosen without the grant
+  wire [15:0]  shift_element = replay_active ? replay_element : call_element;
   wire         spec_shift    = call_early | step_early;
   wire [103:0] spec_advanced = advance(spec_sets_now, spec_tags_now, spec_history_now, shift_element);
 
@@ -479,7 +561,7 @@ module ipf_signature #(
     end else begin
       lookup_valid  <= call_lookup | step_lookup;
       lookup_replay <= step_lookup;
-      lookup_serial <= step_early ? {entry_generation[2*replay_pointer +: 2], replay_pointer} : tail;
+      lookup_serial <= replay_active ? {entry_generation[2*replay_pointer +: 2], replay_pointer} : tail;
       lookup_sets   <= spec_advanced[31:0];
       lookup_tags   <= spec_advanced[103:32];
     end
@@ -498,12 +580,6 @@ module ipf_signature #(
     .gated_clk   (committed_clk)
   );
 
-  // Retired ways of the last two committed calls
-  reg         recent0_valid;
-  reg  [27:0] recent0_ways;
-  reg         recent1_valid;
-  reg  [27:0] recent1_ways;
-
   always @(posedge committed_clk) begin
     if (rst) begin
       committed_history <= 512'd0;
@@ -511,20 +587,61 @@ module ipf_signature #(
       committed_tags    <= 72'd0;
       previous_sets     <= 32'd0;
       previous_tags     <= 72'd0;
-      recent0_valid     <= 1'b0;
-      recent0_ways      <= 28'd0;
-      recent1_valid     <= 1'b0;
-      recent1_ways      <= 28'd0;
     end else begin
       committed_history <= committed_history_next;
       committed_sets    <= committed_advanced[31:0];
       committed_tags    <= committed_advanced[103:32];
       previous_sets     <= committed_sets;
       previous_tags     <= committed_tags;
-      recent0_valid     <= head_match & retire_valid;
-      recent0_ways      <= retire_ways;
-      recent1_valid     <= recent0_valid;
-      recent1_ways      <= recent0_ways;
+    end
+  end
+
+  // Retired ways of the last two committed calls. Ways that arrive late
+  // for recent0 are held beside it until the next commit moves it on, so
+  // that recent0 itself loads only at a commit.
+  reg         recent0_valid;
+  reg  [27:0] recent0_ways;
+  reg         recent1_valid;
+  reg  [27:0] recent1_ways;
+  reg         late_held;
+  reg  [27:0] late_held_ways;
+
+  always @(posedge committed_clk) begin
+    if (rst) begin
+      recent0_valid <= 1'b0;
+      recent0_ways  <= 28'd0;
+      recent1_valid <= 1'b0;
+      recent1_ways  <= 28'd0;
+    end else begin
+      recent0_valid <= head_match & retire_valid;
+      recent0_ways  <= retire_ways;
+      recent1_valid <= recent0_valid | late_ways | late_held;
+      recent1_ways  <= late_ways ? ways_word : late_held ? late_held_ways : recent0_ways;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      late_held <= 1'b0;
+    end else begin
+      late_held <= ~commit & (late_ways | late_held);
+    end
+  end
+
+  wire late_clk;
+
+  ipf_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (late_ways | rst),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always @(posedge late_clk) begin
+    if (rst) begin
+      late_held_ways <= 28'd0;
+    end else begin
+      late_held_ways <= ways_word;
     end
   end
 

@@ -264,6 +264,8 @@ module ipf_table_ctrl #(
   // ==========================================================================
 
   reg  [3:0]          lookup_count;
+  reg                 lookup_any;
+  reg  [LR_WIDTH-1:0] lookup_front;
   reg  [2:0]          lookup_head;
   reg  [2:0]          lookup_tail;
   wire [LR_WIDTH-1:0] lookup_entry [0:7];
@@ -271,7 +273,7 @@ module ipf_table_ctrl #(
   wire [PW_WIDTH-1:0] buffer_entry [0:3];
   reg                 write_turn;
 
-  wire lookup_queue_empty = (lookup_count == 4'd0);
+  wire lookup_queue_empty = ~lookup_any;
   wire lookup_waiting     = ~lookup_queue_empty | new_valid | replay_valid;
   wire write_waiting      = (buffer_count != 3'd0);
 
@@ -291,7 +293,7 @@ module ipf_table_ctrl #(
   end
 
   wire [LR_WIDTH-1:0] first_request = new_valid ? new_record : replay_record;
-  wire [LR_WIDTH-1:0] slot_record   = lookup_queue_empty ? first_request : lookup_entry[lookup_head];
+  wire [LR_WIDTH-1:0] slot_record   = lookup_any ? lookup_front : first_request;
 
   // ==========================================================================
   // Lookup queue
@@ -317,15 +319,47 @@ module ipf_table_ctrl #(
   wire [1:0] lookup_drops   = {1'b0, enqueue0_valid & ~lookup_accept0} +
                               {1'b0, enqueue1_valid & ~lookup_accept1};
 
+  wire [3:0] lookup_count_next = lookup_base + {3'b000, lookup_accept0} + {3'b000, lookup_accept1};
+
   always @(posedge clk) begin
     if (rst) begin
       lookup_count <= 4'd0;
+      lookup_any   <= 1'b0;
       lookup_head  <= 3'd0;
       lookup_tail  <= 3'd0;
     end else begin
-      lookup_count <= lookup_base + {3'b000, lookup_accept0} + {3'b000, lookup_accept1};
+      lookup_count <= lookup_count_next;
+      lookup_any   <= (lookup_count_next != 4'd0);
       lookup_head  <= lookup_head + {2'b00, lookup_dequeue};
       lookup_tail  <= lookup_tail + {2'b00, lookup_accept0} + {2'b00, lookup_accept1};
+    end
+  end
+
+  // Head copy
+  // The entry at the head is copied into lookup_front at the end of each
+  // cycle, so that the slot reaches the signature macros from registers
+  // without the 8:1 head mux. The ring keeps every entry, so capacity and
+  // order are those of the ring alone. The entry after the head is never
+  // written in a cycle that dequeues, even when the queue is full.
+  wire [2:0] lookup_second    = lookup_head + 3'd1;
+  wire       front_from_input = (lookup_base == 4'd0) & lookup_accept0;
+  wire       front_from_queue = lookup_dequeue & (lookup_base != 4'd0);
+  wire       front_clk;
+
+  ipf_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_from_input | front_from_queue | rst),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  always @(posedge front_clk) begin
+    if (rst) begin
+      lookup_front <= {LR_WIDTH{1'b0}};
+    end else if (front_from_input) begin
+      lookup_front <= enqueue0;
+    end else begin
+      lookup_front <= lookup_entry[lookup_second];
     end
   end
 

@@ -200,10 +200,8 @@ module marjoram_ipf #(
   wire [1:0]  cm_kind;
   wire [45:0] cm_pc;
   wire [45:0] cm_target;
-  wire        sig_cm_valid;
-  wire [1:0]  sig_cm_thread;
-  wire [1:0]  sig_cm_kind;
-  wire [15:0] sig_cm_element;
+  wire [3:0]  sig_cm_call;
+  wire [63:0] sig_cm_element;
   wire [41:0] sig_cm_line;
 
   ipf_commit_in #(
@@ -224,9 +222,7 @@ module marjoram_ipf #(
     .cm_kind        (cm_kind),
     .cm_pc          (cm_pc),
     .cm_target      (cm_target),
-    .sig_cm_valid   (sig_cm_valid),
-    .sig_cm_thread  (sig_cm_thread),
-    .sig_cm_kind    (sig_cm_kind),
+    .sig_cm_call    (sig_cm_call),
     .sig_cm_element (sig_cm_element),
     .sig_cm_line    (sig_cm_line)
   );
@@ -382,10 +378,8 @@ module marjoram_ipf #(
           .call_valid     (call_valid),
           .call_thread    (call_thread),
           .call_element   (call_element),
-          .cm_valid       (sig_cm_valid),
-          .cm_thread      (sig_cm_thread),
-          .cm_kind        (sig_cm_kind),
-          .cm_element     (sig_cm_element),
+          .cm_call        (sig_cm_call[thread]),
+          .cm_element     (sig_cm_element[thread*16 +: 16]),
           .cm_line        (sig_cm_line),
           .replay_request (replay_request[thread]),
           .replay_grant   (replay_grant[thread]),
