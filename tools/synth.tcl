@@ -1,8 +1,8 @@
 # ============================================================================
 # synth.tcl : gatesyn synthesis of marjoram_ipf at the slow corner
 # ============================================================================
-# Reads SYNTH_SOURCES, SYNTH_SDC, SYNTH_NETLIST, SYNTH_THREADS and PLATFORM_DIR
-# from the environment (tools.mk).
+# Reads SYNTH_SOURCES, SYNTH_SDC, SYNTH_NETLIST, SYNTH_STAGES, SYNTH_THREADS
+# and PLATFORM_DIR from the environment (tools.mk).
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
@@ -53,7 +53,8 @@ set_dont_touch {u_reset_clk u_reset_axi}
 
 # ---------------------------------------------------------------- synthesis
 
-synthesize
+# The inner stages guide the equivalence check of the layout's netlist
+synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage
 report_checks -path_count 5

@@ -25,3 +25,16 @@ PNR_EXE   = $(shell command -v laypnr)
 PNR_RUN   = $(PINNED) $(PNR_EXE) -threads $(FLOW_THREADS) -exit
 FLOW_RUN  = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) PNR_AIM=1
+
+# ---------------------------------------------------------------- simulation
+
+# poppy compiles and runs a bench in one call, in four states. The scan flush
+# gives it the bench's top and a file list.
+SIM_RUN       = $(PINNED) poppy sim
+FOURSTATE_RUN = $(PINNED) poppy sim -f tb/bench.f --top marjoram_ipf_tb --seed 1
+
+# ---------------------------------------------------------------- equivalence
+
+# Reference, netlist copy and job of eqcheck, with the work folder, the final
+# netlist, the synthesis stages and the RTL as arguments
+EQUIV_RUN = $(PINNED) tools/equiv.sh
