@@ -51,3 +51,10 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------- later stages
+
+# Kept apart, so that the project's Makefile redoes only the stages that a
+# change of settings reaches
+include $(HOOK_DIR)/clock_tree.mk
+include $(HOOK_DIR)/routing.mk

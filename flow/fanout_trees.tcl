@@ -11,11 +11,12 @@ source [file join [file dirname [info script]] floorplan_settings.tcl]
 namespace eval ::fanout {
   variable max_fanout 24
   variable buffer     BUFx4f_ASAP7_75t_L
+  variable inverter   INVx4_ASAP7_75t_L
 }
 
-# Loads behind the repair buffers of a net, each with its location. The
-# buffers are destroyed and their nets too. Repair keeps the polarity, so an
-# odd number of its inverters ahead of a load is an error.
+# Loads behind the repair buffers of a net, each with its location and the
+# parity of repair inverters ahead of it. The buffers are destroyed and their
+# nets too.
 proc ::fanout::collect_loads {net parity} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -34,11 +35,8 @@ proc ::fanout::collect_loads {net parity} {
       odb::dbInst_destroy $inst
       continue
     }
-    if {$parity} {
-      utl::error FLW 931 "Load [$inst getName]/[[$iterm getMTerm] getName] ($master) is behind an odd number of repair inverters."
-    }
     set box [$inst getBBox]
-    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $parity]
   }
   return $loads
 }
@@ -59,23 +57,13 @@ proc ::fanout::bisect {loads} {
   concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]
 }
 
-# Tree of the net's loads; the net's own driver keeps the root
-proc ::fanout::build_tree {net_name} {
+# Buffers over the loads until the net's driver sees at most max_fanout;
+# returns the number of buffers and of levels
+proc ::fanout::grow {net loads stem} {
   variable buffer
   variable max_fanout
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
-  set net    [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    utl::error FLW 932 "No net $net_name for a fanout tree."
-  }
-  set loads [collect_loads $net 0]
-  set total [llength $loads]
-  foreach load $loads {
-    [lindex $load 0] disconnect
-  }
-
-  set stem  [regsub -all {[^A-Za-z0-9_]} $net_name _]
   set level 0
   set count 0
   while {[llength $loads] > $max_fanout} {
@@ -84,8 +72,7 @@ proc ::fanout::build_tree {net_name} {
     foreach group [bisect $loads] {
       set name ${stem}_tree_${level}_$index
       set driver [odb::dbInst_create $block $master ${name}_buffer]
-      set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+      lassign [centre $group] x y
       $driver setLocation $x $y
       $driver setPlacementStatus PLACED
       set branch [odb::dbNet_create $block $name]
@@ -93,7 +80,7 @@ proc ::fanout::build_tree {net_name} {
       foreach load $group {
         [lindex $load 0] connect $branch
       }
-      lappend inputs [list [$driver findITerm A] $x $y]
+      lappend inputs [list [$driver findITerm A] $x $y 0]
       incr index
       incr count
     }
@@ -103,7 +90,68 @@ proc ::fanout::build_tree {net_name} {
   foreach load $loads {
     [lindex $load 0] connect $net
   }
-  puts "Fanout tree: $net_name, $total loads, $count buffers in $level levels"
+  list $count $level
+}
+
+proc ::fanout::centre {loads} {
+  set count [expr {double([llength $loads])}]
+  list [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / $count)}] \
+       [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / $count)}]
+}
+
+# Tree of the net's loads; the net's own driver keeps the root. Returns the
+# loads as they were before the tree.
+proc ::fanout::build_tree {net_name} {
+  variable inverter
+  set block [ord::get_db_block]
+  set net   [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 932 "No net $net_name for a fanout tree."
+  }
+  set loads [collect_loads $net 0]
+  set original [lmap load $loads { lindex $load 0 }]
+  set total [llength $loads]
+  foreach load $loads {
+    [lindex $load 0] disconnect
+  }
+  set stem [regsub -all {[^A-Za-z0-9_]} $net_name _]
+
+  # Repair may leave loads behind an odd number of its inverters, where it
+  # took the complement from a neighbouring net. These take the net's
+  # complement through one inverter, with a tree of their own.
+  set inverted [lsearch -all -inline -exact -index 3 $loads 1]
+  set loads    [lsearch -all -inline -exact -index 3 $loads 0]
+  set count 0
+  if {[llength $inverted]} {
+    set complement [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] ${stem}_complement_inverter]
+    lassign [centre $inverted] x y
+    $complement setLocation $x $y
+    $complement setPlacementStatus PLACED
+    set complement_net [odb::dbNet_create $block ${stem}_complement]
+    [$complement findITerm Y] connect $complement_net
+    lassign [grow $complement_net $inverted ${stem}_complement] count
+    lappend loads [list [$complement findITerm A] $x $y 0]
+    incr count
+  }
+  lassign [grow $net $loads $stem] buffers level
+  incr count $buffers
+  puts "Fanout tree: $net_name, $total loads ([llength $inverted] inverted), $count cells in $level levels"
+  return $original
+}
+
+# A synchronized reset leaves its synchronizer through inverters and buffers
+# of synthesis, which then drive the registers. Each net behind them gets a
+# tree of its own, so that repair's chains do not stay there.
+proc ::fanout::build_trees_through {net_name} {
+  foreach load [build_tree $net_name] {
+    set inst [$load getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+    if {[string match *_tree_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      build_trees_through [[$output getNet] getName]
+    }
+  }
 }
 
 # The net behind a port's input buffer, or the port's own net
@@ -119,8 +167,7 @@ proc ::fanout::port_net {port} {
 # ---------------------------------------------------------------- trees
 
 set block [ord::get_db_block]
-foreach net_name [list [[::fanout::port_net scan_en] getName] \
-                       [[[[$block findInst u_reset_clk.u_bypass] findITerm Y] getNet] getName] \
-                       [[[[$block findInst u_reset_axi.u_bypass] findITerm Y] getNet] getName]] {
-  ::fanout::build_tree $net_name
+::fanout::build_tree [[::fanout::port_net scan_en] getName]
+foreach synchronizer {u_reset_clk u_reset_axi} {
+  ::fanout::build_trees_through [[[[$block findInst $synchronizer.u_bypass] findITerm Y] getNet] getName]
 }

@@ -7,6 +7,7 @@ import argparse
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 
@@ -134,28 +135,31 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="marjoram_ipf")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default=os.environ.get("SCAN_FLUSH_SIMULATOR", ""),
+                        help="command that compiles and runs a bench from '--top TOP -f FILES'")
     args = parser.parse_args()
 
+    if not args.simulator:
+        print("SCAN FLUSH FAIL: no simulator given")
+        return 1
     chains = read_chains(args.chains)
     if sorted(chains) != list(range(16)):
         print(f"SCAN FLUSH FAIL: chain list holds chains {sorted(chains)}, not 0 to 15")
         return 1
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     cycles = 2 * max(chains.values()) + 16
     models = write_models(args.work)
     bench = write_bench(args.work, args.top, chains, cycles, args.seed)
 
-    binary = os.path.join(args.work, "scan_flush.vvp")
-    compile_command = ["iverilog", "-g2005", "-o", binary, "-s", "scan_flush_tb", bench, args.netlist,
-                       *MACRO_MODELS, *models]
-    result = subprocess.run(compile_command, capture_output=True, text=True)
-    if result.returncode:
-        print(result.stdout[-4000:], result.stderr[-4000:])
-        print("SCAN FLUSH FAIL: the bench did not compile")
-        return 1
-    result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True)
+    sources = os.path.join(args.work, "sources.f")
+    with open(sources, "w") as handle:
+        handle.write("\n".join([bench, os.path.abspath(args.netlist), *MACRO_MODELS, *models]) + "\n")
+    command = [*shlex.split(args.simulator), "--top", "scan_flush_tb", "-f", sources]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=args.work)
     print(result.stdout[-6000:], end="")
     if result.returncode or "SCAN FLUSH PASS" not in result.stdout:
+        print(result.stderr[-4000:], end="")
         if "SCAN FLUSH" not in result.stdout:
             print("SCAN FLUSH FAIL: the simulation ended without a verdict")
         return 1

@@ -1,0 +1,30 @@
+# ============================================================================
+# clock_tree.mk : clock tree settings of marjoram_ipf
+# ============================================================================
+# Included by config.mk. The project's Makefile redoes the clock tree and
+# what follows when this file or the clock tree hooks change.
+
+# ---------------------------------------------------------------- trees
+
+# The skew limit keeps the tree builder from spending skew on timing. Strong
+# buffers only keep the tree shallow: the first tree, from all buffers, had
+# 9 to 13 levels and 357 ps of insertion delay at SS. The trunk rule and the
+# delay of axi_clk are set in the hook after the tree.
+export CTS_ARGS               = -max_skew 12 -apply_ndr none -root_buf BUFx24_ASAP7_75t_L \
+                                -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+export PRE_CTS_TCL            = $(HOOK_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(HOOK_DIR)/cts_post.tcl
+
+# Clock nets on M5 to M7, whose wires have a third of the resistance of M2
+# to M4
+export MIN_CLK_ROUTING_LAYER  = M5
+
+# ---------------------------------------------------------------- repair after the tree
+
+# Timing is repaired in the hook, once the port budgets have been read
+# against the tree's mean arrival. The flow unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(PROJECT_DIR)/constraints/marjoram_ipf_flow.sdc
+
+# Repair keeps a small hold margin, since sign-off reads extracted wires
+export HOLD_SLACK_MARGIN      = 5
