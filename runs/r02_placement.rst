@@ -2,9 +2,9 @@
 .. r02_placement.rst : die at 60% placed, chains, trees and early sign-off
 .. ===========================================================================
 
-======================================
+=======================================
 R02 Placement at the 60% die and chains
-======================================
+=======================================
 
 1. Run
 ======

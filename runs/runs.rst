@@ -18,12 +18,15 @@ Run    Commit    Stage reached   WNS       TNS       Hold     Overflow  DRC coun
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 R01    f13577d   Synthesis       -62 ps    n/a       n/a      n/a       n/a        25,141          First synthesis and THREADS
 R02    0f5ebff   Placement       -257 ps   -324 ns   +0.7 ps  0.099     not run    27,874 placed   Placement at the 60% die and chains
-R03    cdcb11b   Sign-off        +35.1 ps  0         -2.6 ps  0         0          29,268 routed   First full pass to GDS and sign-off
+R03    cdcb11b   Placement       -194 ps   -50 ns    -4.0 ps  not run   not run    not measured    Placed timing and RTL changes
+R04    cdcb11b   Sign-off        +35.1 ps  0         -2.6 ps  0         0          29,268 routed   First full pass to GDS and sign-off
+R05    91ff5da   Routed timing   +22.2 ps  0         +0.9 ps  0         0          not measured    Routed timing of commit 91ff5da
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
-registers in progress. Its hold figure rests on ideal clocks. R03's setup
-slack is the final report's at SS on extracted wires and its hold is
-sign-off's at FF. Its overflow counts gcell edges short of tracks at the end
+registers in progress. Its hold figure rests on ideal clocks, as do R03's
+figures, which are read before the clock tree and its timing repair. R04's
+setup slack is the final report's at SS on extracted wires and its hold is
+sign-off's at FF. R05's slacks are sign-off's, setup at SS and hold at FF. Its overflow counts gcell edges short of tracks at the end
 of global routing, and its DRC count is the router's. Area counts cells and
 macros.

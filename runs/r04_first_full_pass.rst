@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r03_first_full_pass.rst : clock trees, routing and first full sign-off
+.. r04_first_full_pass.rst : clock trees, routing and first full sign-off
 .. ===========================================================================
 
 =========================================
-R03 First full pass to GDS and sign-off
+R04 First full pass to GDS and sign-off
 =========================================
 
 1. Run
@@ -53,18 +53,18 @@ The clock report reads the final layout with its extracted wires. Its
 figures are listed below against the targets of the specification, section
 6.2.
 
-=====================================  ========  ========  ========
-Figure                                 SS        FF        Target
-=====================================  ========  ========  ========
-``clk`` registers                      17,991    17,991
+=====================================  ==================  ==================  ========
+Figure                                 SS                  FF                  Target
+=====================================  ==================  ==================  ========
+``clk`` registers                      17,991              17,991
 ``clk`` latency                        301.1 to 330.9 ps   187.5 to 211.4 ps
-``clk`` skew                           29.8 ps   23.9 ps   30 ps
-``clk`` insertion delay                330.9 ps  211.4 ps  300 ps
-``clk`` port registers from the mean   7.5 ps    7.2 ps    30 ps
-``axi_clk`` skew                       1.6 ps    2.9 ps    30 ps
-``axi_clk`` insertion delay            328.2 ps  194.3 ps  300 ps
-``axi_clk`` against ``clk``            14.1 ps   5.5 ps    20 ps
-=====================================  ========  ========  ========
+``clk`` skew                           29.8 ps             23.9 ps             30 ps
+``clk`` insertion delay                330.9 ps            211.4 ps            300 ps
+``clk`` port registers from the mean   7.5 ps              7.2 ps              30 ps
+``axi_clk`` skew                       1.6 ps              2.9 ps              30 ps
+``axi_clk`` insertion delay            328.2 ps            194.3 ps            300 ps
+``axi_clk`` against ``clk``            14.1 ps             5.5 ps              20 ps
+=====================================  ==================  ==================  ========
 
 The insertion delay misses by 31 ps at SS. The tree reaches the clock gates
 about 185 ps before the registers behind them, and the branches without a
@@ -79,15 +79,15 @@ so it misses with it. The first build, before ``axi_clk`` was delayed, had it
 
 The worst slacks of each stage are listed below. Those of the tree stage are
 read again from its database with placement estimates, those of global
-routing are the repair's own (worst over both corners), and the final ones
-rest on the extracted wires.
+routing are the repair's own, whose hold figure is the worse of the two
+corners, and the final ones rest on the extracted wires.
 
 ================================  ==========  ==========  ==========  ==========  ========
 Stage                             Setup SS    Hold SS     Hold FF     TNS setup   TNS hold
 ================================  ==========  ==========  ==========  ==========  ========
 Synthesis, estimate               -31 ps
 Clock trees, after repair         +30.4 ps    +28.5 ps    +1.2 ps     0           0
-Global routing, after repair      +16.0 ps    +8.0 ps (worst of both) 0           0
+Global routing, after repair      +16.0 ps    +8.0 ps     +8.0 ps     0           0
 Final, extracted                  +35.1 ps    +24.7 ps    -0.9 ps     0           -0.9 ps
 ================================  ==========  ==========  ==========  ==========  ========
 
@@ -168,8 +168,9 @@ sign-off; the next build raises the hold margin. The RTL check failed because
 ``ipf_fdp_queue.v`` changed in the tree after synthesis, which the next build
 takes in. Every miss stands in the pending list with its figure.
 
-Mutants were still running when this record was written, 90 minutes into
-the run.
+The run was stopped with the mutant check still running, 90 minutes in, so
+it gave no verdict. The mutant check passed in a run of its own on commit
+1b7b891 (26 of 30 and 14 of 20 caught).
 
 8. Own checks
 =============
