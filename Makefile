@@ -26,11 +26,14 @@ ROUTE_FILES     = flow/config.mk flow/routing.mk flow/global_route_pre.tcl $(SYN
 FINAL_FILES     = flow/config.mk flow/routing.mk flow/final_checks.tcl $(SYNTH_SDC)
 
 # Flops without a scan twin, on top of the platform's list, which the flow's
-# Makefile sets unconditionally and so has to be given here.
-DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*
+# Makefile sets unconditionally and so has to be given here. SLVT serves the
+# clock trees alone: the clock tree step, which names its buffers, is run
+# without that bar, and its hook sets it again before repair.
+DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN*
+DONT_USE_SLVT = *_ASAP7_75t_SL
 
 FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
-                SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) DONT_USE_CELLS="$(DONT_USE)"
+                SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) DONT_USE_CELLS="$(DONT_USE) $(DONT_USE_SLVT)"
 
 SIGNOFF     = $(PINNED) signoff run signoff/marjoram_ipf.toml -j $(FLOW_THREADS)
 
@@ -60,19 +63,19 @@ $(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) FORCE
 	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(FLOW_THREADS))
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(FLOORPLAN_FILES) FORCE
-	$(call content_stamp,$(NETLIST) $(FLOORPLAN_FILES),$(DONT_USE))
+	$(call content_stamp,$(NETLIST) $(FLOORPLAN_FILES),$(DONT_USE) $(DONT_USE_SLVT))
 
 $(STAMPS)/place.sha: $(BUILD)/floorplan.def $(PLACE_FILES) FORCE
-	$(call content_stamp,$(RESULTS)/2_floorplan.odb $(PLACE_FILES),$(DONT_USE))
+	$(call content_stamp,$(RESULTS)/2_floorplan.odb $(PLACE_FILES),$(DONT_USE) $(DONT_USE_SLVT))
 
 $(STAMPS)/cts.sha: $(BUILD)/place.def $(CTS_FILES) FORCE
-	$(call content_stamp,$(RESULTS)/3_place.odb $(CTS_FILES),$(DONT_USE))
+	$(call content_stamp,$(RESULTS)/3_place.odb $(CTS_FILES),$(DONT_USE) $(DONT_USE_SLVT))
 
 $(STAMPS)/route.sha: $(BUILD)/cts.def $(ROUTE_FILES) FORCE
-	$(call content_stamp,$(RESULTS)/4_cts.odb $(ROUTE_FILES),$(DONT_USE))
+	$(call content_stamp,$(RESULTS)/4_cts.odb $(ROUTE_FILES),$(DONT_USE) $(DONT_USE_SLVT))
 
 $(STAMPS)/final.sha: $(BUILD)/route.def $(FINAL_FILES) FORCE
-	$(call content_stamp,$(RESULTS)/5_route.odb $(FINAL_FILES),$(DONT_USE))
+	$(call content_stamp,$(RESULTS)/5_route.odb $(FINAL_FILES),$(DONT_USE) $(DONT_USE_SLVT))
 
 FORCE:
 
@@ -107,7 +110,7 @@ $(BUILD)/place.def: $(STAMPS)/place.sha
 # Trees for clk and axi_clk, timing repair against the built trees,
 # legalization and the trunk rule
 $(BUILD)/cts.def: $(STAMPS)/cts.sha
-	$(FLOW) do-cts
+	$(FLOW) DONT_USE_CELLS="$(DONT_USE)" do-cts
 	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl > /dev/null
 
 # ---------------------------------------------------------------- routing

@@ -8,10 +8,14 @@
 
 # The skew limit keeps the tree builder from spending skew on timing. Strong
 # buffers only keep the tree shallow: the first tree, from all buffers, had
-# 9 to 13 levels and 357 ps of insertion delay at SS. The trunk rule and the
-# delay of axi_clk are set in the hook after the tree.
-export CTS_ARGS               = -max_skew 12 -apply_ndr none -root_buf BUFx24_ASAP7_75t_L \
-                                -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+# 9 to 13 levels and 357 ps of insertion delay at SS. With LVT buffers the
+# ten stages to a gated register still took 312 ps, so the trees are built
+# from SLVT buffers, a few hundred cells. The trunk rule and the delay of
+# axi_clk are set in the hook after the tree.
+export CLOCK_TREE_ROOT        = BUFx24_ASAP7_75t_SL
+export CLOCK_TREE_BUFFERS     = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS               = -max_skew 12 -apply_ndr none -root_buf $(CLOCK_TREE_ROOT) \
+                                -buf_list "$(CLOCK_TREE_BUFFERS)"
 export PRE_CTS_TCL            = $(HOOK_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(HOOK_DIR)/cts_post.tcl
 

@@ -15,8 +15,9 @@ export SDC_FILE        = $(PROJECT_DIR)/constraints/marjoram_ipf_flow.sdc
 # ---------------------------------------------------------------- libraries and corners
 
 # LVT and RVT, set up at the slow corner and held at both. The macros have
-# one typical view, given to both corners.
-export ASAP7_USE_VT    = LVT RVT
+# one typical view, given to both corners. SLVT is loaded for the clock
+# trees' buffers and gates alone; the project's Makefile bars it from repair.
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 MACRO_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \

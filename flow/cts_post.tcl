@@ -19,7 +19,9 @@ estimate_parasitics -placement
 # axi_clk reaches its few registers through a short tree, about 200 ps ahead
 # of clk, and paths between the two are timed as synchronous. Its root is
 # delayed by a chain of buffers at the pin until the mean arrivals of the two
-# clocks are closest at the worse of SS and FF.
+# clocks are closest at the worse of SS and FF. The chain is SLVT like the
+# trees, since LVT buffers slow down more from FF to SS: with an LVT chain
+# the two clocks stood 24 ps apart at SS and 10 ps at FF.
 proc mean_latency {clock scene} {
   set head "($clock ^) r "
   set sum 0.0
@@ -47,7 +49,7 @@ proc worse {offsets stages steps} {
 }
 
 proc delay_axi_clk {} {
-  insert_buffer -net [[[ord::get_db_block] findBTerm axi_clk] getNet] -buffer_cell BUFx2_ASAP7_75t_L \
+  insert_buffer -net [[[ord::get_db_block] findBTerm axi_clk] getNet] -buffer_cell BUFx2_ASAP7_75t_SL \
     -buffer_name axi_clk_delay -net_name axi_clk_delay
   estimate_parasitics -placement
 }
@@ -71,6 +73,9 @@ puts [format "Clock balance: axi_clk delayed by %d buffers, offsets against clk 
         $stages {*}$offsets]
 
 # ---------------------------------------------------------------- repair and legalization
+
+# SLVT serves the trees and the delay of axi_clk alone
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 repair_timing_helper
 detailed_placement

@@ -12,9 +12,9 @@ set_wire_rc -clock -layer M5
 
 # The RTL instantiates the kit's smallest clock gate, whose slow edge behind
 # each gate set the depth of the first tree: clk reached the gates about
-# 190 ps before the registers behind them. Each gate is given the x4 LVT cell
-# of the same pins before the tree is built.
-set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# 190 ps before the registers behind them. Each gate is given the x4 SLVT
+# cell of the same pins, like the tree's buffers, before the tree is built.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {

@@ -17,7 +17,7 @@ set targets {skew 30 insertion 300 port_spread 30 tree_offset 20}
 
 define_corners ss ff
 foreach {corner suffix} {ss SS ff FF} {
-  foreach vt {L R} {
+  foreach vt {L R SL} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]
       read_liberty -corner $corner [lindex [lsort $found] 0]

@@ -51,11 +51,11 @@ def write_models(work):
     for name in KIT_FILES:
         with open(os.path.join(KIT_MODELS, name)) as handle:
             text = plain_models(handle.read())
-        for flavour in ("R", "L"):
+        for flavour in ("R", "L", "SL"):
             path = os.path.join(work, f"{flavour}_{name}")
             with open(path, "w") as handle:
-                body = text if flavour == "R" else re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", text)
-                if flavour == "L":
+                body = text if flavour == "R" else re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
+                if flavour != "R":
                     body = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", body, flags=re.S | re.M)
                 handle.write(body)
             paths.append(path)
