@@ -37,7 +37,7 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 
 SIGNOFF     = $(PINNED) signoff run signoff/marjoram_ipf.toml -j $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
+.PHONY: synth floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share power-sources \
         flow-check picture signoff floorplan-final scan-final ci FORCE
 
 synth:     $(NETLIST)
@@ -159,6 +159,11 @@ clock-report: $(BUILD)/final.def
 vt-share: $(BUILD)/final.def
 	python3 scripts/vt_share.py $(FINAL_V)
 
+# Sign-off's supply feed points against the final layout's M7 straps. After
+# a new die, 'make power-sources POWER_SOURCES_WRITE=--write' rewrites them.
+power-sources: $(BUILD)/final.def
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/marjoram_ipf.toml $(POWER_SOURCES_WRITE)
+
 # The flow's final reports against the rules of CI
 flow-check: $(BUILD)/final.def
 	python3 scripts/flow_check.py $(FLOW_WORK)/logs/asap7/marjoram_ipf/base
@@ -182,7 +187,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf.toml -j 4 --out build/signoff_full
 	status=0; \
-	for target in flow-check clock-report vt-share floorplan-final scan-final scan-flush fourstate; do \
+	for target in flow-check power-sources clock-report vt-share floorplan-final scan-final scan-flush fourstate; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -12,10 +12,11 @@ namespace eval ::plan {
   variable core_margin   2.16
   variable site          asap7sc7p5t
 
-  # Taps, port buffers, the scan_en and reset trees and placement repair add
-  # this share to the scan netlist's cell area, as measured on the placed
-  # layout. The die is sized for the placed cells, not the netlist's.
-  variable placed_growth 1.09
+  # Taps, port buffers, the scan_en and reset trees, the clock trees and
+  # timing repair add this share to the scan netlist's cell area, as
+  # measured on routed layouts (1.14 to 1.16 in run R06). The die is sized
+  # for the routed cells, not the netlist's.
+  variable placed_growth 1.15
 
   # Revision B moves the east edge west until the same cells fill 66% of the
   # core. North and south pins keep this margin to that edge.

@@ -42,9 +42,9 @@ model = ["tb/models/fakeram7_128x64.v"]
 
 # The chip grid's M8 straps cross the block's M7 supply straps at a 20 um
 # pitch for each rail, VDD at y = 10 + 20k um and VSS at y = 20 + 20k um, and
-# feed them there. The M7 straps of each rail stand 10.24 um apart, VDD from
-# x = 3.888 um and VSS from x = 3.184 um, on their centre lines. The macros'
-# added power is the locked limits' own.
+# feed them there. The two tables are generated from the final layout's M7
+# straps by scripts/power_sources.py (make power-sources checks them). The
+# macros' added power is the locked limits' own.
 [power]
 sources.VDD = [
   ["M7", 3.888, 10.0], ["M7", 3.888, 30.0], ["M7", 3.888, 50.0], ["M7", 3.888, 70.0],
@@ -166,7 +166,9 @@ sources.VSS = [
   ["M7", 248.944, 100.0], ["M7", 248.944, 120.0], ["M7", 248.944, 140.0], ["M7", 248.944, 160.0],
   ["M7", 248.944, 180.0], ["M7", 259.184, 20.0], ["M7", 259.184, 40.0], ["M7", 259.184, 60.0],
   ["M7", 259.184, 80.0], ["M7", 259.184, 100.0], ["M7", 259.184, 120.0], ["M7", 259.184, 140.0],
-  ["M7", 259.184, 160.0], ["M7", 259.184, 180.0]
+  ["M7", 259.184, 160.0], ["M7", 259.184, 180.0], ["M7", 269.424, 20.0], ["M7", 269.424, 40.0],
+  ["M7", 269.424, 60.0], ["M7", 269.424, 80.0], ["M7", 269.424, 100.0], ["M7", 269.424, 120.0],
+  ["M7", 269.424, 140.0], ["M7", 269.424, 160.0], ["M7", 269.424, 180.0]
 ]
 
 # ---------------------------------------------------------------- scan and clocks
