@@ -180,14 +180,14 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/layout_picture.tcl
 # ---------------------------------------------------------------- sign-off
 
 # Everything from a clean checkout to GDS, the sign-off command alone on four
-# threads, then the project's own checks. Every check runs; the first
+# threads, then the project's own checks. Every check runs, and any
 # failure sets the exit.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory final
-	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf.toml -j 4 --out build/signoff_full
 	status=0; \
-	for target in flow-check power-sources clock-report vt-share floorplan-final scan-final scan-flush fourstate; do \
+	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf.toml -j 4 --out build/signoff_full || status=1; \
+	for target in flow-check power-sources equiv clock-report vt-share floorplan-final scan-final scan-flush fourstate; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -202,15 +202,17 @@ scan-final: $(BUILD)/final.def
 
 # ---------------------------------------------------------------- continuous integration
 
-# Sign-off's lock, design, bench and mutants, the flow at full size through
-# detailed routing and its final reports, sign-off's early checks on the
-# placed DEF, and the floorplan and scan checks. The first failure stops the
-# run. The equivalence of the final netlist with the RTL is left out until it
-# gives an answer within the run's time (make equiv).
+# Sign-off's lock, design, bench, coverage and mutants, the flow at full
+# size through detailed routing and its final reports, the supply feed
+# points, the equivalence of the final netlist with the RTL, sign-off's early
+# checks on the placed DEF, and the floorplan and scan checks. The first
+# failure stops the run.
 ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff_ci
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff_ci
 	$(SIGNOFF) --only mutants --out build/signoff_ci_mutants
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory power-sources
+	$(MAKE) --no-print-directory equiv
 	$(SIGNOFF) --early $(BUILD)/place.def --out build/signoff_ci_early
 	$(MAKE) --no-print-directory check
