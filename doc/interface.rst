@@ -159,7 +159,8 @@ thread's bit of ``CTRL.THREAD_EN`` is 0. A call that is not ignored updates
 its thread's speculative history and in-flight queue. It also gets a
 lookup, which waits while its thread is being repaired. No lookup is made
 while the initialization walk runs, and a lookup that finds the lookup queue
-full is dropped and counted in ``LOOKUP_DROPS``.
+full is dropped and counted in ``LOOKUP_DROPS``. A call that commits while
+its lookup still waits for a repair gets none, and no counter counts it.
 
 3.2 Fetch-directed requests
 ---------------------------
@@ -487,3 +488,8 @@ accept every outcome that a free order allows.
    * - A commit during a history replay
      - The replay starts again from the new committed history, and the
        thread's lookups keep waiting until it ends.
+   * - A call committed within two cycles of its prediction
+     - The call retires before its lookup's ways arrive, so the training
+       two commits later is dropped and counted in ``TRAIN_DROPS_WAYS``.
+       The same holds for a call whose lookup waits behind a replay until
+       after its commit (specification, section 3.4).

@@ -228,8 +228,16 @@ calls) is trained under the signatures of the committed history as it stood
 after call ``n-2`` (``D = 2``), using the ways recorded by the lookup of call
 ``n-2``. Those ways are kept for two commits after call ``n-2`` retires from
 the in-flight queue. A training whose recorded ways are not valid (its lookup
-was dropped or skipped, or its history was repaired) is dropped and counted
-(``TRAIN_DROPS_WAYS``). No training is made during the initialization walk.
+was dropped or skipped, its history was repaired, or call ``n-2`` retired
+before its ways arrived) is dropped and counted (``TRAIN_DROPS_WAYS``). No
+training is made during the initialization walk.
+
+The ways of a lookup reach the in-flight entry three cycles after the lookup
+is issued. A call that retires earlier takes its ways only if they arrive in
+the next cycle, so a call committed within two cycles of its prediction, or
+one whose lookup still waits behind a replay when it commits, retires
+without ways. A core commits a call many cycles after predicting it, so this
+costs training only in such races.
 
 The length allocated is 4 calls. It is doubled, up to 32, when the thread's
 tracker holds an unused entry issued at length ``L`` whose set and tag equal
@@ -377,7 +385,9 @@ speculative history is rebuilt as the committed history followed by the
 remaining entries, replayed one per cycle (``REPAIRS``). The replay issues no
 lookup for an entry that had one. Calls predicted for the thread during the
 replay are appended to the queue and get their lookups when the replay
-reaches them, so the thread's lookups wait until the replay ends. A commit that is not a head match restarts a replay in progress from the new
+reaches them, so the thread's lookups wait until the replay ends. A call that
+retires before the replay reaches it gets no lookup and is counted in neither
+``LOOKUPS`` nor ``LOOKUP_DROPS``. A commit that is not a head match restarts a replay in progress from the new
 committed history, clears ways and counts a repair. A head match leaves the
 rebuilt history as it was, so it restarts the replay only when the replay has
 not yet passed the head, and the replay otherwise goes on. A commit with no
@@ -726,6 +736,12 @@ Port registers                       within 30 ps    Port budgets count from the
 Clock pin slew at typical            60 ps           Sign-off limit for the kit
 ===================================  ==============  ==================================================
 
+The trees are built from SLVT buffers (BUFx12f to BUFx24), every clock gate
+is the kit's x4 SLVT gate, and the buffers that delay ``axi_clk`` to ``clk``
+are SLVT too, so that both trees scale alike from FF to SS. With LVT buffers
+the routed tree reached 312 ps of insertion at SS (R05). SLVT serves no other
+cell, and the trees take 2.4% of the cells (R06).
+
 With 5% derates early and late, every picosecond of clock path that a
 launching and a capturing register do not share costs 0.1 ps of slack. A
 300 ps tree whose branches part in its last third therefore costs at most
@@ -741,9 +757,9 @@ branches of the tree get hold buffers in repair.
 7. Floorplan
 ============
 
-The die is a rectangle of 260.658 x 186.300 um (1.40:1), long east-west, with
+The die is a rectangle of 272.160 x 186.300 um (1.46:1), long east-west, with
 its origin at the south-west corner. It is sized for 60% utilization of the
-placed design, where utilization is placed standard cells (taps, clock cells,
+routed design, where utilization is placed standard cells (taps, clock cells,
 fanout trees and repair included) plus macros, over the core less the
 keep-out. The floorplan follows the data flow from west to east in five
 bands: west (input registers, fetch-directed queue, speculative histories),
@@ -782,26 +798,28 @@ Die, with 2 x 2.16 um of core margin             186.300
 The signature column is 4 x 42.0 + 3 x 1.008 = 171.024 um and is centred in
 the same height.
 
-The width follows from the placed area. Taps, port buffers, the ``scan_en``
-and reset trees and placement repair added 9% to the scan netlist's cell
-area in the first placement, and the die is sized for that growth. The
-areas of the current netlist and the width are listed below.
+The width follows from the routed area. Taps, port buffers, the ``scan_en``
+and reset trees, the clock trees and timing repair added 14 to 16% to the
+scan netlist's cell area in the routed trials of run R06, and the die is
+sized for a growth of 15%. The areas of the netlist of RTL freeze and the
+width are listed below.
 
 =====================================================  ===========
 Item                                                   Area (um2)
 =====================================================  ===========
-Standard cells of the scan netlist                     12,520
-Placed standard cells, netlist x 1.09                  13,647
+Standard cells of the scan netlist                     12,960
+Routed standard cells, netlist x 1.15                  14,904
 24 signature macros, 8.36 x 42.0 um                    8,427
 16 target macros, 16.72 x 21.6 um                      5,779
-Total placed                                           27,852
-Core at 60% utilization, 27,852 / 0.60 + 225 keep-out  46,645
+Total placed                                           29,109
+Core at 60% utilization, 29,109 / 0.60 + 225 keep-out  48,740
 =====================================================  ===========
 
-The core width is 46,645 / 181.98 = 256.32 um, rounded up to 4,747 sites of
-0.054 um (256.338 um), and the die adds the margins for 260.658 um. Its
-aspect ratio is 260.658 / 186.300 = 1.40. The placed design measured 27,874
-um2 of cells and macros, 60.0% of the 46,423 um2 core less the keep-out.
+The core width is 48,740 / 181.98 = 267.83 um, rounded up to 4,960 sites of
+0.054 um (267.840 um), and the die adds the margins for 272.160 um. Its
+aspect ratio is 272.160 / 186.300 = 1.46, which the macro columns' height
+and the routed area set. The routed design of R06 measured 29,052 um2 of
+cells and macros, 59.9% of the 48,517 um2 core less the keep-out.
 
 7.2 Bands
 ---------
@@ -817,9 +835,9 @@ Band       x (um)            Width   Derivation                                 
 =========  ================  ======  ===============================================  =================================================
 West       0 to 24           24      Fixed                                            ``bp_`` and ``fdp_`` registers, fetch-directed queue, speculative histories
 Signature  24 to 112.16      88.16   3 pairs of 8.36 + 10 + 8.36, 2 um apart, halos   24 macros in 4 rows of 3 pairs, compare logic in the channels
-Centre     112.16 to 158.45  46.29   50 / 107 of the remainder                        Committed histories, table controller, longest match, registers and counters at the south end
-Target     158.45 to 207.89  49.44   1 pair of 16.72 + 12 + 16.72, halos              16 macros in 8 rows of 1 pair, compare and way select in the channel
-East       207.89 to 260.66  52.77   57 / 107 of the remainder                        Commit input, trackers, stacks, issue at the north end
+Centre     112.16 to 163.82  51.66   50 / 107 of the remainder                        Committed histories, table controller, longest match, registers and counters at the south end
+Target     163.82 to 213.26  49.44   1 pair of 16.72 + 12 + 16.72, halos              16 macros in 8 rows of 1 pair, compare and way select in the channel
+East       213.26 to 272.16  58.90   57 / 107 of the remainder                        Commit input, trackers, stacks, issue at the north end
 =========  ================  ======  ===============================================  =================================================
 
 The keep-out lies 1.9 um inside the west side of the centre band, so the
@@ -846,22 +864,22 @@ South  150   M5     x = 112 to 200 um      ``s_axi_``, clocks at x = 135 and 136
 --------------
 
 Revision B keeps the height, the cells and the west, north and south pins,
-and moves the east edge west until the same placed design fills 66% of the
-core. The core is then 27,852 / 0.66 + 225 = 42,425 um2, which is 233.13 um
-wide at 181.98 um, and the east edge lies at 237.49 um (237.6 um from the
-measured placed area). The last north pin, at 229.4 um, is 8 um west of it.
+and moves the east edge west until the same routed design fills 66% of the
+core. The core is then 29,109 / 0.66 + 225 = 44,330 um2, which is 243.60 um
+wide at 181.98 um, rounded up to 4,512 sites (243.648 um), and the east edge
+lies at 247.968 um. The last north pin, at 229.4 um, is 18.6 um west of it.
 The two outlines compare as follows.
 
 =========================================  ==========  ==========
 Figure                                     A           B
 =========================================  ==========  ==========
-East edge (um)                             260.66      237.49
-Aspect ratio                               1.40        1.27
+East edge (um)                             272.16      247.97
+Aspect ratio                               1.46        1.33
 Utilization                                60.0%       66.0%
-East band width (um)                       52.77       29.60
+East band width (um)                       58.90       34.71
 =========================================  ==========  ==========
 
-Revision B's east band is 44% narrower than revision A's. No band may exceed
+Revision B's east band is 41% narrower than revision A's. No band may exceed
 65% local density, so the call-target stacks move to the centre band or the
 signature channels there if the east band's logic does not fit. The band
 densities of both revisions are computed from the placed unit areas.

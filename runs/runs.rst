@@ -21,12 +21,15 @@ R02    0f5ebff   Placement       -257 ps   -324 ns   +0.7 ps  0.099     not run 
 R03    cdcb11b   Placement       -194 ps   -50 ns    -4.0 ps  not run   not run    not measured    Placed timing and RTL changes
 R04    cdcb11b   Sign-off        +35.1 ps  0         -2.6 ps  0         0          29,268 routed   First full pass to GDS and sign-off
 R05    91ff5da   Routed timing   +22.2 ps  0         +0.9 ps  0         0          not measured    Routed timing of commit 91ff5da
+R06    42a193c   Routed timing   +29.7 ps  0         +4.9 ps  0         0          29,052 routed   SLVT clock trees and the die at freeze
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
 registers in progress. Its hold figure rests on ideal clocks, as do R03's
 figures, which are read before the clock tree and its timing repair. R04's
 setup slack is the final report's at SS on extracted wires and its hold is
-sign-off's at FF. R05's slacks are sign-off's, setup at SS and hold at FF. Its overflow counts gcell edges short of tracks at the end
-of global routing, and its DRC count is the router's. Area counts cells and
+sign-off's at FF. R05's slacks are sign-off's, setup at SS and hold at FF,
+and R06's are the flow's own on extracted wires, where sign-off's slack
+check passed as well. Overflow counts gcell edges short of tracks at the end
+of global routing, and the DRC count is the router's. Area counts cells and
 macros.
