@@ -37,7 +37,7 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 
 SIGNOFF     = $(PINNED) signoff run signoff/marjoram_ipf.toml -j $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share power-sources \
+.PHONY: synth floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share power-sources views \
         flow-check picture signoff floorplan-final scan-final ci FORCE
 
 synth:     $(NETLIST)
@@ -158,6 +158,19 @@ clock-report: $(BUILD)/final.def
 # Share of SLVT cells in the final netlist
 vt-share: $(BUILD)/final.def
 	python3 scripts/vt_share.py $(FINAL_V)
+
+# Hand-off views: GDS, abstract LEF, a timing model for each corner, netlist,
+# SPEF and the functional constraints
+views: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/views
+	for view in abstract ss tt ff; do \
+	  VIEW=$$view VIEWS_DIR=$(abspath $(BUILD)/views) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef \
+	    $(PNR_RUN) scripts/views.tcl > $(BUILD)/views/$$view.log 2>&1 || { tail -5 $(BUILD)/views/$$view.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(BUILD)/views/marjoram_ipf.gds
+	cp $(FINAL_V) $(BUILD)/views/marjoram_ipf.v
+	cp $(RESULTS)/6_final.spef $(BUILD)/views/marjoram_ipf.spef
+	@ls $(BUILD)/views
 
 # Sign-off's supply feed points against the final layout's M7 straps. After
 # a new die, 'make power-sources POWER_SOURCES_WRITE=--write' rewrites them.
