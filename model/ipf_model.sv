@@ -27,6 +27,11 @@ package ipf_model_pkg;
 
   typedef struct {
     bit [15:0] element;
+    bit [7:0]  sets [4];
+    bit [17:0] tags [4];
+    bit        looked;
+    bit        waiting;
+    longint    issued;
     ways_t     ways;
   } flight_t;
 
@@ -160,6 +165,8 @@ package ipf_model_pkg;
     bit [7:0]   spec_sets      [4][4];
     bit [17:0]  spec_tags      [4][4];
     flight_t    flight         [4][$];
+    longint     replay_time    [4];
+    int         replay_pointer;
     ways_t      retired        [4][2];
     track_t     tracker        [4][$];
     lengthen_t  lengthen       [4][$];
@@ -206,12 +213,14 @@ package ipf_model_pkg;
           spec_tags[t][c] = 0;
         end
         flight[t].delete();
+        replay_time[t]      = -1000;
         retired[t][0].valid = 0;
         retired[t][1].valid = 0;
         tracker[t].delete();
         lengthen[t].delete();
         stack[t].delete();
       end
+      replay_pointer = 0;
       foreach (counter[n]) counter[n] = 0;
       useful_saturated = 0;
       useful_stale     = 0;
@@ -264,7 +273,11 @@ package ipf_model_pkg;
       signature_of(spec_history[t], 0, sets, tags);
       spec_sets[t] = sets;
       spec_tags[t] = tags;
-      foreach (flight[t][i]) spec_shift(t, flight[t][i].element);
+      foreach (flight[t][i]) begin
+        spec_shift(t, flight[t][i].element);
+        flight[t][i].sets = spec_sets[t];
+        flight[t][i].tags = spec_tags[t];
+      end
     endfunction
 
     function bit thread_on(int t);
@@ -360,98 +373,156 @@ package ipf_model_pkg;
     // Predicted call
     // ------------------------------------------------------------------------
 
-    function lookup_t predict(int t, bit [47:0] pc, bit [47:0] target, bit expansion_free = 1);
+    // The lookup of one in-flight entry, made when it is issued
+    function lookup_t lookup(int t, inout flight_t entry, input bit expansion_free = 1);
       lookup_t   result;
-      flight_t   entry;
       int        winner;
       bit [31:0] word;
       bit [63:0] tword;
       result = '{default: 0};
-      if (!thread_on(t)) return result;
-
-      entry.element    = element_of(pc, target);
-      entry.ways.valid = 0;
-      spec_shift(t, entry.element);
-
-      if (!in_walk) begin
-        counter[LOOKUPS]++;
-        entry.ways.valid = 1;
-        winner = -1;
-        for (int c = 0; c < 4; c++) begin
-          bit [7:0]  set = spec_sets[t][c];
-          bit [17:0] tag = spec_tags[t][c];
-          int        hit_way = -1;
-          int        victim  = -1;
-          for (int w = 0; w < 6; w++) begin
-            word = sig_table[c][set][w];
-            if (hit_way < 0 && word[31] && word[30:13] == tag) hit_way = w;
-          end
-          for (int w = 0; w < 6; w++) begin
-            if (victim < 0 && !sig_table[c][set][w][31]) victim = w;
-          end
-          if (victim < 0) begin
-            victim = 0;
-            for (int w = 1; w < 6; w++) begin
-              if (sig_table[c][set][w][1:0] < sig_table[c][set][victim][1:0]) victim = w;
-            end
-          end
-          entry.ways.comp[c].hit     = (hit_way >= 0);
-          entry.ways.comp[c].hit_way = (hit_way >= 0) ? hit_way : 0;
-          entry.ways.comp[c].victim  = victim;
-          if (hit_way >= 0) winner = c;
+      entry.looked = 1;
+      entry.issued = now;
+      counter[LOOKUPS]++;
+      entry.ways.valid = 1;
+      winner = -1;
+      for (int c = 0; c < 4; c++) begin
+        bit [7:0]  set = entry.sets[c];
+        bit [17:0] tag = entry.tags[c];
+        int        hit_way = -1;
+        int        victim  = -1;
+        for (int w = 0; w < 6; w++) begin
+          word = sig_table[c][set][w];
+          if (hit_way < 0 && word[31] && word[30:13] == tag) hit_way = w;
         end
+        for (int w = 0; w < 6; w++) begin
+          if (victim < 0 && !sig_table[c][set][w][31]) victim = w;
+        end
+        if (victim < 0) begin
+          victim = 0;
+          for (int w = 1; w < 6; w++) begin
+            if (sig_table[c][set][w][1:0] < sig_table[c][set][victim][1:0]) victim = w;
+          end
+        end
+        entry.ways.comp[c].hit     = (hit_way >= 0);
+        entry.ways.comp[c].hit_way = (hit_way >= 0) ? hit_way : 0;
+        entry.ways.comp[c].victim  = victim;
+        if (hit_way >= 0) winner = c;
+      end
 
-        if (winner >= 0) begin
-          bit [7:0] set = spec_sets[t][winner];
-          int       way = entry.ways.comp[winner].hit_way;
-          counter[SIG_HITS]++;
-          result.sig_hit = 1;
-          word  = sig_table[winner][set][way];
-          tword = tgt_table[word[12:6]][word[5:2]];
-          if (tword[63] && tword[27:20] == thread_context[t]) begin
-            track_t slot;
-            counter[TARGET_HITS]++;
-            result.found  = 1;
-            result.line   = {tword[62:28], word[12:6]};
-            result.vector = tword[19:4];
-            foreach (tracker[t][i]) begin
-              if (tracker[t][i].line == result.line) result.repeated = 1;
-            end
-            if (result.repeated) begin
-              counter[REPEATS]++;
-            end else if (!expansion_free) begin
-              counter[EXPANSION_DROPS]++;
-            end else begin
-              request_t expansion [$];
-              request_t request;
-              if (tracker[t].size() == 16) age_out_oldest(t);
-              slot = '{line: result.line, comp: winner, set: set, tag: spec_tags[t][winner], way: way,
-                       useful: word[1:0], tset: word[12:6], tway: word[5:2], used: 0,
-                       sig_stale: 0, tgt_stale: 0, inserted: now, stale_since: 0, stale_by_update: 0};
-              tracker[t].push_back(slot);
-              result.issued = 1;
-              request.thread = t;
-              request.line   = result.line;
-              request.source = 1;
-              expansion.push_back(request);
-              for (int k = 1; k <= 16; k++) begin
-                if (result.vector[k - 1]) begin
-                  request.line   = result.line + k;
-                  request.source = 2;
-                  expansion.push_back(request);
-                end
+      if (winner >= 0) begin
+        bit [7:0] set = entry.sets[winner];
+        int       way = entry.ways.comp[winner].hit_way;
+        counter[SIG_HITS]++;
+        result.sig_hit = 1;
+        word  = sig_table[winner][set][way];
+        tword = tgt_table[word[12:6]][word[5:2]];
+        if (tword[63] && tword[27:20] == thread_context[t]) begin
+          track_t slot;
+          counter[TARGET_HITS]++;
+          result.found  = 1;
+          result.line   = {tword[62:28], word[12:6]};
+          result.vector = tword[19:4];
+          foreach (tracker[t][i]) begin
+            if (tracker[t][i].line == result.line) result.repeated = 1;
+          end
+          if (result.repeated) begin
+            counter[REPEATS]++;
+          end else if (!expansion_free) begin
+            counter[EXPANSION_DROPS]++;
+          end else begin
+            request_t expansion [$];
+            request_t request;
+            if (tracker[t].size() == 16) age_out_oldest(t);
+            slot = '{line: result.line, comp: winner, set: set, tag: entry.tags[winner], way: way,
+                     useful: word[1:0], tset: word[12:6], tway: word[5:2], used: 0,
+                     sig_stale: 0, tgt_stale: 0, inserted: now, stale_since: 0, stale_by_update: 0};
+            tracker[t].push_back(slot);
+            result.issued = 1;
+            request.thread = t;
+            request.line   = result.line;
+            request.source = 1;
+            expansion.push_back(request);
+            for (int k = 1; k <= 16; k++) begin
+              if (result.vector[k - 1]) begin
+                request.line   = result.line + k;
+                request.source = 2;
+                expansion.push_back(request);
               end
-              expected.push_back(expansion);
-              expected_time.push_back(now);
             end
+            expected.push_back(expansion);
+            expected_time.push_back(now);
           end
         end
       end
+      return result;
+    endfunction
+
+    // A call of a thread under replay joins the replay and waits for its
+    // lookup. A call in the cycle after a repair joins even an empty replay,
+    // because the replay's first step comes two cycles after the commit.
+    function lookup_t predict(int t, bit [47:0] pc, bit [47:0] target, bit expansion_free = 1);
+      lookup_t result;
+      flight_t entry;
+      result = '{default: 0};
+      if (!thread_on(t)) return result;
+
+      entry.element    = element_of(pc, target);
+      entry.looked     = 0;
+      entry.waiting    = 0;
+      entry.issued     = 0;
+      entry.ways.valid = 0;
+      spec_shift(t, entry.element);
+      entry.sets = spec_sets[t];
+      entry.tags = spec_tags[t];
+
+      if (now < replay_time[t] + waiting_count(t)) entry.waiting = 1;
+      else if (!in_walk) result = lookup(t, entry, expansion_free);
 
       if (flight[t].size() == 16) void'(flight[t].pop_front());
       flight[t].push_back(entry);
       return result;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // History replay
+    // ------------------------------------------------------------------------
+
+    function int waiting_count(int t);
+      int count = 0;
+      foreach (flight[t][i]) count += flight[t][i].waiting;
+      return count;
+    endfunction
+
+    function void start_replay(int t);
+      foreach (flight[t][i]) flight[t][i].waiting = 1;
+      replay_time[t] = now + 2;
+    endfunction
+
+    // One replay step a cycle for each thread. A step that needs a lookup
+    // takes the replay grant, round-robin over the threads.
+    function void replay_steps();
+      bit granted = 0;
+      for (int k = 0; k < 4; k++) begin
+        int t = (replay_pointer + k) % 4;
+        int next = -1;
+        foreach (flight[t][i]) begin
+          if (next < 0 && flight[t][i].waiting) next = i;
+        end
+        if (next < 0 || replay_time[t] > now) continue;
+        if (!flight[t][next].looked && !in_walk) begin
+          if (granted) begin
+            replay_time[t] = now + 1;
+            continue;
+          end
+          granted        = 1;
+          replay_pointer = (t + 1) % 4;
+          void'(lookup(t, flight[t][next]));
+        end
+        flight[t][next].waiting = 0;
+        replay_time[t] = now + 1;
+      end
+    endfunction
+
 
     // ------------------------------------------------------------------------
     // Committed call
@@ -474,13 +545,24 @@ package ipf_model_pkg;
       foreach (flight[t][i]) begin
         if (match < 0 && flight[t][i].element == e) match = i;
       end
+      // A head that the replay has not reached retires with no lookup and
+      // restarts the replay. Ways reach an entry three cycles after its
+      // lookup is issued and a retiring head waits one cycle for them, so a
+      // head committed within two cycles of its lookup retires without ways.
       if (match == 0) begin
-        mine = flight[t].pop_front().ways;
+        flight_t head;
+        head = flight[t].pop_front();
+        if (head.waiting) begin
+          replay_time[t] = now + 2;
+        end else if (head.ways.valid && now - head.issued >= 3) begin
+          mine = head.ways;
+        end
       end else begin
         if (match > 0) begin
           for (int i = 0; i <= match; i++) void'(flight[t].pop_front());
         end
         foreach (flight[t][i]) flight[t][i].ways.valid = 0;
+        start_replay(t);
         counter[REPAIRS]++;
       end
 

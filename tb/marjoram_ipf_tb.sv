@@ -443,6 +443,7 @@ module marjoram_ipf_tb;
       was_in_reset = clk_in_reset;
       model.now = cycle;
       if (model.track_age != 8'hFF && !was_in_reset) model.expire_all(16 * longint'(model.track_age) + 9);
+      if (!was_in_reset) model.replay_steps();
 
       // Predicted calls
       if (bp_queue.size() > 0) begin
@@ -1626,6 +1627,11 @@ module marjoram_ipf_tb;
     if (source1_of(1, thread1[thread1.size() - 1].line, start) == 0) error("target B lost to the write-back of A");
     if (source1_of(0, call_a.line, start) != 0) error("replaced target A predicted again");
     check_counters("after the write-back");
+
+    // Nested calls through every stack position, on every thread
+    for (int t = 0; t < model.threads; t++) deep_stack(t, 7'h19 + 7'(t), 190 + t);
+    for (int t = 0; t < model.threads; t++) stale_stack(t, (t + 1) % model.threads, 7'h4B + 7'(t), 200 + t);
+    neighbour_writeback(7'h6E, 210);
   endtask
 
   // ==========================================================================
@@ -1939,6 +1945,251 @@ module marjoram_ipf_tb;
     component_ways(0, 8'h5C, 150);
     for (int gap = 0; gap < 6; gap++) same_line_trainings(7'h31 + 7'(gap), gap + 1, 160 + gap);
     check_counters("after trainings of one line");
+    for (int t = 0; t < model.threads; t++) early_commits(t, 170 + t, 3, 6);
+    commit_races();
+  endtask
+
+  // ==========================================================================
+  // Nested calls through every stack position
+  // ==========================================================================
+
+  // Every target of a chain lies in one target set, so that the chain's
+  // targets take different ways of it
+  function automatic call_t chain_call(int t, int index, bit [6:0] set, int salt);
+    call_t call = make_call(t, index, salt, 6);
+    call.line[6:0] = set;
+    return call;
+  endfunction
+
+  // Lines of odd k come before the nested call, the others after its return
+  task automatic commit_half_body(int t, call_t call, int half);
+    for (int k = 1; k <= 16; k++) begin
+      if (call.body[k - 1] && (k % 2 == half)) commit(t, KIND_LINE, 0, {call.line + 42'(k), 6'b0});
+    end
+    tick(10);
+  endtask
+
+  task automatic descend(int t, call_t chain [$]);
+    foreach (chain[d]) begin
+      predict(t, chain[d].pc, target_of(chain[d]));
+      tick(16);
+      commit(t, KIND_CALL, chain[d].pc, target_of(chain[d]));
+      tick(16);
+      commit_half_body(t, chain[d], 1);
+    end
+  endtask
+
+  task automatic ascend(int t, call_t chain [$], int extra_returns);
+    for (int d = chain.size() - 1; d >= 0; d--) begin
+      commit_half_body(t, chain[d], 0);
+      commit(t, KIND_RETURN, 0, 0);
+      tick(12);
+    end
+    for (int i = 0; i < extra_returns; i++) begin
+      commit(t, KIND_RETURN, 0, 0);
+      tick(12);
+    end
+  endtask
+
+  // Eighteen nested calls overflow the stack by two, so every position
+  // takes a call, its lines and its write-back. The returns left over find
+  // the stack empty.
+  task automatic deep_stack(int t, bit [6:0] set, int salt);
+    call_t chain [$];
+    for (int d = 0; d < 18; d++) chain.push_back(chain_call(t, d, set, salt));
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass > 0) flush_trackers();
+      descend(t, chain);
+      ascend(t, chain, 4);
+      tick(60);
+      check_drained(0);
+      check_counters($sformatf("thread %0d after nested calls, pass %0d", t, pass));
+    end
+  endtask
+
+  function automatic bit stack_all_stale(int t);
+    foreach (model.stack[t][i]) begin
+      if (model.stack[t][i].has_index && !model.stack[t][i].stale) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Sixteen nested calls fill the stack, and the other thread places new
+  // targets in their set until every entry is stale. No entry may then
+  // write its vector back over the new targets.
+  task automatic stale_stack(int t, int other, bit [6:0] set, int salt);
+    call_t chain [$];
+    call_t fresh [$];
+    int    indexed = 0;
+    for (int d = 0; d < 16; d++) chain.push_back(chain_call(t, d, set, salt));
+    descend(t, chain);
+    foreach (model.stack[t][i]) indexed += model.stack[t][i].has_index;
+    if (indexed < 12) error($sformatf("bench: only %0d of the nested calls hold a target index", indexed));
+    for (int j = 0; j < 64 && !stack_all_stale(t); j++) begin
+      fresh.push_back(chain_call(other, 100 + j, set, salt));
+      fresh[j].ret = 0;
+      invoke(other, fresh[j], 16);
+    end
+    if (!stack_all_stale(t)) error("bench: the new targets left a nested call's target in place");
+    ascend(t, chain, 0);
+    tick(60);
+    check_drained(0);
+    check_counters($sformatf("thread %0d after returns from stale entries", t));
+    flush_trackers();
+    foreach (fresh[j]) invoke(other, fresh[j], 16);
+    tick(60);
+    check_drained(0);
+    check_counters($sformatf("thread %0d after the new targets of thread %0d", t, other));
+  endtask
+
+  // Thread 1 writes back the vector of X to one way of a target set while a
+  // lookup of thread 0 reads C from the neighbouring way, at each distance
+  // between the return and the prediction. The lookup must see C.
+  task automatic neighbour_writeback(bit [6:0] set, int salt);
+    call_t lead [2];
+    call_t call_c;
+    call_t call_x;
+    int    way_c;
+    int    way_x;
+    for (int j = 0; j < 2; j++) lead[j] = make_call(0, j, salt, 2);
+    call_c = chain_call(0, 2, set, salt);
+    call_x = chain_call(1, 3, set, salt);
+    for (int i = 0; i < 3; i++) begin
+      foreach (lead[j]) invoke(0, lead[j], 16);
+      invoke(0, call_c, 16);
+    end
+    for (int i = 0; i < 3; i++) invoke(1, call_x, 16);
+    way_c = model.target_way(call_c.line);
+    way_x = model.target_way(call_x.line);
+    if (way_c < 0 || way_x < 0 || (way_c ^ way_x) != 1) begin
+      error($sformatf("bench: C in way %0d and X in way %0d, not neighbours", way_c, way_x));
+    end
+    for (int distance = 0; distance < 14; distance++) begin
+      predict(1, call_x.pc, target_of(call_x));
+      tick(16);
+      call_x.ret = 0;
+      commit_body(1, call_x, 16);
+      commit(1, KIND_RETURN, 0, 0);
+      tick(distance);
+      foreach (lead[j]) invoke(0, lead[j], 16);
+      invoke(0, call_c, 16);
+    end
+    tick(60);
+    check_drained(0);
+    check_counters("after write-backs beside lookups");
+  endtask
+
+  // ==========================================================================
+  // Commits close behind their predictions
+  // ==========================================================================
+
+  // Each call is committed a fixed number of cycles after its prediction,
+  // so that its commit meets its lookup at every stage. Fresh targets make
+  // every commit train with the ways of the call two before it, and a call
+  // never predicted then leaves the next two trainings without ways.
+  task automatic early_commits(int t, int salt, int first_delay, int last_delay);
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      for (int j = 0; j < 6; j++) begin
+        call_t call = make_call(t, 20 * delay + j, salt, 2);
+        predict(t, call.pc, target_of(call));
+        tick(delay);
+        commit(t, KIND_CALL, call.pc, target_of(call));
+        tick(14);
+      end
+      begin
+        call_t stray = make_call(t, 20 * delay + 10, salt, 2);
+        commit(t, KIND_CALL, stray.pc, target_of(stray));
+        tick(14);
+      end
+      for (int j = 11; j < 14; j++) begin
+        call_t call = make_call(t, 20 * delay + j, salt, 2);
+        predict(t, call.pc, target_of(call));
+        tick(delay);
+        commit(t, KIND_CALL, call.pc, target_of(call));
+        tick(14);
+      end
+      tick(30);
+      check_counters($sformatf("thread %0d after commits %0d cycles behind their predictions", t, delay));
+    end
+  endtask
+
+  // A stray commit repairs the empty queue, a call follows it by lead
+  // cycles and commits lag cycles later. Two calls after it show whether its
+  // lookup was made and whether its ways were kept.
+  task automatic replay_meets_commit(int t, int salt, int lead, int lag);
+    call_t stray = make_call(t, 960 + lead * 8 + lag, salt, 2);
+    call_t call  = make_call(t, 900 + lead * 8 + lag, salt, 2);
+    commit(t, KIND_CALL, stray.pc, target_of(stray));
+    tick(lead);
+    predict(t, call.pc, target_of(call));
+    tick(lag);
+    commit(t, KIND_CALL, call.pc, target_of(call));
+    tick(14);
+    for (int j = 0; j < 2; j++) begin
+      call_t next = make_call(t, 1000 + lead * 80 + lag * 8 + j, salt, 2);
+      predict(t, next.pc, target_of(next));
+      tick(14);
+      commit(t, KIND_CALL, next.pc, target_of(next));
+      tick(14);
+    end
+    check_counters($sformatf("thread %0d after a repair %0d cycles before a call committed %0d cycles after it",
+                             t, lead, lag));
+  endtask
+
+  // Two calls in flight when a stray commit repairs the queue, and a third
+  // predicted in the next cycle. The first two commit before the replay
+  // reaches them and restart it each time, and the third commits lag + 1
+  // cycles after the second.
+  task automatic replay_behind_calls(int t, int salt, int lag);
+    call_t stray = make_call(t, 1960 + lag, salt, 2);
+    call_t calls [3];
+    for (int j = 0; j < 3; j++) calls[j] = make_call(t, 1900 + 8 * lag + j, salt, 2);
+    for (int j = 0; j < 2; j++) begin
+      predict(t, calls[j].pc, target_of(calls[j]));
+      tick(10);
+    end
+    commit(t, KIND_CALL, stray.pc, target_of(stray));
+    tick(1);
+    predict(t, calls[2].pc, target_of(calls[2]));
+    for (int j = 0; j < 2; j++) begin
+      commit(t, KIND_CALL, calls[j].pc, target_of(calls[j]));
+      tick(1);
+    end
+    tick(lag);
+    commit(t, KIND_CALL, calls[2].pc, target_of(calls[2]));
+    tick(14);
+    for (int j = 0; j < 2; j++) begin
+      call_t next = make_call(t, 2000 + lag * 8 + j, salt, 2);
+      predict(t, next.pc, target_of(next));
+      tick(14);
+      commit(t, KIND_CALL, next.pc, target_of(next));
+      tick(14);
+    end
+    check_counters($sformatf("thread %0d after a replay behind two calls, the third committed %0d cycles late",
+                             t, lag));
+  endtask
+
+  // Commits that meet their own lookup or the replay ahead of it
+  task automatic commit_races();
+    for (int t = 0; t < model.threads; t++) early_commits(t, 170 + t, 0, 2);
+    clk_reset_pulse();
+    for (int t = 0; t < model.threads; t++) begin
+      for (int lead = 0; lead <= 2; lead++) begin
+        for (int lag = (lead == 0) ? 1 : 0; lag <= 4; lag++) replay_meets_commit(t, 180 + t, lead, lag);
+      end
+      for (int lag = 0; lag <= 4; lag++) replay_behind_calls(t, 190 + t, lag);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: commits that meet their own lookup or replay
+  // ==========================================================================
+
+  task automatic test_corners();
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(1);
+    fdp_rate = 0;
+    commit_races();
   endtask
 
   // ==========================================================================
@@ -2306,6 +2557,7 @@ module marjoram_ipf_tb;
       "random":    test_random();
       "workload":  test_workload();
       "pipeline":  test_pipeline();
+      "corners":   test_corners();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
     tick(100);
