@@ -382,7 +382,10 @@ The lookup flag is set when the lookup is requested, so an entry whose lookup
 was dropped at a full queue gets no ways. In the last two cases every
 remaining entry loses its recorded ways, and the
 speculative history is rebuilt as the committed history followed by the
-remaining entries, replayed one per cycle (``REPAIRS``). The replay issues no
+remaining entries, replayed one per cycle (``REPAIRS``). The replay's first
+step comes two cycles after the repairing commit is taken at the port, so a
+call predicted in the cycle after that commit joins the replay even when no
+entry remains. The replay issues no
 lookup for an entry that had one. Calls predicted for the thread during the
 replay are appended to the queue and get their lookups when the replay
 reaches them, so the thread's lookups wait until the replay ends. A call that
