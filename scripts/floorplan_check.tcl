@@ -33,8 +33,10 @@ proc overlaps {box x1 y1 x2 y2} {
 
 # ---------------------------------------------------------------- utilization
 
-# The die is sized for the target on the scan netlist; taps, tree and repair
-# may add up to 5 points before the bands pass the 65% local density limit.
+# The die is sized for the target on the routed cells. A placed design,
+# before the clock trees and their repair, reads about 2 points less, and
+# routing may add up to 5 points before the bands pass the 65% local
+# density limit.
 set target [expr {100.0 * $::plan::utilization}]
 set utilization [utilization_by_plan]
 
@@ -47,8 +49,8 @@ set revision_b_core [expr {($used_area / $::plan::revision_b_utilization
                             + ($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1)) / ([$core dy] / double($dbu))}]
 set revision_b_x [expr {$revision_b_core + 2.0 * $::plan::core_margin}]
 puts [format "revision B east edge %.3f um" $revision_b_x]
-if {$utilization < $target - 1.0 || $utilization > $target + 5.0} {
-  miss [format "utilization %.2f%% outside %.0f%% to %.0f%%" $utilization [expr {$target - 1.0}] [expr {$target + 5.0}]]
+if {$utilization < $target - 3.0 || $utilization > $target + 5.0} {
+  miss [format "utilization %.2f%% outside %.0f%% to %.0f%%" $utilization [expr {$target - 3.0}] [expr {$target + 5.0}]]
 }
 puts [format "utilization %.2f %%" $utilization]
 
