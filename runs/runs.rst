@@ -23,6 +23,7 @@ R04    cdcb11b   Sign-off        +35.1 ps  0         -2.6 ps  0         0       
 R05    91ff5da   Routed timing   +22.2 ps  0         +0.9 ps  0         0          not measured    Routed timing of commit 91ff5da
 R06    42a193c   Routed timing   +29.7 ps  0         +4.9 ps  0         0          29,052 routed   SLVT clock trees and the die at freeze
 R07    03e886d   Sign-off        +37.4 ps  0         +4.5 ps  0         0          29,052 routed   Full sign-off from a clean checkout
+R08    c2e0d28   Sign-off        +37.4 ps  0         +4.5 ps  0         0          29,052 routed   Full sign-off of revision A, recorded
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -31,6 +32,8 @@ figures, which are read before the clock tree and its timing repair. R04's
 setup slack is the final report's at SS on extracted wires and its hold is
 sign-off's at FF. R05's slacks are sign-off's, setup at SS and hold at FF,
 and R06's are the flow's own on extracted wires, where sign-off's slack
-check passed as well. R07's are sign-off's, setup at SS and hold at FF. Overflow counts gcell edges short of tracks at the end
-of global routing, and the DRC count is the router's. Area counts cells and
-macros.
+check passed as well. R07's and R08's are sign-off's, setup at SS and hold
+at FF. ``runs/signoff.csv`` is written by the sign-off command with
+``--record`` (R08) and holds the figures that later runs are compared with.
+Overflow counts gcell edges short of tracks at the end of global routing,
+and the DRC count is the router's. Area counts cells and macros.
