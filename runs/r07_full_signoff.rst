@@ -74,7 +74,7 @@ Check                 Result
 ====================  ==========================================================
 Flow check            PASS, +29.7 ps setup, +4.9 ps hold, no router violation
 Supply feed points    PASS, 234 VDD and 243 VSS points match the M7 straps
-Equivalence           REJECTED (exit 3): the job of this commit read no SLVT view
+Equivalence           FAIL, the netlist refused: the job of this commit read no SLVT view
 Clock report          PASS, as in R06
 SLVT share            PASS, 2.4% of cells
 Floorplan             PASS on the routed layout
