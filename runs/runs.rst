@@ -24,6 +24,7 @@ R05    91ff5da   Routed timing   +22.2 ps  0         +0.9 ps  0         0       
 R06    42a193c   Routed timing   +29.7 ps  0         +4.9 ps  0         0          29,052 routed   SLVT clock trees and the die at freeze
 R07    03e886d   Sign-off        +37.4 ps  0         +4.5 ps  0         0          29,052 routed   Full sign-off from a clean checkout
 R08    c2e0d28   Sign-off        +37.4 ps  0         +4.5 ps  0         0          29,052 routed   Full sign-off of revision A, recorded
+R09    43a45c7   Sign-off        +37.4 ps  0         +4.5 ps  0         0          29,052 routed   make signoff from a clean checkout, passed
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -32,8 +33,16 @@ figures, which are read before the clock tree and its timing repair. R04's
 setup slack is the final report's at SS on extracted wires and its hold is
 sign-off's at FF. R05's slacks are sign-off's, setup at SS and hold at FF,
 and R06's are the flow's own on extracted wires, where sign-off's slack
-check passed as well. R07's and R08's are sign-off's, setup at SS and hold
+check passed as well. R07's to R09's are sign-off's, setup at SS and hold
 at FF. ``runs/signoff.csv`` is written by the sign-off command with
 ``--record`` (R08) and holds the figures that later runs are compared with.
 Overflow counts gcell edges short of tracks at the end of global routing,
 and the DRC count is the router's. Area counts cells and macros.
+
+R09 is ``make signoff`` on a clean checkout of commit 43a45c7, which took
+1 hour 20 minutes. The sign-off command ended in ``SIGNOFF PASS`` with 28
+checks passed and its figures within 2% of the record, and every own check
+passed: the flow check, the supply feed points, the equivalence of the final
+netlist with the RTL, the clock report, the SLVT share, the floorplan and
+scan checks, the flush of 20,904 scan bits and the four-state runs. The lock
+check does not apply in a checkout with no locked limits beside it.
