@@ -88,3 +88,11 @@ min    = 95
 [[goal]]
 figure = "bench_call_to_request_cycles"
 max    = 9
+
+# ---------------------------------------------------------------- outline
+
+# die at 60% utilization at RTL freeze (272.160 x 186.300 um), with room for
+# the same core reshaped to 1.40:1
+[[goal]]
+figure = "die_area_um2"
+max    = 50760
