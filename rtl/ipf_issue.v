@@ -35,12 +35,17 @@ module ipf_issue #(
   output reg  [1:0]            event_fdp_requests
 );
 
-  localparam       EXPANSIONS    = 2 * THREADS;
-  localparam [3:0] WRAP          = EXPANSIONS;
-  localparam [2:0] LAST          = EXPANSIONS - 1;
-  localparam SOURCE_FDP    = 2'd0;
-  localparam SOURCE_TARGET = 2'd1;
-  localparam SOURCE_BODY   = 2'd2;
+  localparam EXPANSIONS     = 2 * THREADS;
+  localparam INDEX_BITS     = $clog2(EXPANSIONS);
+  localparam INDEX_CODES    = 1 << INDEX_BITS;
+  localparam LAST_EXPANSION = EXPANSIONS - 1;
+  localparam SOURCE_FDP     = 2'd0;
+  localparam SOURCE_TARGET  = 2'd1;
+  localparam SOURCE_BODY    = 2'd2;
+
+  localparam [INDEX_BITS:0]   WRAP = EXPANSIONS[INDEX_BITS:0];
+  localparam [INDEX_BITS-1:0] LAST = LAST_EXPANSION[INDEX_BITS-1:0];
+  localparam [INDEX_BITS-1:0] ONE  = 1;
 
   // ==========================================================================
   // Slot state
@@ -74,16 +79,19 @@ module ipf_issue #(
   wire [EXPANSIONS-1:0] busy;
   wire [EXPANSIONS-1:0] load;
   wire [EXPANSIONS-1:0] request;
-  wire [41:0]           offer_line   [0:EXPANSIONS-1];
-  wire [1:0]            offer_source [0:EXPANSIONS-1];
+  wire [41:0]           offer_line   [0:INDEX_CODES-1];
+  wire [1:0]            offer_source [0:INDEX_CODES-1];
+  wire [1:0]            offer_thread [0:INDEX_CODES-1];
 
   genvar t;
 
   // A new expansion takes the thread's first idle one and is offered at once
   generate
     for (t = 0; t < THREADS; t = t + 1) begin : g_thread
-      assign load[2*t]     = exp_valid[t] & ~busy[2*t];
-      assign load[2*t+1]   = exp_valid[t] & busy[2*t] & ~busy[2*t+1];
+      assign load[2*t]           = exp_valid[t] & ~busy[2*t];
+      assign load[2*t+1]         = exp_valid[t] & busy[2*t] & ~busy[2*t+1];
+      assign offer_thread[2*t]   = t;
+      assign offer_thread[2*t+1] = t;
 
       // Room for a new target after the one arriving now
       assign exp_free[t] = (~busy[2*t] & ~busy[2*t+1])
@@ -97,45 +105,57 @@ module ipf_issue #(
   // Round-robin choice of two expansions
   // ==========================================================================
 
-  reg  [2:0] pointer;
+  reg  [INDEX_BITS-1:0] pointer;
+  wire [INDEX_BITS-1:0] start;
+
+  // At THREADS = 3 the pointer has two codes past the last expansion, which
+  // reset and the update never load. They start the search at expansion 0,
+  // so the rotation stays inside the doubled request vector.
+  generate
+    if (EXPANSIONS == INDEX_CODES) begin : g_full_start
+      assign start = pointer;
+    end else begin : g_limited_start
+      assign start = (pointer > LAST) ? {INDEX_BITS{1'b0}} : pointer;
+    end
+  endgenerate
 
   wire [2*EXPANSIONS-1:0] request_twice;
   wire [EXPANSIONS-1:0]   rotated;
 
   assign request_twice = {request, request};
-  assign rotated       = request_twice[{1'b0, pointer} +: EXPANSIONS];
+  assign rotated       = request_twice[{1'b0, start} +: EXPANSIONS];
 
-  reg       first_found;
-  reg       second_found;
-  reg [2:0] first_offset;
-  reg [2:0] second_offset;
+  reg                  first_found;
+  reg                  second_found;
+  reg [INDEX_BITS-1:0] first_offset;
+  reg [INDEX_BITS-1:0] second_offset;
 
   integer k;
 
   always @(*) begin
     first_found   = 1'b0;
     second_found  = 1'b0;
-    first_offset  = 3'd0;
-    second_offset = 3'd0;
+    first_offset  = {INDEX_BITS{1'b0}};
+    second_offset = {INDEX_BITS{1'b0}};
     for (k = EXPANSIONS - 1; k >= 0; k = k - 1) begin
       if (rotated[k]) begin
         second_found  = first_found;
         second_offset = first_offset;
         first_found   = 1'b1;
-        first_offset  = k[2:0];
+        first_offset  = k[INDEX_BITS-1:0];
       end
     end
   end
 
-  wire [3:0] first_sum;
-  wire [3:0] second_sum;
-  wire [2:0] first_index;
-  wire [2:0] second_index;
+  wire [INDEX_BITS:0]   first_sum;
+  wire [INDEX_BITS:0]   second_sum;
+  wire [INDEX_BITS-1:0] first_index;
+  wire [INDEX_BITS-1:0] second_index;
 
-  assign first_sum    = {1'b0, pointer} + {1'b0, first_offset};
-  assign second_sum   = {1'b0, pointer} + {1'b0, second_offset};
-  assign first_index  = (first_sum >= WRAP) ? first_sum[2:0] - WRAP[2:0] : first_sum[2:0];
-  assign second_index = (second_sum >= WRAP) ? second_sum[2:0] - WRAP[2:0] : second_sum[2:0];
+  assign first_sum    = {1'b0, start} + {1'b0, first_offset};
+  assign second_sum   = {1'b0, start} + {1'b0, second_offset};
+  assign first_index  = (first_sum >= WRAP) ? first_sum[INDEX_BITS-1:0] - WRAP[INDEX_BITS-1:0] : first_sum[INDEX_BITS-1:0];
+  assign second_index = (second_sum >= WRAP) ? second_sum[INDEX_BITS-1:0] - WRAP[INDEX_BITS-1:0] : second_sum[INDEX_BITS-1:0];
 
   // ==========================================================================
   // Slot assignment
@@ -158,8 +178,8 @@ module ipf_issue #(
   assign fdp_first  = fq_valid[0];
   assign fdp_second = fq_valid[0] & fq_valid[1];
 
-  assign expansion1_thread = first_index[2:1];
-  assign expansion2_thread = second_index[2:1];
+  assign expansion1_thread = offer_thread[first_index];
+  assign expansion2_thread = offer_thread[second_index];
 
   assign first_valid   = fdp_first | first_found;
   assign first_thread  = fdp_first ? fq_thread[1:0] : expansion1_thread;
@@ -188,11 +208,11 @@ module ipf_issue #(
 
   always @(posedge clk) begin
     if (rst) begin
-      pointer <= 3'd0;
+      pointer <= {INDEX_BITS{1'b0}};
     end else if (advance_second) begin
-      pointer <= (second_index == LAST) ? 3'd0 : second_index + 3'd1;
+      pointer <= (second_index == LAST) ? {INDEX_BITS{1'b0}} : second_index + ONE;
     end else if (advance_first) begin
-      pointer <= (first_index == LAST) ? 3'd0 : first_index + 3'd1;
+      pointer <= (first_index == LAST) ? {INDEX_BITS{1'b0}} : first_index + ONE;
     end
   end
 
@@ -265,6 +285,14 @@ module ipf_issue #(
       end
 
       assign busy[e] = active;
+    end
+
+    // Index codes past the last expansion exist only at THREADS = 3 and are
+    // never chosen. They read as zeros, so every code selects a defined offer.
+    for (e = EXPANSIONS; e < INDEX_CODES; e = e + 1) begin : g_spare
+      assign offer_line[e]   = 42'd0;
+      assign offer_source[e] = 2'd0;
+      assign offer_thread[e] = 2'd0;
     end
   endgenerate
 

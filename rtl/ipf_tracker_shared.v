@@ -55,17 +55,25 @@ module ipf_tracker_shared #(
   // Useful-update arbiter
   // ==========================================================================
 
-  localparam [2:0] LAST = THREADS - 1;
-  localparam [2:0] WRAP = THREADS;
+  localparam THREAD_BITS  = $clog2(THREADS);
+  localparam THREAD_CODES = 1 << THREAD_BITS;
+  localparam SPARE_CODES  = THREAD_CODES - THREADS;
+  localparam LAST_THREAD  = THREADS - 1;
 
-  reg  [1:0] pointer;
-  reg        granted;
-  reg  [2:0] granted_sum;
-  wire [1:0] granted_thread;
+  localparam [THREAD_BITS:0]   WRAP = THREADS[THREAD_BITS:0];
+  localparam [THREAD_BITS-1:0] LAST = LAST_THREAD[THREAD_BITS-1:0];
+  localparam [THREAD_BITS-1:0] ONE  = 1;
+
+  reg  [THREAD_BITS-1:0] pointer;
+  reg                    granted;
+  reg  [THREAD_BITS:0]   granted_sum;
+  wire [THREAD_BITS-1:0] granted_thread;
 
   wire [2*THREADS-1:0] request_twice;
   wire [THREADS-1:0]   rotated;
 
+  // At THREADS = 3 the unused pointer code 3 reads the same request bits as
+  // code 0, inside the doubled vector, and grants as code 0 does.
   assign request_twice = {tk_uu_valid, tk_uu_valid};
   assign rotated       = request_twice[{1'b0, pointer} +: THREADS];
 
@@ -74,16 +82,16 @@ module ipf_tracker_shared #(
   // First requesting thread from the pointer
   always @(*) begin
     granted     = 1'b0;
-    granted_sum = 3'd0;
+    granted_sum = {(THREAD_BITS + 1){1'b0}};
     for (k = THREADS - 1; k >= 0; k = k - 1) begin
       if (rotated[k]) begin
         granted     = 1'b1;
-        granted_sum = {1'b0, pointer} + k[2:0];
+        granted_sum = {1'b0, pointer} + k[THREAD_BITS:0];
       end
     end
   end
 
-  assign granted_thread = (granted_sum >= WRAP) ? granted_sum[1:0] - WRAP[1:0] : granted_sum[1:0];
+  assign granted_thread = (granted_sum >= WRAP) ? granted_sum[THREAD_BITS-1:0] - WRAP[THREAD_BITS-1:0] : granted_sum[THREAD_BITS-1:0];
 
   genvar t;
 
@@ -93,9 +101,30 @@ module ipf_tracker_shared #(
     end
   endgenerate
 
+  wire [THREAD_CODES*2-1:0]  comp_codes;
+  wire [THREAD_CODES*8-1:0]  set_codes;
+  wire [THREAD_CODES*3-1:0]  way_codes;
+  wire [THREAD_CODES*32-1:0] word_codes;
+
+  // The thread code 3 at THREADS = 3 is never granted. It reads zeros, so
+  // every code selects defined update fields.
+  generate
+    if (SPARE_CODES == 0) begin : g_all_codes
+      assign comp_codes = tk_uu_comp;
+      assign set_codes  = tk_uu_set;
+      assign way_codes  = tk_uu_way;
+      assign word_codes = tk_uu_word;
+    end else begin : g_spare_codes
+      assign comp_codes = {{(SPARE_CODES*2){1'b0}}, tk_uu_comp};
+      assign set_codes  = {{(SPARE_CODES*8){1'b0}}, tk_uu_set};
+      assign way_codes  = {{(SPARE_CODES*3){1'b0}}, tk_uu_way};
+      assign word_codes = {{(SPARE_CODES*32){1'b0}}, tk_uu_word};
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (rst) begin
-      pointer  <= 2'd0;
+      pointer  <= {THREAD_BITS{1'b0}};
       uu_valid <= 1'b0;
       uu_comp  <= 2'd0;
       uu_set   <= 8'd0;
@@ -104,11 +133,11 @@ module ipf_tracker_shared #(
     end else begin
       uu_valid <= granted;
       if (granted) begin
-        pointer <= ({1'b0, granted_thread} == LAST) ? 2'd0 : granted_thread + 2'd1;
-        uu_comp <= tk_uu_comp[2*granted_thread +: 2];
-        uu_set  <= tk_uu_set[8*granted_thread +: 8];
-        uu_way  <= tk_uu_way[3*granted_thread +: 3];
-        uu_word <= tk_uu_word[32*granted_thread +: 32];
+        pointer <= (granted_thread == LAST) ? {THREAD_BITS{1'b0}} : granted_thread + ONE;
+        uu_comp <= comp_codes[2*granted_thread +: 2];
+        uu_set  <= set_codes[8*granted_thread +: 8];
+        uu_way  <= way_codes[3*granted_thread +: 3];
+        uu_word <= word_codes[32*granted_thread +: 32];
       end
     end
   end
