@@ -8,9 +8,17 @@ namespace eval ::plan {
 
   # ---------------------------------------------------------------- outline
 
-  variable utilization   0.60
+  # Revision A is the full outline at 60% and 1.40:1. Revision B keeps A's
+  # origin and height and moves the east edge west until the same cells
+  # fill 66% of the core; PLAN_REVISION selects it, and PLAN_OUTLINE_DEF
+  # names revision A's floorplan, whose height it takes.
+  variable revision      [expr {[info exists ::env(PLAN_REVISION)] ? $::env(PLAN_REVISION) : "a"}]
+  variable aspect        1.40
   variable core_margin   2.16
   variable site          asap7sc7p5t
+  variable revision_a_utilization 0.60
+  variable revision_b_utilization 0.66
+  variable utilization   [expr {$revision eq "b" ? $revision_b_utilization : $revision_a_utilization}]
 
   # Taps, port buffers, the scan_en and reset trees, the clock trees and
   # timing repair add this share to the scan netlist's cell area, as
@@ -18,9 +26,7 @@ namespace eval ::plan {
   # for the routed cells, not the netlist's.
   variable placed_growth 1.15
 
-  # Revision B moves the east edge west until the same cells fill 66% of the
-  # core. North and south pins keep this margin to that edge.
-  variable revision_b_utilization 0.66
+  # North and south pins keep this margin to revision B's east edge
   variable revision_b_margin      5.0
 
   # Keep-out of the process and thermal monitor, fixed by the chip floorplan
@@ -54,7 +60,9 @@ namespace eval ::plan {
   variable target_rows     8
   variable target_channel  12.0
 
-  # Logic bands east of the signature band share the width in this ratio
+  # Logic bands east of the signature band share the width in this ratio,
+  # in both revisions. Revision B's strip comes out of both bands, whose
+  # densities stay under 65% (run R10).
   variable centre_share    50.0
   variable east_share      57.0
   variable target_band     49.44

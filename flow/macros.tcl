@@ -92,8 +92,9 @@ set target_width  [expr {[$target_master getWidth] / double($dbu)}]
 set target_height [expr {[$target_master getHeight] / double($dbu)}]
 set target_pitch  [expr {$target_height + $::plan::stack_gap}]
 set target_stack  [expr {($::plan::target_rows - 1) * $target_pitch + $target_height}]
-set target_bottom [on_macro_track [expr {$core_y1 + $::plan::macro_end_halo}]]
-if {$target_bottom + $target_stack + $::plan::macro_end_halo > $core_y2 + 1e-6} {
+set target_bottom [on_macro_track [expr {($core_y1 + $core_y2 - $target_stack) / 2.0}]]
+if {$target_bottom < $core_y1 + $::plan::macro_end_halo - 1e-6
+    || $target_bottom + $target_stack + $::plan::macro_end_halo > $core_y2 + 1e-6} {
   utl::error FLW 913 "Target column of $target_stack um does not fit the core."
 }
 

@@ -54,6 +54,37 @@ if {$utilization < $target - 3.0 || $utilization > $target + 5.0} {
 }
 puts [format "utilization %.2f %%" $utilization]
 
+# ---------------------------------------------------------------- outline
+
+# Revision A is 1.40:1 within 0.01. Revision B keeps A's origin and height,
+# read from A's layout in PLAN_OUTLINE_DEF.
+set die [$block getDieArea]
+set die_width  [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+  miss "die origin at ([um [$die xMin]], [um [$die yMin]]), not (0, 0)"
+}
+puts [format "die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+if {$::plan::revision eq "a" && abs($die_width / $die_height - $::plan::aspect) > 0.01} {
+  miss [format "aspect %.3f, not %.2f within 0.01" [expr {$die_width / $die_height}] $::plan::aspect]
+}
+if {$::plan::revision eq "b"} {
+  set outline [open $::env(PLAN_OUTLINE_DEF)]
+  set text [read $outline]
+  close $outline
+  if {![regexp -line {^UNITS DISTANCE MICRONS (\d+)} $text -> a_dbu]
+      || ![regexp -line {^DIEAREA\s+\(\s*0\s+0\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)} $text -> a_width a_height]} {
+    miss "no units or rectangular die in $::env(PLAN_OUTLINE_DEF)"
+  } else {
+    if {abs($a_height / double($a_dbu) - $die_height) > 1e-6} {
+      miss [format "die height %.3f um, revision A's is %.3f um" $die_height [expr {$a_height / double($a_dbu)}]]
+    }
+    if {$die_width >= $a_width / double($a_dbu)} {
+      miss [format "die width %.3f um, not narrower than revision A's %.3f um" $die_width [expr {$a_width / double($a_dbu)}]]
+    }
+  }
+}
+
 # ---------------------------------------------------------------- keep-out
 
 foreach inst [$block getInsts] {
@@ -108,9 +139,6 @@ foreach net [$block getNets] {
 
 # ---------------------------------------------------------------- pins
 
-set die [$block getDieArea]
-set die_width  [um [$die xMax]]
-set die_height [um [$die yMax]]
 lassign $::plan::north_range north_west north_east
 lassign $::plan::south_range south_west south_east
 
@@ -157,7 +185,7 @@ foreach bterm [$block getBTerms] {
   if {$edge eq "south" && ($x < $south_west || $x > $south_east)} {
     miss [format "pin %s at x %.3f, outside %.0f to %.0f" $name $x $south_west $south_east]
   }
-  if {$edge in {north south} && $x > $revision_b_x - $::plan::revision_b_margin} {
+  if {$edge in {north south} && $x > min($revision_b_x, $die_width) - $::plan::revision_b_margin} {
     miss [format "pin %s at x %.3f, within %.0f um of revision B's edge" $name $x $::plan::revision_b_margin]
   }
   if {$name in {clk axi_clk} && abs($x - $::plan::clock_x) > 3.0} {
