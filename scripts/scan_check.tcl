@@ -4,6 +4,8 @@
 # Follows each chain from scan_in[i] to scan_out[i] through QN to SI hops
 # and repair buffers. Prints each miss and exits 1 if there is any:
 #   LAYOUT_DEF=build/marjoram_ipf/place.def openroad -exit scripts/scan_check.tcl
+# With SCAN_REFERENCE naming a chain file (scan_chains.txt of the flow), each
+# chain must hold the same registers in the same order as that file.
 
 source [file join [file dirname [info script]] layout_load.tcl]
 
@@ -60,12 +62,14 @@ proc scan_sinks {net} {
 # ---------------------------------------------------------------- chains
 
 set seen [dict create]
+set traced [dict create]
 set lengths [dict create clk {} axi_clk {}]
 for {set index 0} {$index < 16} {incr index} {
   set wanted [expr {$index < 15 ? "clk" : "axi_clk"}]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
   set ended 0
+  set registers {}
   while {$net ne "NULL"} {
     set sinks [scan_sinks $net]
     if {[llength $sinks] != 1} {
@@ -84,6 +88,7 @@ for {set index 0} {$index < 16} {incr index} {
       break
     }
     dict set seen $name $index
+    lappend registers $name
     set clock [clock_port [$target findITerm CLK]]
     if {$clock ne $wanted} { miss "chain $index: $name is clocked by '$clock', not $wanted" }
     incr length
@@ -92,6 +97,7 @@ for {set index 0} {$index < 16} {incr index} {
   if {$ended} {
     dict lappend lengths $wanted $length
   }
+  dict set traced $index [list $wanted $registers]
   puts "chain $index $wanted $length"
 }
 
@@ -111,6 +117,76 @@ foreach inst [$block getInsts] {
   if {[string match DFFHQN* $master] && ![regexp {stage[12]} [$inst getName]]} {
     miss "register [$inst getName] is not a scan flop"
   }
+}
+
+# ---------------------------------------------------------------- reference chains
+
+if {[info exists ::env(SCAN_REFERENCE)]} {
+  set reference [dict create]
+  set reference_registers [dict create]
+  if {[catch {open $::env(SCAN_REFERENCE)} file]} {
+    miss "cannot read the reference $::env(SCAN_REFERENCE)"
+  } else {
+    set chain ""
+    set line_number 0
+    while {[gets $file line] >= 0} {
+      incr line_number
+      if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> chain clock length]} {
+        if {[dict exists $reference $chain]} {
+          miss "reference lists chain $chain twice"
+        }
+        dict set reference $chain [list $clock $length]
+        dict set reference_registers $chain {}
+      } elseif {$chain ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+        dict lappend reference_registers $chain $name
+      } elseif {[string trim $line] ne ""} {
+        miss "reference line $line_number unparsed: $line"
+      }
+    }
+    close $file
+  }
+
+  foreach chain [dict keys $reference] {
+    if {![dict exists $traced $chain]} {
+      miss "reference chain $chain is not one of the 16 chains"
+    }
+  }
+
+  # Only the first few mismatches of a chain are printed, every one counts
+  dict for {index chain_record} $traced {
+    if {![dict exists $reference $index]} {
+      miss "chain $index is not in the reference"
+      continue
+    }
+    lassign $chain_record clock registers
+    lassign [dict get $reference $index] reference_clock reference_length
+    set expected [dict get $reference_registers $index]
+    if {$reference_length != [llength $expected]} {
+      miss "reference chain $index lists [llength $expected] registers, not $reference_length"
+    }
+    if {$reference_clock ne $clock} {
+      miss "chain $index is on $clock, the reference on $reference_clock"
+    }
+    set differ 0
+    set count [expr {max([llength $registers], [llength $expected])}]
+    for {set position 0} {$position < $count} {incr position} {
+      set found [lindex $registers $position]
+      set wanted [lindex $expected $position]
+      if {$found eq $wanted} continue
+      incr differ
+      if {$found eq ""} { set found "no register" }
+      if {$wanted eq ""} { set wanted "no register" }
+      if {$differ <= 3} {
+        miss "chain $index position $position: $found, reference $wanted"
+      } else {
+        incr misses
+      }
+    }
+    if {$differ} {
+      puts "chain $index: $differ of $count positions differ from the reference"
+    }
+  }
+  puts "reference $::env(SCAN_REFERENCE): [dict size $reference] chains compared"
 }
 
 # ---------------------------------------------------------------- verdict
