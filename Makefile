@@ -4,11 +4,36 @@
 
 include tools/tools.mk
 
-BUILD     ?= build/marjoram_ipf
+# ---------------------------------------------------------------- revisions
+
+# Revision A is synthesized and stitched here. Revision B is laid out from
+# A's frozen scan netlist, with A's height and chains, in a build of its own:
+# 'make final REVISION=b'.
+REVISION  ?= a
+BUILD_A    = build/marjoram_ipf
+BUILD_B    = build/marjoram_ipf_b
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SCAN_NETLIST = $(BUILD_A)/scan/marjoram_ipf.v
+SCAN_CHAINS  = $(BUILD_A)/scan_chains.txt
+SYNTH_STAGES = $(BUILD_A)/synth/stages
+
+ifeq ($(REVISION),b)
+NAME      = marjoram_ipf_b
+BUILD    ?= $(BUILD_B)
+NETLIST   = $(SCAN_NETLIST)
+export PLAN_REVISION    = b
+export PLAN_OUTLINE_DEF = $(abspath $(BUILD_A)/floorplan.def)
+OUTLINE_FILES = $(PLAN_OUTLINE_DEF)
+else
+NAME      = marjoram_ipf
+BUILD    ?= $(BUILD_A)
+NETLIST   = $(BUILD)/synth/marjoram_ipf.v
+export PLAN_REVISION = a
+unexport PLAN_OUTLINE_DEF
+OUTLINE_FILES =
+endif
 
 SYNTH_SDC   = constraints/marjoram_ipf_flow.sdc
-NETLIST     = $(BUILD)/synth/marjoram_ipf.v
 FLOW_WORK   = $(abspath $(BUILD)/flow)
 RESULTS     = $(FLOW_WORK)/results/asap7/marjoram_ipf/base
 STAMPS      = $(BUILD)/stamps
@@ -18,7 +43,7 @@ FINAL_V     = $(RESULTS)/6_final.v
 # Files that each stage of the flow reads, on top of the stage before
 FLOORPLAN_FILES = flow/config.mk flow/floorplan_settings.tcl flow/floorplan_pre.tcl flow/die_size.tcl \
                   flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl \
-                  flow/pdn.tcl $(SYNTH_SDC)
+                  flow/pdn.tcl $(SYNTH_SDC) $(OUTLINE_FILES)
 PLACE_FILES     = flow/config.mk flow/floorplan_settings.tcl flow/global_place_post.tcl \
                   flow/fanout_trees.tcl flow/scan_stitch.tcl $(SYNTH_SDC)
 CTS_FILES       = flow/config.mk flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(SYNTH_SDC)
@@ -35,10 +60,11 @@ DONT_USE_SLVT = *_ASAP7_75t_SL
 FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
                 SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) DONT_USE_CELLS="$(DONT_USE) $(DONT_USE_SLVT)"
 
-SIGNOFF     = $(PINNED) signoff run signoff/marjoram_ipf.toml -j $(FLOW_THREADS)
+SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share power-sources views \
-        flow-check picture signoff floorplan-final scan-final ci FORCE
+.PHONY: synth scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
+        power-sources views flow-check picture signoff own-checks floorplan-final scan-final band-density \
+        pin-compare views-check pin-table ci ci-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -59,8 +85,13 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
+ifneq ($(REVISION),b)
 $(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) FORCE
 	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(FLOW_THREADS))
+
+$(STAMPS)/scan.sha: $(NETLIST) $(BUILD)/place.def flow/scan_netlist.tcl flow/scan_swap.tcl flow/scan_stitch.tcl FORCE
+	$(call content_stamp,$(NETLIST) $(SCAN_CHAINS) flow/scan_netlist.tcl flow/scan_swap.tcl flow/scan_stitch.tcl,)
+endif
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(FLOORPLAN_FILES) FORCE
 	$(call content_stamp,$(NETLIST) $(FLOORPLAN_FILES),$(DONT_USE) $(DONT_USE_SLVT))
@@ -81,12 +112,29 @@ FORCE:
 
 # ---------------------------------------------------------------- synthesis
 
+ifneq ($(REVISION),b)
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(dir $@)
 	rm -rf $(BUILD)/synth/stages
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_STAGES=$(BUILD)/synth/stages \
 	  $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
+
+# ---------------------------------------------------------------- scan netlist
+
+# The synthesized netlist with scan flops and the chains that placement
+# drew, before any layout buffering or resizing. Revision B starts from it.
+scan-netlist: $(SCAN_NETLIST)
+
+$(SCAN_NETLIST): $(STAMPS)/scan.sha
+	@mkdir -p $(dir $@)
+	SYNTH_NETLIST=$(NETLIST) SCAN_CHAIN_FILE=$(SCAN_CHAINS) SCAN_NETLIST=$@ \
+	  $(PNR_RUN) flow/scan_netlist.tcl > $(dir $@)/scan_netlist.log 2>&1 || { tail -20 $(dir $@)/scan_netlist.log; exit 1; }
+	cmp $@.chains $(SCAN_CHAINS)
+else
+$(NETLIST): FORCE
+	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) scan-netlist
+endif
 
 # ---------------------------------------------------------------- floorplan
 
@@ -128,28 +176,33 @@ $(BUILD)/final.def: $(STAMPS)/final.sha
 
 # ---------------------------------------------------------------- checks and picture
 
+# Revision B's chains must equal revision A's, flop by flop
+ifeq ($(REVISION),b)
+SCAN_REFERENCE = SCAN_REFERENCE=$(SCAN_CHAINS)
+endif
+
 check: $(BUILD)/place.def
 	LAYOUT_DEF=$< $(PINNED) openroad -exit scripts/floorplan_check.tcl
-	LAYOUT_DEF=$< $(PINNED) openroad -exit scripts/scan_check.tcl
+	LAYOUT_DEF=$< $(SCAN_REFERENCE) $(PINNED) openroad -exit scripts/scan_check.tcl
 
 # Every chain of the final netlist flushed in the simulator
 scan-flush: $(BUILD)/final.def
 	SCAN_FLUSH_SIMULATOR="$(SIM_RUN)" $(PINNED) python3 scripts/scan_flush.py $(FINAL_V) \
-	  $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush
+	  $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_flush
 
 # Reset and register runs of the bench in four states: no output unknown
 # after reset
 fourstate:
-	@mkdir -p $(BUILD)/fourstate
+	@mkdir -p $(BUILD_A)/fourstate
 	for test in reset axi; do \
-	  $(FOURSTATE_RUN) +test=$$test > $(BUILD)/fourstate/$$test.log 2>&1 || { tail -20 $(BUILD)/fourstate/$$test.log; exit 1; }; \
-	  grep -q "^BENCH PASS" $(BUILD)/fourstate/$$test.log || { tail -20 $(BUILD)/fourstate/$$test.log; exit 1; }; \
+	  $(FOURSTATE_RUN) +test=$$test > $(BUILD_A)/fourstate/$$test.log 2>&1 || { tail -20 $(BUILD_A)/fourstate/$$test.log; exit 1; }; \
+	  grep -q "^BENCH PASS" $(BUILD_A)/fourstate/$$test.log || { tail -20 $(BUILD_A)/fourstate/$$test.log; exit 1; }; \
 	  echo "four-state $$test: BENCH PASS"; \
 	done
 
 # Final netlist against the RTL with scan held off
 equiv: $(BUILD)/final.def
-	$(EQUIV_RUN) $(BUILD)/equiv $(FINAL_V) $(BUILD)/synth/stages $(RTL_FILES)
+	$(EQUIV_RUN) $(BUILD)/equiv $(FINAL_V) $(SYNTH_STAGES) $(RTL_FILES)
 
 # Clock trees of the final layout at SS and FF, on its extracted wires
 clock-report: $(BUILD)/final.def
@@ -159,23 +212,49 @@ clock-report: $(BUILD)/final.def
 vt-share: $(BUILD)/final.def
 	python3 scripts/vt_share.py $(FINAL_V)
 
-# Hand-off views: GDS, abstract LEF, a timing model for each corner, netlist,
-# SPEF and the functional constraints
+# Cell density of each floorplan band of the final layout
+band-density: $(BUILD)/final.def
+	LAYOUT_DEF=$(FINAL_DEF) $(PINNED) openroad -exit scripts/band_density.tcl
+
+# Pins of revision B against revision A: west, north and south unmoved, east
+# in order at the same heights
+pin-compare:
+	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) final
+	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) final
+	python3 scripts/pin_compare.py $(BUILD_A)/final.def $(BUILD_B)/final.def
+
+# Hand-off views named after the build: parasitics as sign-off extracts them,
+# the abstract, a timing model and boundary constraints for each mode and
+# corner, GDS and netlist
+VIEWS     = $(BUILD)/views
+VIEW_ENV  = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_NAME=$(NAME) LAYOUT_DEF=$(FINAL_DEF) \
+            LAYOUT_SPEF=$(abspath $(VIEWS))/$(NAME).spef
+
 views: $(BUILD)/final.def
-	@mkdir -p $(BUILD)/views
-	for view in abstract ss tt ff; do \
-	  VIEW=$$view VIEWS_DIR=$(abspath $(BUILD)/views) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef \
-	    $(PNR_RUN) scripts/views.tcl > $(BUILD)/views/$$view.log 2>&1 || { tail -5 $(BUILD)/views/$$view.log; exit 1; }; \
+	@mkdir -p $(VIEWS)
+	for view in parasitics abstract func_ss func_tt func_ff shift_ss shift_tt shift_ff; do \
+	  VIEW=$$view $(VIEW_ENV) $(PNR_RUN) scripts/views.tcl > $(VIEWS)/$$view.log 2>&1 || { tail -5 $(VIEWS)/$$view.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(BUILD)/views/marjoram_ipf.gds
-	cp $(FINAL_V) $(BUILD)/views/marjoram_ipf.v
-	cp $(RESULTS)/6_final.spef $(BUILD)/views/marjoram_ipf.spef
-	@ls $(BUILD)/views
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(NAME).gds
+	cp $(FINAL_V) $(VIEWS)/$(NAME).v
+	@ls $(VIEWS)
+
+# The views against the layout and each other, and the SS model in a
+# wrapper against the layout's own port slack
+views-check: views
+	VIEWS_CHECK_TIMER="$(PNR_RUN)" $(PINNED) python3 scripts/views_check.py $(VIEWS) $(FINAL_DEF) \
+	  --name $(NAME) --work $(BUILD)/views_check
+
+# Pin tables of the integration notes, from both routed layouts
+pin-table:
+	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) final
+	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) final
+	python3 scripts/pin_table.py $(BUILD_A)/final.def $(BUILD_B)/final.def -o doc/pins_generated.rst
 
 # Sign-off's supply feed points against the final layout's M7 straps. After
 # a new die, 'make power-sources POWER_SOURCES_WRITE=--write' rewrites them.
 power-sources: $(BUILD)/final.def
-	python3 scripts/power_sources.py $(FINAL_DEF) signoff/marjoram_ipf.toml $(POWER_SOURCES_WRITE)
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(NAME).toml $(POWER_SOURCES_WRITE)
 
 # The flow's final reports against the rules of CI
 flow-check: $(BUILD)/final.def
@@ -190,42 +269,63 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_WIDTH=800 LAYOUT_PICTURE_ROUTES=1 \
 	  $(PINNED) openroad -exit scripts/layout_picture.tcl
 
-# ---------------------------------------------------------------- sign-off
-
-# Everything from a clean checkout to GDS, the sign-off command alone on four
-# threads, then the project's own checks. Every check runs, and any
-# failure sets the exit.
-signoff:
-	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory final
-	status=0; \
-	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf.toml -j 4 --out build/signoff_full || status=1; \
-	for target in flow-check power-sources equiv clock-report vt-share floorplan-final scan-final scan-flush fourstate; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	exit $$status
-
 # The routed DEF, since the final one is written without the routing
 # obstructions of the keep-out, which the check reads
 floorplan-final: $(BUILD)/final.def
 	LAYOUT_DEF=$(BUILD)/route.def $(PINNED) openroad -exit scripts/floorplan_check.tcl
 
 scan-final: $(BUILD)/final.def
-	LAYOUT_DEF=$(FINAL_DEF) $(PINNED) openroad -exit scripts/scan_check.tcl
+	LAYOUT_DEF=$(FINAL_DEF) $(SCAN_REFERENCE) $(PINNED) openroad -exit scripts/scan_check.tcl
+
+# ---------------------------------------------------------------- sign-off
+
+# The project's own checks of one revision's final layout. Every check
+# runs, and any failure sets the exit.
+OWN_CHECKS = flow-check power-sources equiv clock-report vt-share floorplan-final scan-final band-density scan-flush \
+             views-check
+
+own-checks: $(BUILD)/final.def
+	status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "OWN CHECK FAIL: $(NAME) $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# Both outlines from a clean build to GDS, the sign-off command on each,
+# alone on four threads, then the project's own checks of each, the pin
+# comparison and the four-state runs.
+signoff:
+	rm -rf $(BUILD_A) $(BUILD_B)
+	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) final
+	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) final
+	status=0; \
+	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf.toml -j 4 --out build/signoff_full || status=1; \
+	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b.toml -j 4 --out build/signoff_full_b || status=1; \
+	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) own-checks || status=1; \
+	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) own-checks || status=1; \
+	$(MAKE) --no-print-directory pin-compare || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 
-# Sign-off's lock, design, bench, coverage and mutants, the flow at full
-# size through detailed routing and its final reports, the supply feed
-# points, the equivalence of the final netlist with the RTL, sign-off's early
-# checks on the placed DEF, and the floorplan and scan checks. The first
-# failure stops the run.
+# Sign-off's lock, design, bench, coverage and mutants, then for each
+# outline the flow at full size through detailed routing and its final
+# reports, the supply feed points, the equivalence of the final netlist with
+# the RTL, sign-off's early checks on the placed DEF, and the floorplan and
+# scan checks, and last the pin comparison. The first failure stops the run.
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff_ci
 	$(SIGNOFF) --only mutants --out build/signoff_ci_mutants
+	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) ci-flow
+	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) ci-flow
+	$(MAKE) --no-print-directory pin-compare
+
+ci-flow:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory power-sources
 	$(MAKE) --no-print-directory equiv
-	$(SIGNOFF) --early $(BUILD)/place.def --out build/signoff_ci_early
+	$(SIGNOFF) --early $(BUILD)/place.def --out build/signoff_ci_early_$(NAME)
 	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory band-density
