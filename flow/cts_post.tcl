@@ -54,6 +54,32 @@ proc delay_axi_clk {} {
   estimate_parasitics -placement
 }
 
+# The last buffer sits at the pin. Its loads go back to the pin's net.
+proc undo_axi_clk_delay {} {
+  set block [ord::get_db_block]
+  set pin_net [[$block findBTerm axi_clk] getNet]
+  foreach iterm [$pin_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match axi_clk_delay* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $pin_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Routing made the chain slower than this estimate at SS, by 2 ps in
+# revision A and 9 ps in revision B (run R10), so a buffer that brings the
+# worse corner less than 2 ps closer is taken out again.
+set least_gain 2.0
 set clk_means [dict create slow [mean_latency clk slow] fast [mean_latency clk fast]]
 set offsets [offsets $clk_means]
 set steps {0.0 0.0}
@@ -64,6 +90,11 @@ while {($stages == 0 && [tcl::mathfunc::min {*}$offsets] > 0)
   incr stages
   set next [offsets $clk_means]
   set steps [lmap before $offsets after $next { expr {$before - $after} }]
+  if {$stages > 1 && [worse $next 0 $steps] > [worse $offsets 0 $steps] - $least_gain} {
+    undo_axi_clk_delay
+    incr stages -1
+    break
+  }
   set offsets $next
 }
 if {$stages} {

@@ -23,3 +23,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock gates: $resized resized to [$strong_gate getName]"
+
+source [file join [file dirname [info script]] floorplan_settings.tcl]
+
+# ---------------------------------------------------------------- frozen netlist
+
+# Revision B is laid out from a frozen scan netlist, so repair may size and
+# buffer but must not rebuild logic, swap pins or drop inverters
+if {$::plan::revision eq "b"} {
+  set_opt_config -keep_logic 1
+}

@@ -12,3 +12,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_cells {u_reset_clk.u_* u_reset_axi.u_*}]
 
 source [file join [file dirname [info script]] die_size.tcl]
+
+# ---------------------------------------------------------------- frozen netlist
+
+# Revision B is laid out from a frozen scan netlist, so repair may size and
+# buffer but must not rebuild logic, swap pins or drop inverters
+if {$::plan::revision eq "b"} {
+  set_opt_config -keep_logic 1
+}

@@ -8,3 +8,13 @@
 # M7 above it at 22% use. Its reduction is cut to 10%, which detailed routing
 # still closes beside the straps.
 set_global_routing_layer_adjustment M6 0.10
+
+source [file join [file dirname [info script]] floorplan_settings.tcl]
+
+# ---------------------------------------------------------------- frozen netlist
+
+# Revision B is laid out from a frozen scan netlist, so repair may size and
+# buffer but must not rebuild logic, swap pins or drop inverters
+if {$::plan::revision eq "b"} {
+  set_opt_config -keep_logic 1
+}
