@@ -64,7 +64,7 @@ SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
 .PHONY: synth scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
         power-sources views flow-check picture signoff own-checks floorplan-final scan-final band-density \
-        pin-compare views-check pin-table ci ci-flow FORCE
+        pin-compare views-check pin-table ci ci-function ci-layout ci-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -293,14 +293,17 @@ own-checks: $(BUILD)/final.def
 
 # Both outlines from a clean build to GDS, the sign-off command on each,
 # alone on four threads, then the project's own checks of each, the pin
-# comparison and the four-state runs.
+# comparison and the four-state runs. SIGNOFF_OPTIONS=--record has the
+# command write runs/signoff.csv, after a change that moves its figures.
+SIGNOFF_OPTIONS ?=
+
 signoff:
 	rm -rf $(BUILD_A) $(BUILD_B)
 	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) final
 	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) final
 	status=0; \
-	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf.toml -j 4 --out build/signoff_full || status=1; \
-	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b.toml -j 4 --out build/signoff_full_b || status=1; \
+	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf.toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_full || status=1; \
+	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b.toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_full_b || status=1; \
 	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) own-checks || status=1; \
 	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) own-checks || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
@@ -309,14 +312,26 @@ signoff:
 
 # ---------------------------------------------------------------- continuous integration
 
-# Sign-off's lock, design, bench, coverage and mutants, then for each
-# outline the flow at full size through detailed routing and its final
-# reports, the supply feed points, the equivalence of the final netlist with
-# the RTL, sign-off's early checks on the placed DEF, and the floorplan and
-# scan checks, and last the pin comparison. The first failure stops the run.
+# Two halves side by side on their own cores. The function half runs
+# sign-off's lock, design, bench, coverage and mutants. The layout half runs,
+# for each outline, the flow at full size through detailed routing and its
+# final reports, the supply feed points, the equivalence of the final netlist
+# with the RTL, sign-off's early checks on the placed DEF, the floorplan,
+# scan and band density checks, and last the pin comparison. Within a half
+# the first failure stops the run.
+CI_FUNCTION_CPUS = 8-14
+CI_FUNCTION_JOBS = 7
+
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff_ci
-	$(SIGNOFF) --only mutants --out build/signoff_ci_mutants
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function:
+	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf.toml -j $(CI_FUNCTION_JOBS) \
+	  --only lock,design,bench,coverage --out build/signoff_ci
+	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf.toml -j $(CI_FUNCTION_JOBS) \
+	  --only mutants --out build/signoff_ci_mutants
+
+ci-layout:
 	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) ci-flow
 	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) ci-flow
 	$(MAKE) --no-print-directory pin-compare
