@@ -26,6 +26,9 @@ PNR_RUN   = $(PINNED) $(PNR_EXE) -threads $(FLOW_THREADS) -exit
 FLOW_RUN  = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) PNR_AIM=1
 
+# Repair on revision B's frozen netlist sizes and buffers only
+export FROZEN_NETLIST_TCL = $(abspath tools/keep_logic.tcl)
+
 # ---------------------------------------------------------------- simulation
 
 # poppy compiles and runs a bench in one call, in four states. The scan flush
