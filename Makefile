@@ -43,11 +43,11 @@ FINAL_V     = $(RESULTS)/6_final.v
 # Files that each stage of the flow reads, on top of the stage before
 FLOORPLAN_FILES = flow/config.mk flow/floorplan_settings.tcl flow/floorplan_pre.tcl flow/die_size.tcl \
                   flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl \
-                  flow/pdn.tcl $(SYNTH_SDC) $(OUTLINE_FILES)
+                  flow/pdn.tcl $(SYNTH_SDC) $(OUTLINE_FILES) tools/keep_logic.tcl
 PLACE_FILES     = flow/config.mk flow/floorplan_settings.tcl flow/global_place_post.tcl \
                   flow/fanout_trees.tcl flow/scan_stitch.tcl $(SYNTH_SDC)
-CTS_FILES       = flow/config.mk flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(SYNTH_SDC)
-ROUTE_FILES     = flow/config.mk flow/routing.mk flow/global_route_pre.tcl $(SYNTH_SDC)
+CTS_FILES       = flow/config.mk flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(SYNTH_SDC) tools/keep_logic.tcl
+ROUTE_FILES     = flow/config.mk flow/routing.mk flow/global_route_pre.tcl $(SYNTH_SDC) tools/keep_logic.tcl
 FINAL_FILES     = flow/config.mk flow/routing.mk flow/final_checks.tcl $(SYNTH_SDC)
 
 # Flops without a scan twin, on top of the platform's list, which the flow's
@@ -64,7 +64,7 @@ SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
 .PHONY: synth scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
         power-sources views flow-check picture signoff own-checks floorplan-final scan-final band-density \
-        pin-compare views-check pin-table ci ci-function ci-layout ci-flow FORCE
+        pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -265,9 +265,17 @@ picture: $(BUILD)/final.png
 $(BUILD)/place.png: $(BUILD)/place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ $(PINNED) openroad -exit scripts/layout_picture.tcl
 
+# Both outlines at one scale, 0.45 um a pixel
 $(BUILD)/final.png: $(BUILD)/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_WIDTH=800 LAYOUT_PICTURE_ROUTES=1 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_RESOLUTION=0.45 LAYOUT_PICTURE_ROUTES=1 \
 	  $(PINNED) openroad -exit scripts/layout_picture.tcl
+
+# The README's picture: revision A above revision B, joined by ImageMagick
+layout-picture:
+	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) picture
+	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) picture
+	convert $(BUILD_A)/final.png $(BUILD_B)/final.png -background white -gravity west -splice 0x12 -append \
+	  -strip -colors 128 doc/layout.png
 
 # The routed DEF, since the final one is written without the routing
 # obstructions of the keep-out, which the check reads

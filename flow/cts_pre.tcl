@@ -29,7 +29,8 @@ source [file join [file dirname [info script]] floorplan_settings.tcl]
 # ---------------------------------------------------------------- frozen netlist
 
 # Revision B is laid out from a frozen scan netlist, so repair may size and
-# buffer but must not rebuild logic, swap pins or drop inverters
+# buffer but must not rebuild logic, swap pins or drop inverters. The
+# layout tool's setting for that is the hook in FROZEN_NETLIST_TCL.
 if {$::plan::revision eq "b"} {
-  set_opt_config -keep_logic 1
+  source $::env(FROZEN_NETLIST_TCL)
 }

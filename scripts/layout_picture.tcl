@@ -2,8 +2,9 @@
 # layout_picture.tcl : PNG of a layout's placement or routing
 # ============================================================================
 # Run in openroad under QT_QPA_PLATFORM=offscreen, with LAYOUT_DEF and
-# LAYOUT_PICTURE set, LAYOUT_PICTURE_WIDTH in pixels if not 1800, and
-# LAYOUT_PICTURE_ROUTES=1 for a routed layout.
+# LAYOUT_PICTURE set, LAYOUT_PICTURE_WIDTH in pixels if not 1800 or
+# LAYOUT_PICTURE_RESOLUTION in um per pixel, and LAYOUT_PICTURE_ROUTES=1 for
+# a routed layout.
 
 source [file join [file dirname [info script]] layout_load.tcl]
 
@@ -22,8 +23,12 @@ if {[info exists ::env(LAYOUT_PICTURE_ROUTES)] && $::env(LAYOUT_PICTURE_ROUTES)}
     lappend options -display_option [list Layers/$layer false]
   }
 }
-set width 1800
-if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
-  set width $::env(LAYOUT_PICTURE_WIDTH)
+# A scale in um per pixel keeps two outlines comparable; a width fits one
+if {[info exists ::env(LAYOUT_PICTURE_RESOLUTION)]} {
+  lappend options -resolution $::env(LAYOUT_PICTURE_RESOLUTION)
+} elseif {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+  lappend options -width $::env(LAYOUT_PICTURE_WIDTH)
+} else {
+  lappend options -width 1800
 }
-save_image -width $width {*}$options $::env(LAYOUT_PICTURE)
+save_image {*}$options $::env(LAYOUT_PICTURE)
