@@ -274,7 +274,7 @@ $(BUILD)/final.png: $(BUILD)/final.def scripts/layout_picture.tcl
 layout-picture:
 	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) picture
 	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) picture
-	convert $(BUILD_A)/final.png $(BUILD_B)/final.png -background white -gravity west -splice 0x12 -append \
+	convert $(BUILD_A)/final.png $(BUILD_B)/final.png -background white -splice 0x12 -append \
 	  -strip -colors 128 doc/layout.png
 
 # The routed DEF, since the final one is written without the routing
