@@ -11,7 +11,9 @@ Marjoram-IPF design review
 
 The plan was reviewed against the requirements before design work began,
 and each finding was shown with a failing case. Rows DR-1 to DR-14 are the
-first review, and rows R2-1 to R2-5 the second review of the changed plan.
+first review, rows R2-1 to R2-5 the second review of the changed plan, and
+rows R3-1 to R3-3 the review of the landed layout of revision A (runs R06
+to R09) and its documents.
 Each fix is described as the Marjoram-IPF specification now states it. Bench
 runs are named as ``+test=NAME`` selects them.
 
@@ -172,3 +174,33 @@ The findings are listed below.
      - An unused age-out enters the thread's lengthen list, which training
        compares as well.
      - Bench run ``useful`` and the ``LENGTHENED`` counter
+   * - R3-1
+     - The die was 1.46:1 against the required 1.4:1. The target column
+       sets only a least height (181.98 um of core), and the same core area
+       also fits at 1.40:1 with the column centred.
+     - minor
+     - Revision A is drawn at 1.40:1 around the core that 60% needs
+       (265.842 x 190.350 um), the target column is centred, and revision
+       B keeps that height. The floorplan check fails an aspect off 1.40 by
+       more than 0.01.
+     - Run R10, the floorplan check on every build, and its bad case
+       ``tests/cases/floorplan_aspect_bad.def``
+   * - R3-2
+     - The round-robin pointers of the issue unit and the shared tracker
+       could hold values past their range, so eight reads fell past the end
+       of their vectors. The equivalence proof held only with an x of the
+       RTL taken as any value.
+     - serious
+     - Pointers and indexes are sized to their range, and the unused codes
+       at THREADS = 3 read defined values. The proof now holds every RTL x
+       to each of its values.
+     - Bench and both mutant draws on the new RTL, and the equivalence of
+       both outlines' final netlists (run R10)
+   * - R3-3
+     - Setup, hold, power and IR-drop figures that rest on the macros'
+       typical-only views and the assumed macro power were given without
+       saying so.
+     - minor
+     - These figures are marked as estimates in the README, the
+       specification and the integration notes.
+     - The README's table of targets and results

@@ -741,7 +741,11 @@ Clock pin slew at typical            60 ps           Sign-off limit for the kit
 
 The trees are built from SLVT buffers (BUFx12f to BUFx24), every clock gate
 is the kit's x4 SLVT gate, and the buffers that delay ``axi_clk`` to ``clk``
-are SLVT too, so that both trees scale alike from FF to SS. With LVT buffers
+are SLVT too, so that both trees scale alike from FF to SS. One such buffer
+moves the two clocks about 14 ps apart at SS and 9 ps at FF, so the chain
+keeps a buffer only where it brings the worse corner at least 2 ps closer,
+because routing makes the chain slower at SS than the placement estimate
+(run R10). With LVT buffers
 the routed tree reached 312 ps of insertion at SS (R05). SLVT serves no other
 cell, and the trees take 2.4% of the cells (R06).
 
@@ -760,87 +764,77 @@ branches of the tree get hold buffers in repair.
 7. Floorplan
 ============
 
-The die is a rectangle of 272.160 x 186.300 um (1.46:1), long east-west, with
-its origin at the south-west corner. It is sized for 60% utilization of the
-routed design, where utilization is placed standard cells (taps, clock cells,
-fanout trees and repair included) plus macros, over the core less the
-keep-out. The floorplan follows the data flow from west to east in five
-bands: west (input registers, fetch-directed queue, speculative histories),
-signature (24 macros in 4 rows of 3 facing pairs), centre (committed
-histories, table controller, registers and counters at the south end), target
-(16 macros in 8 rows of one facing pair) and east (commit input, trackers,
-stacks, issue at the north end).
+The block is delivered in two outlines of the same netlist. Revision A is a
+rectangle of 265.842 x 190.350 um (1.40:1), long east-west, with its origin
+at the south-west corner, sized for 60% utilization of the routed design.
+Revision B keeps revision A's origin, height, keep-out and west, north and
+south pins, and moves the east edge west to 242.190 um for 66%. Utilization
+is placed standard cells (taps, clock cells, fanout trees and repair
+included) plus macros, over the core less the keep-out. The floorplan
+follows the data flow from west to east in five bands: west (input
+registers, fetch-directed queue, speculative histories), signature (24
+macros in 4 rows of 3 facing pairs), centre (committed histories, table
+controller, registers and counters at the south end), target (16 macros in
+8 rows of one facing pair) and east (commit input, trackers, stacks, issue
+at the north end).
 
 The keep-out of the process and thermal monitor lies at (114.048, 112.050) to
-(129.048, 127.050) um. No cell or macro is placed there, and M1 to M4 are
-blocked over it. Pins are on M4 at the west and east edges and on M5 at the
-north and south edges. Signals use M1 to M7, and M8 and M9 are left to the
-chip grid.
+(129.048, 127.050) um in both outlines. No cell or macro is placed there, and
+M1 to M4 are blocked over it. Pins are on M4 at the west and east edges and
+on M5 at the north and south edges. Signals use M1 to M7, and M8 and M9 are
+left to the chip grid.
 
 7.1 Die size
 ------------
 
-The target column sets the height. Stacked macros stand 1 um apart, rounded up
-to 1.008 um so that every macro origin lies on the 0.048 um M4 track pitch
-and the macro pins lie on M4 tracks. Their top and bottom edges carry no
-signal pins, so the column ends with a 1 um halo at the core edge, the same
-clearance as between stacked macros. The core margin is 2.16 um, eight rows.
-The height is derived below.
-
-===============================================  ===========
-Item                                             Height (um)
-===============================================  ===========
-8 target macros of 21.6 um                       172.800
-7 gaps of 1.008 um                               7.056
-Halos at the top and bottom, 2 x 1.0             2.000
-Lowest macro on an M4 track, at most             0.048
-Core, rounded up to 674 rows of 0.27 um          181.980
-Die, with 2 x 2.16 um of core margin             186.300
-===============================================  ===========
-
-The signature column is 4 x 42.0 + 3 x 1.008 = 171.024 um and is centred in
-the same height.
-
-The width follows from the routed area. Taps, port buffers, the ``scan_en``
-and reset trees, the clock trees and timing repair added 14 to 16% to the
-scan netlist's cell area in the routed trials of run R06, and the die is
-sized for a growth of 15%. The areas of the netlist of RTL freeze and the
-width are listed below.
+The core must hold the routed cells and the macros at 60%. Taps, port
+buffers, the ``scan_en`` and reset trees, the clock trees and timing repair
+added 14 to 16% to the scan netlist's cell area in the routed trials of run
+R06, and the die is sized for a growth of 15%. The areas of the netlist of
+RTL freeze are listed below.
 
 =====================================================  ===========
 Item                                                   Area (um2)
 =====================================================  ===========
-Standard cells of the scan netlist                     12,960
-Routed standard cells, netlist x 1.15                  14,904
+Standard cells of the scan netlist                     12,913
+Routed standard cells, netlist x 1.15                  14,850
 24 signature macros, 8.36 x 42.0 um                    8,427
 16 target macros, 16.72 x 21.6 um                      5,779
-Total placed                                           29,109
-Core at 60% utilization, 29,109 / 0.60 + 225 keep-out  48,740
+Total placed                                           29,055
+Core at 60% utilization, 29,055 / 0.60 + 225 keep-out  48,650
 =====================================================  ===========
 
-The core width is 48,740 / 181.98 = 267.83 um, rounded up to 4,960 sites of
-0.054 um (267.840 um), and the die adds the margins for 272.160 um. Its
-aspect ratio is 272.160 / 186.300 = 1.46, which the macro columns' height
-and the routed area set. The routed design of R06 measured 29,052 um2 of
-cells and macros, 59.9% of the 48,517 um2 core less the keep-out.
+The die of aspect 1.40 with a core margin of 2.16 um (eight rows) holds
+this core when (1.40 h - 4.32)(h - 4.32) = 48,650 um2, which gives a die
+height h of 190.1 um. The core height is rounded up to 689 rows of 0.27 um
+(186.030 um), and the core width to 4,843 sites of 0.054 um (261.522 um).
+The die is then 265.842 x 190.350 um (50,603 um2), of aspect 1.397.
+
+The macro columns fit with room to spare. The target column is 8 x 21.6 +
+7 x 1.008 = 179.856 um and the signature column 4 x 42.0 + 3 x 1.008 =
+171.024 um, where stacked macros stand 1.008 um apart so that every macro
+origin and pin lies on the 0.048 um M4 track pitch. Both columns are
+centred in the core's height. A column needs a 1 um halo at each end, so
+the core could be as low as 181.98 um, and the taller core of the 1.40:1
+outline leaves 3.1 um above and below the target column.
 
 7.2 Bands
 ---------
 
 The macro bands are set by the macro pitches, and the logic bands share the
-rest of the width in the ratio 50 to 57. A facing pair is two macro columns
-with their pins towards a shared channel, the west column mirrored (MY) and
-the east column in R0. Each macro band has a 2 um halo at each side. The
-bands are listed below from west to east.
+rest of the width in the ratio 50 to 57 in both outlines. A facing pair is
+two macro columns with their pins towards a shared channel, the west column
+mirrored (MY) and the east column in R0. Each macro band has a 2 um halo at
+each side. The bands of revision A are listed below from west to east.
 
 =========  ================  ======  ===============================================  =================================================
 Band       x (um)            Width   Derivation                                       Contents
 =========  ================  ======  ===============================================  =================================================
 West       0 to 24           24      Fixed                                            ``bp_`` and ``fdp_`` registers, fetch-directed queue, speculative histories
 Signature  24 to 112.16      88.16   3 pairs of 8.36 + 10 + 8.36, 2 um apart, halos   24 macros in 4 rows of 3 pairs, compare logic in the channels
-Centre     112.16 to 163.82  51.66   50 / 107 of the remainder                        Committed histories, table controller, longest match, registers and counters at the south end
-Target     163.82 to 213.26  49.44   1 pair of 16.72 + 12 + 16.72, halos              16 macros in 8 rows of 1 pair, compare and way select in the channel
-East       213.26 to 272.16  58.90   57 / 107 of the remainder                        Commit input, trackers, stacks, issue at the north end
+Centre     112.16 to 160.87  48.71   50 / 107 of the remainder                        Committed histories, table controller, longest match, registers and counters at the south end
+Target     160.87 to 210.31  49.44   1 pair of 16.72 + 12 + 16.72, halos              16 macros in 8 rows of 1 pair, compare and way select in the channel
+East       210.31 to 265.84  55.53   57 / 107 of the remainder                        Commit input, trackers, stacks, issue at the north end
 =========  ================  ======  ===============================================  =================================================
 
 The keep-out lies 1.9 um inside the west side of the centre band, so the
@@ -852,7 +846,7 @@ of it, or over it on M5 to M7.
 
 The pin counts follow from the ports. They are placed as listed below, and
 every north and south pin lies at least 5 um west of revision B's east edge
-(section 7.4).
+(section 7.4), so that both outlines share their coordinates.
 
 =====  ====  =====  =====================  ==============================================
 Edge   Pins  Layer  Span                   Placement
@@ -866,26 +860,35 @@ South  150   M5     x = 112 to 200 um      ``s_axi_``, clocks at x = 135 and 136
 7.4 Revision B
 --------------
 
-Revision B keeps the height, the cells and the west, north and south pins,
-and moves the east edge west until the same routed design fills 66% of the
-core. The core is then 29,109 / 0.66 + 225 = 44,330 um2, which is 243.60 um
-wide at 181.98 um, rounded up to 4,512 sites (243.648 um), and the east edge
-lies at 247.968 um. The last north pin, at 229.4 um, is 18.6 um west of it.
-The two outlines compare as follows.
+Revision B is laid out from revision A's scan netlist, which is the
+synthesized netlist with its scan flops and the chains that revision A's
+placement drew, before any layout buffering or resizing. Placement, clock
+trees, repair and routing are redone, and the chains keep revision A's
+order bit for bit. Repair only sizes and buffers, and never rebuilds logic
+or swaps pins, so that the final netlist differs from the scan netlist in
+sizes and buffers alone. The east edge moves west until the same routed design
+fills 66% of the core. The core is then 29,055 / 0.66 + 225 = 44,248 um2,
+which is 237.86 um wide at 186.03 um, rounded up to 4,405 sites
+(237.870 um), and the east edge lies at 242.190 um. The last north pin, at
+229.4 um, is 12.8 um west of it. East pins keep their order and their y
+coordinates, and move with the edge. The two outlines compare as follows.
 
 =========================================  ==========  ==========
 Figure                                     A           B
 =========================================  ==========  ==========
-East edge (um)                             272.16      247.97
-Aspect ratio                               1.46        1.33
-Utilization                                60.0%       66.0%
-East band width (um)                       58.90       34.71
+Die (um)                                   265.842     242.190
+Die area (um2)                             50,603      46,101
+Aspect ratio                               1.40        1.27
+Utilization, planned                       60.0%       66.0%
+Centre band width (um)                     48.71       37.66
+East band width (um)                       55.53       42.93
 =========================================  ==========  ==========
 
-Revision B's east band is 41% narrower than revision A's. No band may exceed
-65% local density, so the call-target stacks move to the centre band or the
-signature channels there if the east band's logic does not fit. The band
-densities of both revisions are computed from the placed unit areas.
+Both logic bands lose width in revision B, the east band by 23% and the
+centre band by 23%, so the ratio of 50 to 57 is kept. No logic band may
+exceed 65% local density. The densities of the routed bands of both
+outlines are measured by the band density check and listed in run R10, and
+none exceeds 64%, so the call-target stacks stay in the east band.
 
 8. Power grid
 =============
@@ -980,16 +983,15 @@ gate.
 9.1 Chains
 ----------
 
-The chains are balanced within their clock. The sizes below rest on the
-flop estimate of section 7.1 and are recomputed from the scan netlist.
+The chains are balanced within their clock. The sizes below are those of
+the scan netlist of RTL freeze, which both outlines share.
 
 =======  ===========  ================  ==========================
 Chains   Clock        Registers         Shift of one load at 10 ns
 =======  ===========  ================  ==========================
-0 to 14  ``clk``      about 1,670 each  about 16.7 us
-15       ``axi_clk``  about 150         about 1.5 us
+0 to 14  ``clk``      1,217 each        12.2 us
+15       ``axi_clk``  87                0.9 us
 =======  ===========  ================  ==========================
 
-Chain 15 holds the control registers and the AXI4-Lite slave state, which
-are estimated at about 150 registers. It is short, and a load takes as long
-as the longest ``clk`` chain.
+Chain 15 holds the control registers and the AXI4-Lite slave state. It is
+short, and a load takes as long as the longest ``clk`` chain.
