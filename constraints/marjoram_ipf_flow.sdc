@@ -96,11 +96,19 @@ set_output_delay {*}$at_axi_clk -min 0                          [get_ports {scan
 # ---------------------------------------------------------------- flow only
 
 # Time the test and reset ports at the shift period in the flow, where no
-# mode is set. scan_en, scan_mode and scan_in switch only in test, and with
-# scan_mode free, rst_n and axi_rst_n reach every register and the handshake
-# outputs through the synchronizer bypass, which also acts only in test. At
-# 847 ps these paths could never meet their budget. Hold stays checked, and
-# the sign-off modes time them without this bound.
+# mode is set. scan_en and scan_mode switch only in test, and with scan_mode
+# free, rst_n and axi_rst_n reach every register and the handshake outputs
+# through the synchronizer bypass, which also acts only in test. At 847 ps
+# these paths could never meet their budget. Hold stays checked, and the
+# sign-off modes time them without this bound. Revision A's chains start
+# beside the south pins, so its scan inputs are short and take the same
+# bound. Revision B keeps A's chains across a placement of its own, where
+# the route from scan_in[7] missed its budget in mode func by 0.1 ps (R11),
+# so there the scan inputs are timed at their budget.
 if {![info exists mode]} {
-  set_max_delay 10000 -from [get_ports {scan_en scan_mode scan_in* rst_n axi_rst_n}]
+  set relaxed_inputs [get_ports {scan_en scan_mode rst_n axi_rst_n}]
+  if {![info exists ::env(PLAN_REVISION)] || $::env(PLAN_REVISION) ne "b"} {
+    set relaxed_inputs [get_ports {scan_en scan_mode scan_in* rst_n axi_rst_n}]
+  }
+  set_max_delay 10000 -from $relaxed_inputs
 }
