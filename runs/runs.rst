@@ -25,6 +25,10 @@ R06    42a193c   Routed timing   +29.7 ps  0         +4.9 ps  0         0       
 R07    03e886d   Sign-off        +37.4 ps  0         +4.5 ps  0         0          29,052 routed   Full sign-off from a clean checkout
 R08    c2e0d28   Sign-off        +37.4 ps  0         +4.5 ps  0         0          29,052 routed   Full sign-off of revision A, recorded
 R09    43a45c7   Sign-off        +37.4 ps  0         +4.5 ps  0         0          29,052 routed   make signoff from a clean checkout, passed
+R10    824d01b   Routed timing   +22.9 ps  0         +3.9 ps  0         0          29,096 routed   Revision A at 1.40:1 and revision B
+R10-B  824d01b   Routed timing   +12.3 ps  0         +5.1 ps  0         0          28,833 routed   Revision B, four failed builds before it
+R11    fe8b0c1   Sign-off        +27.7 ps  0         +1.6 ps  0         0          29,096 routed   Sign-off of both outlines, recorded
+R11-B  fe8b0c1   Sign-off        +21.9 ps  0         +6.4 ps  0         0          28,872 routed   Revision B's sign-off
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -35,9 +39,14 @@ sign-off's at FF. R05's slacks are sign-off's, setup at SS and hold at FF,
 and R06's are the flow's own on extracted wires, where sign-off's slack
 check passed as well. R07's to R09's are sign-off's, setup at SS and hold
 at FF. ``runs/signoff.csv`` is written by the sign-off command with
-``--record`` (R08) and holds the figures that later runs are compared with.
+``--record`` (R08, and R11 for both outlines) and holds the figures that
+later runs are compared with.
 Overflow counts gcell edges short of tracks at the end of global routing,
 and the DRC count is the router's. Area counts cells and macros.
+
+R10 and R11 hold two outlines, each in a row of its own, with the flow's
+own slacks in R10. R11 is ``make signoff SIGNOFF_OPTIONS=--record`` on a
+clean checkout of commit fe8b0c1, with sign-off's slacks at SS and FF.
 
 R09 is ``make signoff`` on a clean checkout of commit 43a45c7, which took
 1 hour 20 minutes. The sign-off command ended in ``SIGNOFF PASS`` with 28
