@@ -1,0 +1,370 @@
+.. ===========================================================================
+.. integration.rst : Marjoram-IPF integration datasheet
+.. ===========================================================================
+
+================================
+Marjoram-IPF integration notes
+================================
+
+1. Design
+=========
+
+Marjoram-IPF is the call-target instruction prefetcher of the server core's
+front end. It is hardened once as a flat ASAP7 block with 40 SRAM macros,
+runs at 1.18 GHz, and is placed once in each of the 96 cores. The block is
+delivered in two outlines. Revision A is the full outline. Revision B gives
+the instruction TLB a strip at the east side, and is placed and routed from
+revision A's frozen scan netlist, so both revisions have the same logic, the
+same scan chains and the same module, ``marjoram_ipf``. Either outline can
+be used until the TLB's growth is decided.
+
+What the block does at its ports and registers is given in the Marjoram-IPF
+interface, and its internal operation in the Marjoram-IPF specification.
+These notes give what the chip needs to place, clock, power, test and time
+the block.
+
+2. Outlines
+===========
+
+Both outlines have their origin at the south-west corner of the die and the
+same height. Revision B's east edge lies 23.652 um west of revision A's. The
+figures of both are listed below, in um.
+
+==================================  ===========================  ===========================
+Figure                              Revision A                   Revision B
+==================================  ===========================  ===========================
+Die                                 265.842 x 190.350            242.190 x 190.350
+Aspect ratio                        1.40                         1.27
+Core                                (2.160, 2.160) to            (2.160, 2.160) to
+                                    (263.682, 188.190)           (240.030, 188.190)
+Utilization, design target          60%                          66%
+Keep-out                            (114.048, 112.050) to        same place
+                                    (129.048, 127.050)
+==================================  ===========================  ===========================
+
+The keep-out is the 15 x 15 um site of the core's process and thermal
+monitor, fixed by the chip floorplan. It holds no cell or macro, and M1 to
+M4 are blocked over it. The block routes its signals on M1 to M7, so the
+abstract blocks M1 to M7 over the whole die, which also covers the keep-out.
+M8 and M9 are left free for the chip grid. The layers are used as follows.
+
+=========  ===========================================================
+Layer      Use in the block
+=========  ===========================================================
+M1         Cell wiring and the supply followpins of every row
+M2         Followpins and signal routing
+M3 to M7   Signal routing
+M4         Pins of the west and east edges
+M5         Pins of the north and south edges
+M5 to M7   Supply straps, with the M7 straps as the supply pins
+M8, M9     Free for the chip
+=========  ===========================================================
+
+3. Pins
+=======
+
+Every signal pin is a rectangle of minimum width at the die edge. The west,
+north and south pins of revision B have exactly the coordinates of revision
+A. The east pins keep their order and their y, and move with the east edge.
+The tables below are generated from the two routed layouts by
+``make pin-table``.
+
+.. include:: pins_generated.rst
+
+4. Views
+========
+
+``make views`` writes the views of revision A to
+``build/marjoram_ipf/views``, and ``make views REVISION=b`` those of
+revision B to ``build/marjoram_ipf_b/views``. The files are named after the
+revision's build (``NAME`` below is ``marjoram_ipf`` or ``marjoram_ipf_b``),
+and every view holds the module, macro or cell ``marjoram_ipf``. They are
+listed below.
+
+============================  =========================================================
+File                          Content
+============================  =========================================================
+``NAME.gds``                  Layout with the kit's layer map, top cell ``marjoram_ipf``
+``NAME.lef``                  Abstract with every pin, obstructions on M1 to M7
+``NAME.v``                    Final netlist with the scan chains
+``NAME.spef``                 Parasitics, extracted as sign-off extracts them
+``NAME_MODE_CORNER.lib``      Timing model, modes ``func`` and ``shift``, corners SS, TT, FF
+``NAME_MODE_CORNER.sdc``      Boundary constraints of the same mode and corner
+============================  =========================================================
+
+The kit has one set of extraction rules, so the one SPEF serves all three
+corners, as it does in sign-off. Each timing model is written in a session
+that holds only its own corner, from constraints without the port drivers,
+so that no arc counts the clock driver. The delay arcs of a model are
+nominal and take the chip's derates like any cell. Its setup and hold
+arcs already hold the block's own derates. The boundary constraints carry
+the block's 5% derates, its drivers and loads (section 9), and the case
+analysis of their mode.
+
+The block's port budgets count from the clock at its registers (section 9),
+which the chip cannot name. The boundary constraints therefore count each
+port delay from the block's clock pin, with the latency of the block's
+reference register at that corner added to the inputs and taken from the
+outputs. The outputs also take the derate credit of the clock trunk that
+every register shares, as the block's own timing does. The header of each
+file lists those latencies. In the wrapper of
+the views check (section 13), the SS model under these constraints gives
+the port slacks of revision A's own timing within 0.6 ps. For revision B it
+reads the setup of the output path from ``committed_history[156]`` to
+``scan_out[5]`` 5.2 ps worse than the layout, against the check's 5 ps, and
+the other figures within 0.2 ps (run R11).
+
+5. Clocks
+=========
+
+The block has two clocks. ``clk`` runs at 1.18 GHz (847 ps). ``axi_clk``
+runs at 590 MHz (1694 ps) and is ``clk`` divided by two at the chip clock
+generator. Both pins are on the south edge, 1.92 um apart (section 3).
+
+The paths between the two domains are timed as synchronous single-cycle
+paths. The rising edges of ``axi_clk`` must therefore reach its pin aligned
+with every second rising edge of ``clk`` at its pin. The block's own trees
+keep the mean arrival of the two clocks at their registers within 20 ps of
+each other, and that offset is all that the paths between the domains were
+closed with. Any offset between the two pins adds to it, so the chip must
+balance both pins to the same arrival.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The chip's tree must therefore reach the block's clock pins
+earlier than the neighbours' registers by the block's mean insertion delay,
+which is listed below with the other clock figures. The timing models carry
+the same insertion delays as clock tree path arcs.
+
+=======================================  ======  ======  ========  ===========  ========  ===========
+Figure                                   Corner  Target  A clk     A axi_clk    B clk     B axi_clk
+=======================================  ======  ======  ========  ===========  ========  ===========
+Mean insertion delay, pin to registers   SS              247.4     254.4        249.2     260.2
+Mean insertion delay, pin to registers   FF              169.0     161.4        169.9     161.5
+Largest insertion delay                  SS      300     264.7     255.1        264.5     260.8
+Largest insertion delay                  FF      300     186.1     161.9        185.5     162.3
+Skew within the clock                    SS      30      27.8      1.6          27.5      1.7
+Skew within the clock                    FF      30      27.2      1.3          26.2      1.5
+Mean of ``axi_clk`` against ``clk``      SS      20      7.0                    11.0
+Mean of ``axi_clk`` against ``clk``      FF      20      7.6                    8.4
+=======================================  ======  ======  ========  ===========  ========  ===========
+
+The figures are in ps, from the own clock report of run R11 on the routed
+layout of each revision with its extracted parasitics. Each clock pin is
+driven in the block's constraints by a ``BUFx4_ASAP7_75t_R``, the leaf
+driver of the chip clock spine.
+
+6. Resets
+=========
+
+Each clock domain has its own reset, ``rst_n`` for ``clk`` and
+``axi_rst_n`` for ``axi_clk``, both active low. Each is synchronized inside
+the block in assertion and in release, so the chip may assert and release
+either one at any time, in any order, while the clocks run. A reset pulse
+that is sampled low at a single edge still gives one cycle of reset.
+
+Let edge A be the first rising edge of the domain's clock at which its reset
+pin is sampled low, and edge B the first at which it is sampled high again.
+The ``clk`` domain is in reset in the cycles that begin at edges A+2 to B+1,
+and the ``axi_clk`` domain in those that begin at edges A+1 to B. What a
+reset of one domain alone does is listed below.
+
+====================  ================================================  ================================================
+Seen at               ``rst_n`` alone                                   ``axi_rst_n`` alone
+====================  ================================================  ================================================
+Its own ports         ``fdp_req_ready``, ``l1i_req0_valid`` and         ``s_axi_awready``, ``s_axi_wready``,
+                      ``l1i_req1_valid`` are low. Predicted calls and   ``s_axi_arready``, ``s_axi_bvalid`` and
+                      commit records are ignored.                       ``s_axi_rvalid`` are low. A transfer in
+                                                                        progress is abandoned without a response.
+Its own state         Histories, queues, trackers, stacks,              The control registers return to their reset
+                      expansions and counters clear. Requests taken     values.
+                      but not sent are discarded.
+The other domain      The control registers keep their values and       The ``clk`` domain keeps its state and runs
+                      stay accessible. A counter access completes       on with the control registers' reset values.
+                      with SLVERR, and ``STATUS.CLK_RESET`` reads 1.
+After release         A 256-cycle initialization walk runs, with        An access presented in the first cycle is
+                      ``STATUS.INIT_BUSY`` at 1. Fetch-directed         taken and answered normally.
+                      requests pass during the walk. A fetch-directed
+                      request in the first cycle is taken.
+====================  ================================================  ================================================
+
+No port takes a transfer while the logic behind it is in reset, and no
+handshake completes in the first cycle of a reset. The block needs no
+release sequence. Because assertion is synchronized too, a reset takes
+effect only at edge A+2 of ``clk`` or edge A+1 of ``axi_clk``. At power-up
+the clocks must therefore run while both resets are low, and the outputs
+are undefined until then. The resets may then be released together or in
+either order. Software programs ``CTRL`` and the context registers after
+``axi_rst_n`` is released, because an ``axi_clk`` reset returns them to
+their reset values. Lookups and training start once ``STATUS.INIT_BUSY``
+reads 0. With ``scan_mode`` at 1 the synchronizers are bypassed and each
+reset follows its pin (section 8). The cycle behaviour is given in the
+Marjoram-IPF interface, section 7.
+
+7. Power
+========
+
+The block has one supply, ``VDD``, with ground ``VSS``, at 0.70 V typical and
+0.63 V at SS. Both rails run as M1 and M2 followpins along every row and as
+M5, M6 and M7 straps. The M7 straps are the block's supply pins, listed in
+section 3. They run north to south across the core at a 10.24 um pitch for
+each rail, 26 of each in revision A and 24 in revision B.
+
+The chip grid feeds the block from its M8 straps, which must cross every M7
+strap of each rail at the following heights: ``VDD`` at y = 10 + 20k um and
+``VSS`` at y = 20 + 20k um, for k = 0 to 8. The block's IR-drop figures are
+taken with the supply fed at exactly those crossings, and the chip must
+place a via stack at each. The figures are listed below.
+
+=============================================  ======================  ===========  ===========  ===
+Figure                                         Limit or basis          Revision A   Revision B   Run
+=============================================  ======================  ===========  ===========  ===
+Power in the sustained workload, TT, 847 ps                            144.9 mW     144.7 mW     R11
+Current in each rail, workload, at 0.70 V                              207 mA       207 mA       R11
+Current in each rail, plan estimate            200 mW at 0.70 V        285 mA       285 mA       none
+Static IR drop, ``VDD``                        at most 2.5%            1.32%        1.22%        R11
+Static IR drop, ``VSS``                        at most 2.5%            1.44%        1.40%        R11
+=============================================  ======================  ===========  ===========  ===
+
+The plan estimate is that of the Marjoram-IPF specification, section 8.1.
+The macros' Liberty views carry only their clock-edge energy, so every power
+and drop figure adds 1.4 mW to each of the 24 ``fakeram7_256x32`` macros and
+1.6 mW to each of the 16 ``fakeram7_128x64`` macros, all 40 counted as
+active. The drop is measured from the M8 crossings down to the cells. The
+chip's own drop down to those crossings comes on top of it, so the chip's
+share of its total drop limit must leave the block's 2.5% free.
+
+8. Scan
+=======
+
+Every register except the reset synchronizers is a scan flop. The 16 chains
+are stitched by location, and revision B has revision A's chains flop by
+flop. The chains are listed below, with the lengths of the layout's chain
+file.
+
+=======  ===========  ==========  ===============  ================
+Chain    Clock        Registers   Input            Output
+=======  ===========  ==========  ===============  ================
+0 to 14  ``clk``      1,217 each  ``scan_in[n]``   ``scan_out[n]``
+15       ``axi_clk``  87          ``scan_in[15]``  ``scan_out[15]``
+=======  ===========  ==========  ===============  ================
+
+The test pins are used as follows. ``scan_mode`` is held at 1 for the whole
+test, which bypasses the reset synchronizers, and ``scan_en`` at 1 shifts
+and at 0 captures. In functional mode both must be 0. Both clocks shift at
+100 MHz with their rising edges aligned, so one load takes 1,217 cycles, or
+12.17 us. In mode ``shift`` the scan ports and the resets are budgeted at
+5 ns, and ``axi_rst_n`` reaches the five AXI4-Lite handshake outputs without
+a register, through the bypass. The shift models and constraints of section
+4 hold these paths.
+
+9. Port timing budgets and loads
+================================
+
+Every budget below is the external delay that the chip may use, counted
+from the mean clock arrival at the block's registers (section 5). Minimum
+delays are 0. Setup is checked with 25 ps and hold with 8 ps of clock
+uncertainty, with 5% derates early and late. The budgets are listed below,
+in ps, by port group.
+
+=============================================  ===========  ======  ======  ===================
+Ports                                          Clock        Input   Output  Mode ``shift``
+=============================================  ===========  ======  ======  ===================
+``bp_call_*`` and ``fdp_req_*`` inputs         ``clk``      340                 as ``func``
+``fdp_req_ready``                              ``clk``              340     as ``func``
+``cmt_*``                                      ``clk``      465                 as ``func``
+``l1i_req0_ready``, ``l1i_req1_ready``         ``clk``      380                 as ``func``
+Other ``l1i_*``                                ``clk``              380     as ``func``
+``s_axi_*``                                    ``axi_clk``  845     845     as ``func``
+``rst_n``                                      ``clk``      423.5               5000
+``axi_rst_n``                                  ``axi_clk``  847                 5000
+``scan_en``, ``scan_mode``, chains 0 to 14     ``clk``      423.5   423.5   5000
+Chain 15                                       ``axi_clk``  847     847     5000
+=============================================  ===========  ======  ======  ===================
+
+The block assumes the drivers and loads below at its pins.
+
+==========================  ====================================================
+Pins                        Driver or load
+==========================  ====================================================
+``clk``, ``axi_clk``        Driven by a ``BUFx4_ASAP7_75t_R``
+Every other input           Driven by a ``BUFx2_ASAP7_75t_R``
+Every output                10 fF, a neighbour's buffer input and about 50 um of wire
+==========================  ====================================================
+
+10. Estimates
+=============
+
+The SRAM macros have typical Liberty views only. Inside the block they are
+timed at SS and FF from that view with a 10% derate, so every timing figure
+that rests on a macro is an estimate. No port path starts or ends at a
+macro. The inputs end at registers and clock gates, and the outputs start at
+registers, so the arcs of the timing models and the port slacks of the
+views check rest on the kit's cells alone. The power and IR-drop figures of
+section 7 rest on the assumed macro power, and are estimates as well.
+
+11. Sign-off coverage
+=====================
+
+Each revision is signed off on its own layout against the same targets.
+Sign-off's DRC deck runs on a sample of the die's 10 um windows, at least 36
+or a fifth of them, which the command draws in each run, so a rule broken
+outside the sample would not be seen in one run. The chip's own DRC of the
+merged layout covers the whole block. LVS and DRC treat the SRAM macros as
+black boxes, because the kit gives them no layout.
+
+12. Known weaknesses
+====================
+
+The known weaknesses of the block are listed below.
+
+* The SRAM cells in the GDS are empty, because the kit has no layout of its
+  SRAM macros. The chip must merge the macros' own layout.
+* The macros' timing is typical only (section 10).
+* In the sustained workload nearly every lookup hits, so a training finds
+  few free target accesses. 2,805 trainings were dropped at the full
+  training queue in a window of 6,100 cycles. Throughput is met, but
+  training almost stops under that load.
+* The call-target stack's 4-bit push serial can name a newer entry when a
+  training is decided 16 or more pushes after its call, which then takes a
+  wrong index. That costs prefetch accuracy and never a line that the L1I
+  must have.
+* A call committed within two cycles of its prediction, or while its lookup
+  waits behind a history replay, loses its recorded ways, and a call that
+  retires before the replay reaches it gets no lookup. Both cost only
+  training (Marjoram-IPF specification, sections 3.4 and 3.9).
+* The bench's reference model has no lookup queue or slot contention.
+* The DRC deck runs on a sample of windows (section 11).
+* Revision B's timing model is 5.2 ps pessimistic on one output path
+  (section 4), where the views check allows 5 ps.
+* Revision B's chains keep revision A's order across a placement of its
+  own, so some scan hops and scan inputs run far, and revision B's flow
+  times its scan inputs at their functional budget.
+
+13. Rebuilding
+==============
+
+Both revisions and their views build from the checkout with the installed
+tools. The tools behind each step are listed in the build tools document in
+``tools/`` (Marjoram-IPF build tools, section 2). The targets are listed
+below.
+
+===============================  ===========================================================
+Command                          Result
+===============================  ===========================================================
+``make final``                   Revision A from synthesis to GDS, in ``build/marjoram_ipf``
+``make final REVISION=b``        Revision B from revision A's scan netlist, in ``build/marjoram_ipf_b``
+``make views``                   Revision A's views (section 4)
+``make views REVISION=b``        Revision B's views
+``make views-check``             The views check of revision A, with ``REVISION=b`` of B
+``make pin-compare``             Revision B's pins against revision A's
+``make pin-table``               The pin tables of section 3, from both routed layouts
+``make signoff``                 Both revisions from a clean build, sign-off and every own check
+===============================  ===========================================================
+
+The views check holds the LEF's pins to the routed layout by name, layer
+and rectangle, the obstructions to M1 to M7 and the keep-out, the ports of
+every Liberty and of the LEF to the netlist, and the GDS's top cell and
+outline to the LEF. It then times the SS model in a wrapper netlist under
+the boundary constraints, and compares the worst setup and hold slack from
+the inputs and to the outputs with the block's own timing of the routed
+layout, to within 5 ps.
