@@ -887,8 +887,9 @@ East band width (um)                       55.53       42.93
 Both logic bands lose width in revision B, the east band by 23% and the
 centre band by 23%, so the ratio of 50 to 57 is kept. No logic band may
 exceed 65% local density. The densities of the routed bands of both
-outlines are measured by the band density check and listed in run R10, and
-none exceeds 64%, so the call-target stacks stay in the east band.
+outlines are measured by the band density check (runs R10 and R11), and the
+densest, revision B's target channel, reaches 64.1%, so the call-target
+stacks stay in the east band.
 
 8. Power grid
 =============
