@@ -29,6 +29,7 @@ R10    824d01b   Routed timing   +22.9 ps  0         +3.9 ps  0         0       
 R10-B  824d01b   Routed timing   +12.3 ps  0         +5.1 ps  0         0          28,833 routed   Revision B, four failed builds before it
 R11    fe8b0c1   Sign-off        +27.7 ps  0         +1.6 ps  0         0          29,096 routed   Sign-off of both outlines, recorded
 R11-B  fe8b0c1   Sign-off        +21.9 ps  0         +6.4 ps  0         0          28,872 routed   Revision B's sign-off
+R12    fe8b0c1   Views           n/a       n/a       n/a      n/a       n/a        n/a             Hand-off views of both outlines
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
