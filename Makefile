@@ -330,8 +330,14 @@ signoff:
 CI_FUNCTION_CPUS = 8-14
 CI_FUNCTION_JOBS = 7
 
+# The halves run as two shell jobs of a serial make: a parallel make would
+# pass its job slots to the flow's Makefile, which then streams the GDS
+# before the final DEF is written, and to sign-off's own compiles.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	$(MAKE) --no-print-directory ci-function & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$function; function_status=$$?; \
+	test $$layout -eq 0 && test $$function_status -eq 0
 
 ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf.toml -j $(CI_FUNCTION_JOBS) \
