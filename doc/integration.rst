@@ -105,14 +105,20 @@ The block's port budgets count from the clock at its registers (section 9),
 which the chip cannot name. The boundary constraints therefore count each
 port delay from the block's clock pin, with the latency of the block's
 reference register at that corner added to the inputs and taken from the
-outputs. The outputs also take the derate credit of the clock trunk that
-every register shares, as the block's own timing does. The header of each
-file lists those latencies. In the wrapper of
-the views check (section 13), the SS model under these constraints gives
-the port slacks of revision A's own timing within 0.6 ps. For revision B it
-reads the setup of the output path from ``committed_history[156]`` to
-``scan_out[5]`` 5.2 ps worse than the layout, against the check's 5 ps, and
-the other figures within 0.2 ps (run R11).
+outputs. The block's own timing credits each output path with the derate
+on the clock path that its launching register shares with the reference
+register (clock reconvergence pessimism). Each output's delays therefore
+take the least such credit of the registers that launch into that output,
+and none where an input port or the other clock reaches it, so that the
+model is never more optimistic than the block. The header of each file
+lists the latencies and the reference registers. In the wrapper of the
+views check (section 13), the SS model under these constraints gives the
+port slacks of each outline's own timing within the check's 5 ps (figures
+in run R13). An earlier form of these constraints gave every output only
+the credit of the clock trunk that all registers share, and read revision
+B's output from ``committed_history[156]`` to ``scan_out[5]`` 5.2 ps worse
+than the layout (run R11): that register shares one more level of the tree
+with the reference register, worth 4.9 ps of credit.
 
 5. Clocks
 =========

@@ -115,37 +115,82 @@ proc rising_arrival {pin clock} {
 # boundary they count from the clock pin, so inputs are later and outputs
 # earlier by that register's latency at this corner. A max delay at an input
 # and a min delay at an output take the late latency, and the other two the
-# early one. The block's own timing credits an output path with the derate
-# of the clock trunk that it shares with the reference register, so the
-# output delays here take the same credit for the trunk that every register
-# shares.
+# early one.
 set clock_ports {}
 foreach line $raw_lines {
   if {[regexp {^create_clock -name (\S+) .*\[get_ports \{([^\}]+)\}\]$} $line -> clock port]} {
     dict set clock_ports $clock $port
   }
 }
+
+# Pins of the clock path from a register's clock pin back to the clock port,
+# root first: each cell's output and the input that the clock enters by
+proc clock_path {pin} {
+  set path {}
+  while {1} {
+    set path [linsert $path 0 [get_full_name $pin]]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      return $path
+    }
+    set path [linsert $path 0 [get_full_name $driver]]
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set inputs [lsearch -all -inline -exact -index 1 \
+                    [lmap input $inputs {list $input [get_property $input lib_pin_name]}] CLK]
+      set inputs [lmap entry $inputs {lindex $entry 0}]
+    }
+    if {[llength $inputs] != 1} {
+      puts "VIEWS FAIL: no single clock input on [get_full_name $cell] ([get_property $cell ref_name])"
+      exit 1
+    }
+    set pin [lindex $inputs 0]
+  }
+}
+
 set latencies {}
+set reference_paths {}
 dict for {clock port} $clock_ports {
   set reference [dict get [at_mean_arrival $clock] -reference_pin]
   lassign [rising_arrival $reference $clock] early late
+  dict set latencies $clock [list $early $late [get_full_name $reference]]
+  dict set reference_paths $clock [clock_path $reference]
+  puts [format "views: %s reference %s early %.3f late %.3f" $clock [get_full_name $reference] $early $late]
+}
 
-  set trunk [get_ports $port]
-  while {1} {
-    set loads [get_pins -of_objects [get_nets -of_objects $trunk] -filter "direction == input"]
-    if {[llength $loads] != 1} break
-    set outputs [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
-    if {[llength $outputs] != 1} break
-    set trunk $outputs
+# The block's own timing credits an output path with the derate on the clock
+# path that its launching register shares with the reference register (clock
+# reconvergence pessimism). A port's output delays take the least such credit
+# of the registers that launch into it, and none where an input port or
+# another clock reaches it, so that the model is never more optimistic than
+# the layout.
+proc output_credit {port clock} {
+  set reference_path [dict get $::reference_paths $clock]
+  set least {}
+  foreach start [get_fanin -to [get_ports $port] -flat -startpoints_only] {
+    set credit 0.0
+    # A port has no such property
+    if {![catch {get_property $start is_register_clock} on_register] && $on_register} {
+      set path [clock_path $start]
+      set common {}
+      foreach here $path there $reference_path {
+        if {$here ne $there} break
+        set common $here
+      }
+      if {$common ne ""} {
+        lassign [rising_arrival [get_pins $common] $clock] common_early common_late
+        set credit [expr {$common_late - $common_early}]
+      }
+    }
+    if {$least eq "" || $credit < $least} {
+      set least $credit
+    }
   }
-  set credit 0.0
-  if {$trunk ne [get_ports $port]} {
-    lassign [rising_arrival $trunk $clock] trunk_early trunk_late
-    set credit [expr {$trunk_late - $trunk_early}]
+  if {$least eq ""} {
+    return 0.0
   }
-  dict set latencies $clock [list $early $late $credit [get_full_name $reference] [get_full_name $trunk]]
-  puts [format "views: %s reference %s early %.3f late %.3f, trunk to %s credit %.3f" \
-          $clock [get_full_name $reference] $early $late [get_full_name $trunk] $credit]
+  return $least
 }
 
 # Ports by name, bus bits in order
@@ -214,7 +259,11 @@ foreach line $raw_lines {
       puts "VIEWS FAIL: unexpected port delay: $line"
       exit 1
     }
-    lassign [dict get $latencies $clock] early late credit
+    lassign [dict get $latencies $clock] early late
+    set credit 0.0
+    if {$command eq "set_output_delay"} {
+      set credit [output_credit $port $clock]
+    }
     set sides [lsearch -all -inline -regexp $options {^-(min|max)$}]
     if {![llength $sides]} {
       set sides {-min -max}
@@ -262,10 +311,11 @@ puts $sdc "# $stem.sdc : boundary constraints of marjoram_ipf, mode $mode, corne
 puts $sdc "# Written by scripts/views.tcl from constraints/marjoram_ipf.sdc. Times in ps,"
 puts $sdc "# capacitance in fF. Port delays count from the clock at the block's pin. They"
 puts $sdc "# hold the latency of the reference register at this corner, and output delays"
-puts $sdc "# the derate credit of the clock trunk that every register shares:"
+puts $sdc "# the derate credit of the clock path that the port's launching registers"
+puts $sdc "# share with it:"
 dict for {clock figures} $latencies {
-  lassign $figures early late credit reference trunk
-  puts $sdc [format "#   %-8s early %8.3f   late %8.3f   trunk credit %6.3f" $clock $early $late $credit]
+  lassign $figures early late reference
+  puts $sdc [format "#   %-8s early %8.3f   late %8.3f   %s" $clock $early $late $reference]
 }
 foreach {section title} [list clocks "clocks" mode "mode $mode" environment "derates, drivers and loads" \
                            budgets "port budgets" other "other constraints"] {
