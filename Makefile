@@ -299,19 +299,26 @@ own-checks: $(BUILD)/final.def
 	done; \
 	exit $$status
 
-# Both outlines from a clean build to GDS, the sign-off command on each,
-# alone on four threads, then the project's own checks of each, the pin
-# comparison and the four-state runs. SIGNOFF_OPTIONS=--record has the
-# command write runs/signoff.csv, after a change that moves its figures.
-SIGNOFF_OPTIONS ?=
+# Both outlines from a clean build to GDS, the sign-off command on each on
+# four jobs, then the project's own checks of each, the pin comparison and
+# the four-state runs. Revision A's sign-off runs on cores of its own
+# beside revision B's flow and sign-off. SIGNOFF_OPTIONS=--record has the
+# command write runs/signoff.csv, after a change that moves its figures;
+# --release holds both outlines to the release bars.
+SIGNOFF_OPTIONS   ?=
+SIGNOFF_SIDE_CPUS  = 8-14
 
 signoff:
 	rm -rf $(BUILD_A) $(BUILD_B)
 	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) final
-	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) final
+	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run signoff/marjoram_ipf.toml -j 4 $(SIGNOFF_OPTIONS) \
+	  --out build/signoff_full > build/signoff_full.log 2>&1 & first=$$!; \
 	status=0; \
-	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf.toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_full || status=1; \
-	taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b.toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_full_b || status=1; \
+	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) final || status=1; \
+	test $$status -ne 0 || taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b.toml -j 4 $(SIGNOFF_OPTIONS) \
+	  --out build/signoff_full_b || status=1; \
+	wait $$first || status=1; \
+	tail -3 build/signoff_full.log; \
 	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) own-checks || status=1; \
 	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) own-checks || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
