@@ -239,8 +239,8 @@ views: $(BUILD)/final.def
 	cp $(FINAL_V) $(VIEWS)/$(NAME).v
 	@ls $(VIEWS)
 
-# The views against the layout and each other, and the SS model in a
-# wrapper against the layout's own port slack
+# The views against the layout and each other, and each mode's model at
+# each corner in a wrapper against the layout's own port slack
 views-check: views
 	VIEWS_CHECK_TIMER="$(PNR_RUN)" $(PINNED) python3 scripts/views_check.py $(VIEWS) $(FINAL_DEF) \
 	  --name $(NAME) --work $(BUILD)/views_check

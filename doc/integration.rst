@@ -112,9 +112,9 @@ take the least such credit of the registers that launch into that output,
 and none where an input port or the other clock reaches it, so that the
 model is never more optimistic than the block. The header of each file
 lists the latencies and the reference registers. In the wrapper of the
-views check (section 13), the SS model under these constraints gives the
-port slacks of each outline's own timing within the check's 5 ps (figures
-in run R13). An earlier form of these constraints gave every output only
+views check (section 13), each model under these constraints gives the
+port slacks of each outline's own timing in its mode and corner within the
+check's 5 ps (figures in run R13). An earlier form of these constraints gave every output only
 the credit of the clock trunk that all registers share, and read revision
 B's output from ``committed_history[156]`` to ``scan_out[5]`` 5.2 ps worse
 than the layout (run R11): that register shares one more level of the tree
@@ -370,7 +370,9 @@ Command                          Result
 The views check holds the LEF's pins to the routed layout by name, layer
 and rectangle, the obstructions to M1 to M7 and the keep-out, the ports of
 every Liberty and of the LEF to the netlist, and the GDS's top cell and
-outline to the LEF. It then times the SS model in a wrapper netlist under
-the boundary constraints, and compares the worst setup and hold slack from
-the inputs and to the outputs with the block's own timing of the routed
-layout, to within 5 ps.
+outline to the LEF. It then times each of the six models (modes func and
+shift at SS, TT and FF) in a wrapper netlist under its boundary
+constraints, each in a session that holds only its own corner, and compares
+the worst setup and hold slack from the inputs and to the outputs with the
+block's own timing of the routed layout in the same mode and corner, to
+within 5 ps.

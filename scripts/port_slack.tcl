@@ -6,14 +6,27 @@ set here         [file dirname [info script]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set source       $::env(PORT_SLACK_SOURCE)
+set mode         func
+set corner       ss
+if {[info exists ::env(PORT_SLACK_MODE)]} {
+  set mode $::env(PORT_SLACK_MODE)
+}
+if {[info exists ::env(PORT_SLACK_CORNER)]} {
+  set corner $::env(PORT_SLACK_CORNER)
+}
+if {$mode ni {func shift} || $corner ni {ss tt ff}} {
+  puts "PORT SLACK FAIL: unknown mode $mode or corner $corner"
+  exit 1
+}
+set suffix [string toupper $corner]
 
-# ---------------------------------------------------------------- libraries at SS
+# ---------------------------------------------------------------- libraries of the corner
 
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]]
+    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*]]
     if {![llength $found]} {
-      puts "PORT SLACK FAIL: no $group ${vt}VT Liberty at SS"
+      puts "PORT SLACK FAIL: no $group ${vt}VT Liberty at $suffix"
       exit 1
     }
     read_liberty [lindex $found 0]
@@ -23,14 +36,14 @@ foreach vt {L R SL} {
 # ---------------------------------------------------------------- design and constraints
 
 # The layout is timed as sign-off times it, on its parasitics with the
-# block's own constraints in mode func. The model is timed in a wrapper
+# block's own constraints in the mode, with only this corner loaded. The model is timed in a wrapper
 # netlist under the boundary constraints that were written with it.
 if {$source eq "layout"} {
   read_liberty $lib_dir/fakeram7_256x32.lib
   read_liberty $lib_dir/fakeram7_128x64.lib
   source [file join $here layout_load.tcl]
   read_spef $::env(LAYOUT_SPEF)
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
   read_sdc [file join $here .. constraints marjoram_ipf.sdc]
   set_propagated_clock [all_clocks]

@@ -426,27 +426,40 @@ def check_timing(args, views, netlist, report):
     wrapper = work / f"{CELL_NAME}_wrapper.v"
     write_wrapper(netlist, wrapper)
 
-    stem = f"{args.name}_func_ss"
-    layout_environment = {"PORT_SLACK_SOURCE": "layout", "LAYOUT_DEF": str(Path(args.layout).resolve()),
+    estimates = False
+    for mode in args.modes.split(","):
+        for corner in args.corners.split(","):
+            estimates |= compare_model(timer, args, views, wrapper, work, mode, corner, report)
+    if not estimates:
+        report.note("timing", "no worst port path starts or ends at a macro, so no figure above is an estimate")
+
+
+def compare_model(timer, args, views, wrapper, work, mode, corner, report):
+    """One mode and corner: the model in its wrapper against the layout. True if a figure is an estimate."""
+    stem = f"{args.name}_{mode}_{corner}"
+    where = f"{mode} {corner.upper()}"
+    selection = {"PORT_SLACK_MODE": mode, "PORT_SLACK_CORNER": corner}
+    layout_environment = {**selection, "PORT_SLACK_SOURCE": "layout", "LAYOUT_DEF": str(Path(args.layout).resolve()),
                           "LAYOUT_SPEF": str((views / f"{args.name}.spef").resolve())}
-    model_environment = {"PORT_SLACK_SOURCE": "model", "MODEL_LEF": str((views / f"{args.name}.lef").resolve()),
+    model_environment = {**selection, "PORT_SLACK_SOURCE": "model",
+                         "MODEL_LEF": str((views / f"{args.name}.lef").resolve()),
                          "MODEL_LIB": str((views / f"{stem}.lib").resolve()),
                          "MODEL_SDC": str((views / f"{stem}.sdc").resolve()),
                          "MODEL_WRAPPER": str(wrapper.resolve()), "MODEL_WRAPPER_TOP": f"{CELL_NAME}_wrapper"}
     for environment in (layout_environment, model_environment):
         for key, value in environment.items():
             if key.startswith(("LAYOUT_", "MODEL_")) and key != "MODEL_WRAPPER_TOP" and not Path(value).is_file():
-                report.result(False, "timing", f"{value} is missing, so the timing was not compared")
-                return
+                report.result(False, "timing", f"{where}: {value} is missing, so the timing was not compared")
+                return False
     try:
-        layout = port_slacks(timer, layout_environment, work / "layout_ss.log")
-        model = port_slacks(timer, model_environment, work / "model_ss.log")
+        layout = port_slacks(timer, layout_environment, work / f"layout_{mode}_{corner}.log")
+        model = port_slacks(timer, model_environment, work / f"model_{mode}_{corner}.log")
     except ViewError as error:
-        report.result(False, "timing", str(error))
-        return
+        report.result(False, "timing", f"{where}: {error}")
+        return False
 
     for key in (("setup", "from_inputs"), ("setup", "to_outputs"), ("hold", "from_inputs"), ("hold", "to_outputs")):
-        label = f"{key[0]} {key[1].replace('_', ' ')} at SS"
+        label = f"{where} {key[0]} {key[1].replace('_', ' ')}"
         if layout[key] is None or model[key] is None:
             report.result(False, "timing", f"{label}: no path in the {'layout' if layout[key] is None else 'model'}")
             continue
@@ -455,8 +468,7 @@ def check_timing(args, views, netlist, report):
         report.result(abs(difference) <= SLACK_TOLERANCE, "timing",
                       f"{label}: layout {layout[key][0]:+.1f} ps ({layout[key][1]} to {layout[key][2]}), model "
                       f"{model[key][0]:+.1f} ps, difference {difference:+.1f} ps, allowed {SLACK_TOLERANCE:.0f}{estimate}")
-    if not any(figure and figure[3] for figure in layout.values()):
-        report.note("timing", "no worst port path starts or ends at a macro, so no figure above is an estimate")
+    return any(figure and figure[3] for figure in layout.values())
 
 
 # ---------------------------------------------------------------- report
