@@ -23,6 +23,10 @@ interface, and its internal operation in the Marjoram-IPF specification.
 These notes give what the chip needs to place, clock, power, test and time
 the block.
 
+The notes describe release 1.0, commit a26173a, at which both outlines pass
+sign-off with the release bars (run R13). The views are rebuilt from that
+commit (section 13), and every figure names the run that gave it.
+
 2. Outlines
 ===========
 
@@ -105,20 +109,21 @@ The block's port budgets count from the clock at its registers (section 9),
 which the chip cannot name. The boundary constraints therefore count each
 port delay from the block's clock pin, with the latency of the block's
 reference register at that corner added to the inputs and taken from the
-outputs. The block's own timing credits each output path with the derate
-on the clock path that its launching register shares with the reference
+outputs. The block's own timing credits each output path with the derate on
+the clock path that its launching register shares with the reference
 register (clock reconvergence pessimism). Each output's delays therefore
 take the least such credit of the registers that launch into that output,
 and none where an input port or the other clock reaches it, so that the
 model is never more optimistic than the block. The header of each file
 lists the latencies and the reference registers. In the wrapper of the
-views check (section 13), each model under these constraints gives the
-port slacks of each outline's own timing in its mode and corner within the
-check's 5 ps (figures in run R13). An earlier form of these constraints gave every output only
-the credit of the clock trunk that all registers share, and read revision
-B's output from ``committed_history[156]`` to ``scan_out[5]`` 5.2 ps worse
-than the layout (run R11): that register shares one more level of the tree
-with the reference register, worth 4.9 ps of credit.
+views check (section 13), each model under these constraints gives the port
+slacks of each outline's own timing in its mode and corner within the
+check's 5 ps (figures in run R13). An earlier form of these constraints
+gave every output only the credit of the clock trunk that all registers
+share, and read revision B's output from ``committed_history[156]`` to
+``scan_out[5]`` 5.2 ps worse than the layout (run R11): that register
+shares one more level of the tree with the reference register, worth 4.9 ps
+of credit.
 
 5. Clocks
 =========
@@ -154,7 +159,7 @@ Mean of ``axi_clk`` against ``clk``      SS      20      7.0                    
 Mean of ``axi_clk`` against ``clk``      FF      20      7.6                    8.4
 =======================================  ======  ======  ========  ===========  ========  ===========
 
-The figures are in ps, from the own clock report of run R11 on the routed
+The figures are in ps, from the own clock report of run R13 on the routed
 layout of each revision with its extracted parasitics. Each clock pin is
 driven in the block's constraints by a ``BUFx4_ASAP7_75t_R``, the leaf
 driver of the chip clock spine.
@@ -224,11 +229,11 @@ place a via stack at each. The figures are listed below.
 =============================================  ======================  ===========  ===========  ===
 Figure                                         Limit or basis          Revision A   Revision B   Run
 =============================================  ======================  ===========  ===========  ===
-Power in the sustained workload, TT, 847 ps                            144.9 mW     144.7 mW     R11
-Current in each rail, workload, at 0.70 V                              207 mA       207 mA       R11
+Power in the sustained workload, TT, 847 ps                            144.9 mW     144.7 mW     R13
+Current in each rail, workload, at 0.70 V                              207 mA       207 mA       R13
 Current in each rail, plan estimate            200 mW at 0.70 V        285 mA       285 mA       none
-Static IR drop, ``VDD``                        at most 2.5%            1.32%        1.22%        R11
-Static IR drop, ``VSS``                        at most 2.5%            1.44%        1.40%        R11
+Static IR drop, ``VDD``                        at most 2.5%            1.32%        1.22%        R13
+Static IR drop, ``VSS``                        at most 2.5%            1.44%        1.40%        R13
 =============================================  ======================  ===========  ===========  ===
 
 The plan estimate is that of the Marjoram-IPF specification, section 8.1.
@@ -340,8 +345,12 @@ The known weaknesses of the block are listed below.
   training (Marjoram-IPF specification, sections 3.4 and 3.9).
 * The bench's reference model has no lookup queue or slot contention.
 * The DRC deck runs on a sample of windows (section 11).
-* Revision B's timing model is 5.2 ps pessimistic on one output path
-  (section 4), where the views check allows 5 ps.
+* The views check compares each model's worst port slacks with the
+  block's, not every path. Revision A's models read the hold from
+  ``axi_rst_n`` to its synchronizer 0.8 ps better than the block does
+  (run R13), within the check's 5 ps.
+* Revision A's hold margin at FF is 1.6 ps, on the path from ``axi_rst_n``
+  to the first stage of its synchronizer (run R13).
 * Revision B's chains keep revision A's order across a placement of its
   own, so some scan hops and scan inputs run far, and revision B's flow
   times its scan inputs at their functional budget.

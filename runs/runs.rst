@@ -30,6 +30,8 @@ R10-B  824d01b   Routed timing   +12.3 ps  0         +5.1 ps  0         0       
 R11    fe8b0c1   Sign-off        +27.7 ps  0         +1.6 ps  0         0          29,096 routed   Sign-off of both outlines, recorded
 R11-B  fe8b0c1   Sign-off        +21.9 ps  0         +6.4 ps  0         0          28,872 routed   Revision B's sign-off
 R12    fe8b0c1   Views           n/a       n/a       n/a      n/a       n/a        n/a             Hand-off views of both outlines
+R13    a26173a   Sign-off        +27.7 ps  0         +1.6 ps  0         0          29,096 routed   Release 1.0, both outlines, --release
+R13-B  a26173a   Sign-off        +21.9 ps  0         +6.4 ps  0         0          28,872 routed   Revision B's release sign-off
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -48,6 +50,9 @@ and the DRC count is the router's. Area counts cells and macros.
 R10 and R11 hold two outlines, each in a row of its own, with the flow's
 own slacks in R10. R11 is ``make signoff SIGNOFF_OPTIONS=--record`` on a
 clean checkout of commit fe8b0c1, with sign-off's slacks at SS and FF.
+R13 is ``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of
+commit a26173a, release 1.0: both outlines passed with ``--release`` and
+every own check passed, in 1 hour 31 minutes (``runs/r13_release.rst``).
 
 R09 is ``make signoff`` on a clean checkout of commit 43a45c7, which took
 1 hour 20 minutes. The sign-off command ended in ``SIGNOFF PASS`` with 28
