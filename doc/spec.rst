@@ -355,11 +355,20 @@ stack drops its oldest entry when it overflows, and ignores a return or a
 line record when it is empty. The stack acts on a commit record in C2, so the
 tracker's match arrives with the call. A write slot that names a stack entry
 by its link gives it the index and clears its stale bit, which wins over a new
-target written to the same index in that cycle. The push serial is 4 bits, so
-a training decided 16 or more pushes after its call can name a newer entry at
-the same position, which then takes a wrong index. Its write-back can then
-overwrite an unrelated target entry with a vector, which costs prefetch
-accuracy but never a line that the L1I must have.
+target written to the same index in that cycle. The link is the entry's
+position and a 4-bit push serial, which repeats after 16 pushes, so a
+training decided 16 or more pushes after its call can name a newer entry at
+the same position with the same serial. An entry therefore takes the index of
+a write slot only when its link matches and the slot's trained line, the
+target line tag ``ws_tgt_ltag`` and set ``ws_tgt_set``, equals the entry's
+own target line. A late training then gives its index only to a newer entry
+whose call has the same target line, and that index names the target entry
+of that line, as the entry's own training or tracker match would. Any other
+entry keeps its index, or stays without one, and its write-back can no longer
+reach a target entry that another call's training placed. (Release 1.0
+matched the link alone: a late training gave a newer entry a wrong index,
+and that entry's write-back could overwrite an unrelated target entry with
+its vector.)
 
 3.9 In-flight queue and history repair
 --------------------------------------
@@ -622,9 +631,13 @@ training, a write-back and a useful update in one cycle, in that order.
 
 In each write slot: ``ws_sig_valid``, ``ws_sig_comp``, ``ws_sig_set``,
 ``ws_sig_way``; ``ws_tgt_new`` (a new target is placed), ``ws_tgt_set``,
-``ws_tgt_way``; and ``ws_link_valid``, ``ws_thread``, ``ws_link`` naming the
+``ws_tgt_way``; ``ws_link_valid``, ``ws_thread``, ``ws_link`` naming the
 stack entry of the training that made it, which takes the target index
-instead of being marked stale.
+instead of being marked stale; and ``ws_tgt_ltag`` (35), the line tag of the
+slot's target word, which the stack compares with the linked entry's line
+(section 3.8). ``ws_tgt_ltag`` comes from the target part that the slot
+registers in SREAD (``read_target``), loaded in the same cycle as the other
+signals, so it adds wires but no register.
 
 5.6 Issue
 ---------
