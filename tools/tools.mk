@@ -29,6 +29,9 @@ FLOW_RUN  = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Repair on revision B's frozen netlist sizes and buffers only
 export FROZEN_NETLIST_TCL = $(abspath tools/keep_logic.tcl)
 
+# An ECO's cells and nets are placed and routed by following the edits
+export ECO_SESSION_TCL = $(abspath tools/eco_session.tcl)
+
 # ---------------------------------------------------------------- simulation
 
 # poppy compiles and runs a bench in one call, in four states. The scan flush
@@ -41,3 +44,7 @@ FOURSTATE_RUN = $(PINNED) poppy sim -f tb/bench.f --top marjoram_ipf_tb --seed 1
 # Reference, netlist copy and job of eqcheck, with the work folder, the final
 # netlist, the synthesis stages and the RTL as arguments
 EQUIV_RUN = $(PINNED) tools/equiv.sh
+
+# The same proof where a difference is expected: passes only on eqcheck's
+# verdict of a difference, never on a time-out or an undecided point
+EQUIV_DIFFERS_RUN = $(PINNED) tools/equiv_differs.sh
