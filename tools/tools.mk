@@ -39,6 +39,9 @@ export ECO_SESSION_TCL = $(abspath tools/eco_session.tcl)
 SIM_RUN       = $(PINNED) poppy sim
 FOURSTATE_RUN = $(PINNED) poppy sim -f tb/bench.f --top marjoram_ipf_tb --seed 1
 
+# A bench run on a final netlist, from random register values
+NETLIST_SIM_RUN = $(PINNED) poppy sim --seed 1 --two-state=random:1 --two-state-module marjoram_ipf
+
 # ---------------------------------------------------------------- equivalence
 
 # Reference, netlist copy and job of eqcheck, with the work folder, the final
