@@ -12,26 +12,48 @@ include tools/tools.mk
 REVISION  ?= a
 BUILD_A    = build/marjoram_ipf
 BUILD_B    = build/marjoram_ipf_b
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+RTL_SOURCES = $(sort $(wildcard rtl/*.v))
 SCAN_NETLIST = $(BUILD_A)/scan/marjoram_ipf.v
 SCAN_CHAINS  = $(BUILD_A)/scan_chains.txt
 SYNTH_STAGES = $(BUILD_A)/synth/stages
 
 ifeq ($(REVISION),b)
-NAME      = marjoram_ipf_b
-BUILD    ?= $(BUILD_B)
+NAME_1_0  = marjoram_ipf_b
+BUILD_1_0 = $(BUILD_B)
 NETLIST   = $(SCAN_NETLIST)
 export PLAN_REVISION    = b
 export PLAN_OUTLINE_DEF = $(abspath $(BUILD_A)/floorplan.def)
 OUTLINE_FILES = $(PLAN_OUTLINE_DEF)
 else
-NAME      = marjoram_ipf
-BUILD    ?= $(BUILD_A)
-NETLIST   = $(BUILD)/synth/marjoram_ipf.v
+NAME_1_0  = marjoram_ipf
+BUILD_1_0 = $(BUILD_A)
+NETLIST   = $(BUILD_A)/synth/marjoram_ipf.v
 export PLAN_REVISION = a
 unexport PLAN_OUTLINE_DEF
 OUTLINE_FILES =
 endif
+
+# ECO=1 names release 1.1 of the outline: its 1.0 layout with the ECO of
+# flow/eco.tcl, built from the present RTL
+ECO      ?= 0
+ECO_SYNTH = build/marjoram_ipf_eco/synth
+
+ifeq ($(ECO),1)
+NAME          = $(NAME_1_0)_eco
+BUILD        ?= $(BUILD_1_0)_eco
+RTL_FILES     = $(RTL_SOURCES)
+SYNTH_STAGES  = $(ECO_SYNTH)/stages
+else
+NAME          = $(NAME_1_0)
+BUILD        ?= $(BUILD_1_0)
+endif
+
+# Both outlines of release 1.0 are built from release 1.0's RTL, which is
+# the present RTL with rtl/release_1_0.patch applied, in a copy under build/.
+# Release 1.1 is those layouts with the ECO of 'make eco'.
+RTL_1_0_DIR  = build/rtl_1_0
+RTL_1_0      = $(addprefix $(RTL_1_0_DIR)/,$(RTL_SOURCES))
+RTL_FILES   ?= $(RTL_1_0)
 
 SYNTH_SDC   = constraints/marjoram_ipf_flow.sdc
 FLOW_WORK   = $(abspath $(BUILD)/flow)
@@ -62,8 +84,8 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 
 SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
-.PHONY: synth scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
-        power-sources views flow-check picture signoff own-checks floorplan-final scan-final band-density \
+.PHONY: rtl-1.0 synth synth-1.1 eco eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
+        power-sources views flow-check picture signoff signoff-1.0 ci-eco own-checks floorplan-final scan-final band-density \
         pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow FORCE
 
 synth:     $(NETLIST)
@@ -84,6 +106,21 @@ define content_stamp
 	@{ echo '$(2)'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
+
+# ---------------------------------------------------------------- release 1.0 RTL
+
+rtl-1.0: $(RTL_1_0_DIR)/rtl.sha
+
+$(RTL_1_0_DIR)/rtl.sha: $(RTL_SOURCES) rtl/release_1_0.patch FORCE
+	@rm -rf $(RTL_1_0_DIR).new
+	@mkdir -p $(RTL_1_0_DIR).new/rtl
+	@cp $(RTL_SOURCES) $(RTL_1_0_DIR).new/rtl/
+	@patch -s -p1 -d $(RTL_1_0_DIR).new < rtl/release_1_0.patch
+	@cd $(RTL_1_0_DIR).new && sha256sum rtl/*.v > rtl.sha
+	@if [ -d $(RTL_1_0_DIR) ] && cmp -s $(RTL_1_0_DIR).new/rtl.sha $@; then rm -rf $(RTL_1_0_DIR).new; \
+	 else rm -rf $(RTL_1_0_DIR); mv $(RTL_1_0_DIR).new $(RTL_1_0_DIR); echo "release 1.0 RTL written"; fi
+
+$(RTL_1_0): $(RTL_1_0_DIR)/rtl.sha
 
 ifneq ($(REVISION),b)
 $(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) FORCE
@@ -170,14 +207,106 @@ $(BUILD)/route.def: $(STAMPS)/route.sha
 
 # Final database, extraction and reports, DEF, netlist and GDS with the
 # kit's layer map, which sign-off reads in the flow's results
+ifneq ($(ECO),1)
 $(BUILD)/final.def: $(STAMPS)/final.sha
 	$(FLOW) do-finish do-gds
 	cp $(FINAL_DEF) $@
+endif
+
+# ---------------------------------------------------------------- release 1.1 ECO
+
+# The present RTL is synthesized as release 1.0 was. scripts/eco_patch.py
+# compares that netlist with the outline's routed 1.0 netlist and writes the
+# gates of the changed cones, and flow/eco.tcl puts them into the routed 1.0
+# database: held cells stay, the patch is legalized beside its loads, dead
+# gates are swept, touched nets are routed again, and repair is confined to
+# the patch. The flow's final report and GDS merge then run on the result.
+ECO_NETLIST = $(ECO_SYNTH)/marjoram_ipf.v
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LEF      = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_LEF)/fakeram7_256x32.lef $(PLATFORM_LEF)/fakeram7_128x64.lef
+ECO_LIB      = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(vt)VT_SS_nldm_220122 \
+                 OA_$(vt)VT_SS_nldm_211120 SIMPLE_$(vt)VT_SS_nldm_211120,$(PLATFORM_LIB)/asap7sc7p5t_$(group).lib.gz))
+
+synth-1.1: $(ECO_NETLIST)
+
+$(ECO_SYNTH)/synth.sha: $(RTL_SOURCES) tools/synth.tcl $(SYNTH_SDC) FORCE
+	$(call content_stamp,$(RTL_SOURCES) tools/synth.tcl $(SYNTH_SDC),$(FLOW_THREADS))
+
+$(ECO_NETLIST): $(ECO_SYNTH)/synth.sha
+	rm -rf $(ECO_SYNTH)/stages
+	SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_SYNTH)/stages \
+	  $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO_SYNTH)/synth.log
+
+# The frozen table of sign-off lists the ECO's cells. After a new ECO,
+# 'make eco-except ECO=1 ECO_EXCEPT_WRITE=--write' rewrites it.
+ifeq ($(ECO),1)
+ECO_START = $(abspath $(BUILD_1_0))/flow/results/asap7/marjoram_ipf/base
+ECO_OUTLINE = $(if $(filter b,$(REVISION)),revision B,revision A)
+
+# The clock trees and the pins of release 1.1 against release 1.0 of the
+# same outline: no figure of the trees may move by more than 1 ps, and no
+# pin or die edge at all
+clock-compare: $(BUILD)/final.def
+	-LAYOUT_DEF=$(ECO_START)/6_final.def LAYOUT_SPEF=$(ECO_START)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl \
+	  > $(BUILD)/clock_report_1_0.txt 2>&1
+	-LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl \
+	  > $(BUILD)/clock_report_1_1.txt 2>&1
+	python3 scripts/clock_compare.py $(BUILD)/clock_report_1_0.txt $(BUILD)/clock_report_1_1.txt
+
+# The alias run of the testbench on both releases' final netlists: it must
+# pass on release 1.1's and fail on release 1.0's, which shows the fix in
+# the layout
+alias-netlist: $(BUILD)/final.def
+	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(FINAL_V) +test=alias \
+	  --work $(BUILD)/alias_1_1
+	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(ECO_START)/6_final.v +test=alias \
+	  --expect fail --work $(BUILD)/alias_1_0
+
+pin-compare-release: $(BUILD)/final.def
+	python3 scripts/pin_compare.py --same-outline $(ECO_START)/6_final.def $(FINAL_DEF)
+
+eco-except: $(BUILD)/final.def
+	python3 scripts/eco_except.py $(FLOW_WORK)/reports/asap7/marjoram_ipf/base/eco_cells.txt \
+	  signoff/$(NAME).frozen.toml --start $(BUILD_1_0)/flow/results/asap7/marjoram_ipf/base/6_final.def \
+	  --outline "$(ECO_OUTLINE)" $(if $(filter b,$(REVISION)),--revision b) $(ECO_EXCEPT_WRITE)
+
+ECO_PATCH = $(BUILD)/eco_patch.tcl
+
+eco: $(BUILD)/final.def
+
+$(BUILD_1_0)/final.def: FORCE
+	$(MAKE) --no-print-directory REVISION=$(REVISION) ECO=0 final
+
+$(STAMPS)/patch.sha: $(BUILD_1_0)/final.def $(ECO_NETLIST) scripts/eco_patch.py FORCE
+	$(call content_stamp,$(ECO_START)/6_final.v $(ECO_NETLIST) scripts/eco_patch.py,)
+
+$(ECO_PATCH): $(STAMPS)/patch.sha
+	$(PINNED) python3 scripts/eco_patch.py $(ECO_START)/6_final.v $(ECO_NETLIST) --lef $(ECO_LEF) \
+	  --liberty $(ECO_LIB) -o $@
+
+$(STAMPS)/eco.sha: $(ECO_PATCH) flow/eco.tcl $(ROUTE_FILES) $(FINAL_FILES) FORCE
+	$(call content_stamp,$(ECO_START)/6_final.odb $(ECO_PATCH) flow/eco.tcl $(ROUTE_FILES) $(FINAL_FILES),$(DONT_USE) $(DONT_USE_SLVT))
+
+$(BUILD)/final.def: $(STAMPS)/eco.sha
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(RESULTS)
+	cp $(ECO_START)/6_final.odb $(RESULTS)/6_0_start.odb
+	for file in 6_0_start 6_1_fill 6_final; do cp $(ECO_START)/6_final.sdc $(RESULTS)/$$file.sdc; done
+	cp $(ECO_START)/scan_chains.txt $(RESULTS)/scan_chains.txt
+	ECO_PATCH=$(abspath $(ECO_PATCH)) $(FLOW) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
+	test -f $(RESULTS)/6_1_fill.odb || { tail -30 $(FLOW_WORK)/logs/asap7/marjoram_ipf/base/6_0_eco.log; exit 1; }
+	STAGE_ODB=$(RESULTS)/6_1_fill.odb STAGE_DEF=$(BUILD)/route.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	$(FLOW) do-6_report do-gds
+	cp $(FINAL_DEF) $@
+endif
 
 # ---------------------------------------------------------------- checks and picture
 
 # Revision B's chains must equal revision A's, flop by flop
-ifeq ($(REVISION),b)
+ifneq ($(REVISION)$(ECO),a0)
 SCAN_REFERENCE = SCAN_REFERENCE=$(SCAN_CHAINS)
 endif
 
@@ -204,6 +333,11 @@ fourstate:
 equiv: $(BUILD)/final.def
 	$(EQUIV_RUN) $(BUILD)/equiv $(FINAL_V) $(SYNTH_STAGES) $(RTL_FILES)
 
+# Release 1.1's netlist against release 1.0's RTL must differ, which shows
+# that the patch is in the layout
+equiv-1.0: $(BUILD)/final.def $(RTL_1_0)
+	$(EQUIV_DIFFERS_RUN) $(BUILD)/equiv_1_0 $(FINAL_V) $(BUILD_A)/synth/stages $(RTL_1_0)
+
 # Clock trees of the final layout at SS and FF, on its extracted wires
 clock-report: $(BUILD)/final.def
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl
@@ -218,10 +352,13 @@ band-density: $(BUILD)/final.def
 
 # Pins of revision B against revision A: west, north and south unmoved, east
 # in order at the same heights
+# ECO=1 compares the two outlines of release 1.1.
+PIN_SUFFIX = $(if $(filter 1,$(ECO)),_eco)
+
 pin-compare:
-	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) final
-	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) final
-	python3 scripts/pin_compare.py $(BUILD_A)/final.def $(BUILD_B)/final.def
+	$(MAKE) --no-print-directory REVISION=a ECO=$(ECO) final
+	$(MAKE) --no-print-directory REVISION=b ECO=$(ECO) final
+	python3 scripts/pin_compare.py $(BUILD_A)$(PIN_SUFFIX)/final.def $(BUILD_B)$(PIN_SUFFIX)/final.def
 
 # Hand-off views named after the build: parasitics as sign-off extracts them,
 # the abstract, a timing model and boundary constraints for each mode and
@@ -254,11 +391,15 @@ pin-table:
 # Sign-off's supply feed points against the final layout's M7 straps. After
 # a new die, 'make power-sources POWER_SOURCES_WRITE=--write' rewrites them.
 power-sources: $(BUILD)/final.def
-	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(NAME).toml $(POWER_SOURCES_WRITE)
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(NAME_1_0).power.toml $(POWER_SOURCES_WRITE)
 
 # The flow's final reports against the rules of CI
+ifeq ($(ECO),1)
+FLOW_CHECK_START = --eco-start $(abspath $(BUILD_1_0))/flow/logs/asap7/marjoram_ipf/base
+endif
+
 flow-check: $(BUILD)/final.def
-	python3 scripts/flow_check.py $(FLOW_WORK)/logs/asap7/marjoram_ipf/base
+	python3 scripts/flow_check.py $(FLOW_WORK)/logs/asap7/marjoram_ipf/base $(FLOW_CHECK_START)
 
 picture: $(BUILD)/final.png
 
@@ -290,7 +431,7 @@ scan-final: $(BUILD)/final.def
 # The project's own checks of one revision's final layout. Every check
 # runs, and any failure sets the exit.
 OWN_CHECKS = flow-check power-sources equiv clock-report vt-share floorplan-final scan-final band-density scan-flush \
-             views-check
+             views-check $(if $(filter 1,$(ECO)),eco-except clock-compare pin-compare-release alias-netlist)
 
 own-checks: $(BUILD)/final.def
 	status=0; \
@@ -309,20 +450,35 @@ SIGNOFF_OPTIONS   ?=
 SIGNOFF_SIDE_CPUS  = 8-14
 
 signoff:
-	rm -rf $(BUILD_A) $(BUILD_B)
-	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) final
-	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run signoff/marjoram_ipf.toml -j 4 $(SIGNOFF_OPTIONS) \
+	rm -rf $(BUILD_A) $(BUILD_B) $(BUILD_A)_eco $(BUILD_B)_eco $(ECO_SYNTH) $(RTL_1_0_DIR)
+	$(MAKE) --no-print-directory REVISION=a ECO=1 final
+	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run signoff/marjoram_ipf_eco.toml -j 4 $(SIGNOFF_OPTIONS) \
 	  --out build/signoff_full > build/signoff_full.log 2>&1 & first=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) final || status=1; \
-	test $$status -ne 0 || taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b.toml -j 4 $(SIGNOFF_OPTIONS) \
+	$(MAKE) --no-print-directory REVISION=b ECO=1 final || status=1; \
+	test $$status -ne 0 || taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b_eco.toml -j 4 $(SIGNOFF_OPTIONS) \
 	  --out build/signoff_full_b || status=1; \
 	wait $$first || status=1; \
 	tail -3 build/signoff_full.log; \
-	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) own-checks || status=1; \
-	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) own-checks || status=1; \
-	$(MAKE) --no-print-directory pin-compare || status=1; \
+	$(MAKE) --no-print-directory REVISION=a ECO=1 own-checks || status=1; \
+	$(MAKE) --no-print-directory REVISION=b ECO=1 own-checks || status=1; \
+	$(MAKE) --no-print-directory ECO=1 pin-compare || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	exit $$status
+
+# Release 1.0 of both outlines against their own configurations, which
+# name release 1.0's RTL, from a clean build
+signoff-1.0:
+	rm -rf $(BUILD_A) $(BUILD_B) $(RTL_1_0_DIR)
+	$(MAKE) --no-print-directory REVISION=a final
+	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run signoff/marjoram_ipf.toml -j 4 $(SIGNOFF_OPTIONS) \
+	  --out build/signoff_1_0 > build/signoff_1_0.log 2>&1 & first=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory REVISION=b final || status=1; \
+	test $$status -ne 0 || taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b.toml -j 4 $(SIGNOFF_OPTIONS) \
+	  --out build/signoff_1_0_b || status=1; \
+	wait $$first || status=1; \
+	tail -3 build/signoff_1_0.log; \
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
@@ -347,15 +503,31 @@ ci:
 	test $$layout -eq 0 && test $$function_status -eq 0
 
 ci-function:
-	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf.toml -j $(CI_FUNCTION_JOBS) \
+	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf_eco.toml -j $(CI_FUNCTION_JOBS) \
 	  --only lock,design,bench,coverage --out build/signoff_ci
-	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf.toml -j $(CI_FUNCTION_JOBS) \
+	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf_eco.toml -j $(CI_FUNCTION_JOBS) \
 	  --only mutants --out build/signoff_ci_mutants
 
 ci-layout:
-	$(MAKE) --no-print-directory REVISION=a BUILD=$(BUILD_A) ci-flow
-	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) ci-flow
+	$(MAKE) --no-print-directory REVISION=a ci-flow
+	$(MAKE) --no-print-directory REVISION=a ECO=1 ci-eco
+	$(MAKE) --no-print-directory REVISION=b ci-flow
+	$(MAKE) --no-print-directory REVISION=b ECO=1 ci-eco
 	$(MAKE) --no-print-directory pin-compare
+	$(MAKE) --no-print-directory ECO=1 pin-compare
+
+# Release 1.1 of the outline: the ECO, its final reports, the equivalence
+# of the patched netlist with the RTL, the frozen table, the clock trees
+# and pins against release 1.0, scan chains and band density
+ci-eco:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory eco-except
+	$(MAKE) --no-print-directory clock-compare
+	$(MAKE) --no-print-directory pin-compare-release
+	$(MAKE) --no-print-directory scan-final
+	$(MAKE) --no-print-directory band-density
 
 ci-flow:
 	$(MAKE) --no-print-directory final

@@ -27,15 +27,16 @@ def read_figures(path, prefix):
     return figures
 
 
-def router_violations(log_dir):
+def router_violations(log_dir, eco):
     """Violations left by the last iteration of the detailed router."""
-    path = os.path.join(log_dir, "5_2_route.log")
+    path = os.path.join(log_dir, "6_0_eco.log" if eco else "5_2_route.log")
+    pattern = r"Eco check: router_violations (\d+)" if eco else r"Number of violations = (\d+)"
     if not os.path.exists(path):
         return None
     count = None
     with open(path, errors="replace") as handle:
         for line in handle:
-            match = re.search(r"Number of violations = (\d+)", line)
+            match = re.search(pattern, line)
             if match:
                 count = int(match.group(1))
     return count
@@ -66,9 +67,12 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the flow's final reports.")
     parser.add_argument("logs", help="the flow's log folder")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--eco-start", help="for an ECO's logs: the log folder of the layout it started from")
     args = parser.parse_args()
 
-    cts = read_figures(os.path.join(args.logs, "4_1_cts.log"), "Flow check")
+    # An ECO keeps the constraints of its start, whose clock tree step counted them
+    cts_logs = args.eco_start or args.logs
+    cts = read_figures(os.path.join(cts_logs, "4_1_cts.log"), "Flow check")
     final = read_figures(os.path.join(args.logs, "6_report.log"), "Final check")
     keys = pending_keys(args.pending)
     faults = []
@@ -96,9 +100,9 @@ def main():
                 faults.append(f"{name}: {value:.0f}")
 
     # Waived by a row of the pending list
-    violations = router_violations(args.logs)
+    violations = router_violations(args.logs, args.eco_start is not None)
     if violations is None:
-        faults.append("router_violations: no count in 5_2_route.log")
+        faults.append("router_violations: no count in the router's log")
     else:
         row = listed(keys, [f"{DESIGN}:routing:rules/x/y", f"{DESIGN}:routing:router_violations"])
         print(f"{'router_violations':26s} {violations:10d}" + (f"   listed as {row}" if violations and row else ""))

@@ -320,6 +320,8 @@ def main():
     parser = argparse.ArgumentParser(description="Pins of revision B's layout against revision A's.")
     parser.add_argument("revision_a", help="revision A's routed DEF")
     parser.add_argument("revision_b", help="revision B's routed DEF")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="two layouts of one outline, such as two releases: no pin and no die edge may move")
     args = parser.parse_args()
 
     try:
@@ -330,6 +332,13 @@ def main():
         return 1
 
     rows, misses, counts, supply, die_a, die_b = compare(layout_a, layout_b)
+    if args.same_outline:
+        if die_a != die_b:
+            misses.append("the die differs")
+        misses += [f"{edge} pin {name} moved by {move} um" for _, name, edge, _, _, _, _, _, move in rows
+                   if move != "none" and edge == "east"]
+        if supply["moved"]:
+            misses.append(f"{supply['moved']} supply pins moved or reshaped")
 
     print(f"revision A  {args.revision_a}  die {um(die_a[2] - die_a[0])} x {um(die_a[3] - die_a[1])} um")
     print(f"revision B  {args.revision_b}  die {um(die_b[2] - die_b[0])} x {um(die_b[3] - die_b[1])} um")
