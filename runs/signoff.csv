@@ -49,3 +49,53 @@ marjoram_ipf_b,setup_slack_ns,0.021866
 marjoram_ipf_b,synth_cells,76515
 marjoram_ipf_b,timed_endpoints,97203
 marjoram_ipf_b,wire_length_um,853282
+marjoram_ipf_b_eco,bench_call_to_request_cycles,9
+marjoram_ipf_b_eco,bench_cycles,14226
+marjoram_ipf_b_eco,bench_line_busy_pct,97
+marjoram_ipf_b_eco,bench_line_lost_slots,0
+marjoram_ipf_b_eco,bench_lookup_drops,95
+marjoram_ipf_b_eco,bench_lookups_per_cycle,0.984
+marjoram_ipf_b_eco,bench_table_busy_pct,100
+marjoram_ipf_b_eco,bench_table_lost_slots,0
+marjoram_ipf_b_eco,bench_train_drops_queue,2805
+marjoram_ipf_b_eco,bench_train_drops_ways,93
+marjoram_ipf_b_eco,bench_workload_end_ns,10416.4
+marjoram_ipf_b_eco,bench_workload_start_ns,5270
+marjoram_ipf_b_eco,bench_writes_per_cycle,0.016
+marjoram_ipf_b_eco,cell_area_um2,14545.3
+marjoram_ipf_b_eco,core_area_um2,44251
+marjoram_ipf_b_eco,die_area_um2,46100.9
+marjoram_ipf_b_eco,excepted_endpoints,0
+marjoram_ipf_b_eco,exceptions,3
+marjoram_ipf_b_eco,hold_slack_ns,0.005933
+marjoram_ipf_b_eco,period_ns,0.847
+marjoram_ipf_b_eco,power_mw,144.896
+marjoram_ipf_b_eco,setup_slack_ns,0.007303
+marjoram_ipf_b_eco,synth_cells,77981
+marjoram_ipf_b_eco,timed_endpoints,97203
+marjoram_ipf_b_eco,wire_length_um,890137
+marjoram_ipf_eco,bench_call_to_request_cycles,9
+marjoram_ipf_eco,bench_cycles,14226
+marjoram_ipf_eco,bench_line_busy_pct,97
+marjoram_ipf_eco,bench_line_lost_slots,0
+marjoram_ipf_eco,bench_lookup_drops,95
+marjoram_ipf_eco,bench_lookups_per_cycle,0.984
+marjoram_ipf_eco,bench_table_busy_pct,100
+marjoram_ipf_eco,bench_table_lost_slots,0
+marjoram_ipf_eco,bench_train_drops_queue,2805
+marjoram_ipf_eco,bench_train_drops_ways,93
+marjoram_ipf_eco,bench_workload_end_ns,10416.4
+marjoram_ipf_eco,bench_workload_start_ns,5270
+marjoram_ipf_eco,bench_writes_per_cycle,0.016
+marjoram_ipf_eco,cell_area_um2,14773.6
+marjoram_ipf_eco,core_area_um2,48650.9
+marjoram_ipf_eco,die_area_um2,50603
+marjoram_ipf_eco,excepted_endpoints,0
+marjoram_ipf_eco,exceptions,3
+marjoram_ipf_eco,hold_slack_ns,0.001597
+marjoram_ipf_eco,period_ns,0.847
+marjoram_ipf_eco,power_mw,145.087
+marjoram_ipf_eco,setup_slack_ns,0.011212
+marjoram_ipf_eco,synth_cells,77981
+marjoram_ipf_eco,timed_endpoints,97203
+marjoram_ipf_eco,wire_length_um,849407

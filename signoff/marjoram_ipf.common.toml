@@ -2,7 +2,6 @@
 # marjoram_ipf.common.toml : sign-off settings shared by both outlines
 # ============================================================================
 
-design   = "design.json"
 patience = 3
 
 # axi_clk is clk divided by two at the chip clock generator, rising edges aligned
