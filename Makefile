@@ -85,7 +85,7 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
 .PHONY: rtl-1.0 synth synth-1.1 eco eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
-        power-sources views flow-check picture signoff signoff-1.0 ci-eco own-checks floorplan-final scan-final band-density \
+        power-sources views flow-check picture eco-picture signoff signoff-1.0 ci-eco own-checks floorplan-final scan-final band-density \
         pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow FORCE
 
 synth:     $(NETLIST)
@@ -417,6 +417,18 @@ layout-picture:
 	$(MAKE) --no-print-directory REVISION=b BUILD=$(BUILD_B) picture
 	convert $(BUILD_A)/final.png $(BUILD_B)/final.png -background white -splice 0x12 -append \
 	  -strip -colors 128 doc/layout.png
+
+# The cells of release 1.1's ECO on both outlines, east of x = 150 um: the
+# patch in red, its repair buffers in orange, the swept gates in blue
+ECO_RESULTS = flow/results/asap7/marjoram_ipf/base
+ECO_RECORD  = flow/reports/asap7/marjoram_ipf/base/eco_cells.txt
+
+eco-picture:
+	$(MAKE) --no-print-directory REVISION=a ECO=1 final
+	$(MAKE) --no-print-directory REVISION=b ECO=1 final
+	python3 scripts/eco_picture.py --lef $(ECO_LEF) -o doc/eco_patch.png \
+	  --layout $(BUILD_A)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_A)/$(ECO_RESULTS)/6_final.def $(BUILD_A)_eco/$(ECO_RECORD) \
+	  --layout $(BUILD_B)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_B)/$(ECO_RESULTS)/6_final.def $(BUILD_B)_eco/$(ECO_RECORD)
 
 # The routed DEF, since the final one is written without the routing
 # obstructions of the keep-out, which the check reads

@@ -13,7 +13,8 @@ The plan was reviewed against the requirements before design work began,
 and each finding was shown with a failing case. Rows DR-1 to DR-14 are the
 first review, rows R2-1 to R2-5 the second review of the changed plan, and
 rows R3-1 to R3-3 the review of the landed layout of revision A (runs R06
-to R09) and its documents.
+to R09) and its documents. Row R4-1 is the functional bug that release 1.0
+carried, fixed by the ECO of release 1.1.
 Each fix is described as the Marjoram-IPF specification now states it. Bench
 runs are named as ``+test=NAME`` selects them.
 
@@ -204,3 +205,20 @@ The findings are listed below.
      - These figures are marked as estimates in the README, the
        specification and the integration notes.
      - The README's table of targets and results
+   * - R4-1
+     - The stack named an entry by its position and a 4-bit push serial. A
+       training decided 16 or more pushes after its call named a newer
+       entry at the same position with the same serial, which took a wrong
+       target index, and its write-back on return overwrote an unrelated
+       target entry with its vector. Release 1.0 listed it as a known
+       weakness.
+     - serious
+     - The write broadcast carries the trained line's tag from the target
+       part registered in SREAD, and an entry takes the index only when the
+       trained line equals its own (specification, sections 3.8 and 5.5).
+       No register is added. Release 1.1 carries the change into both
+       routed 1.0 layouts as an ECO.
+     - Bench run ``alias``, which fails on release 1.0 (run R14) and passes
+       on release 1.1; the deliberate test bug of both 1.1 sign-off
+       configurations; the alias run on both releases' final netlists
+       (runs R15 and R16)
