@@ -3,9 +3,11 @@
 # eco_except.py : frozen table of an ECO from its cell record
 # ============================================================================
 # The ECO writes every cell it added, removed, resized or moved. Sign-off's
-# frozen table names the start layout and lists the patch's cells as
-# exceptions. Without --write the committed table is compared with the one
-# that the record gives, and a stale table fails.
+# frozen table names the start layout and lists as exceptions the start's
+# cells that the patch removed or resized. Added cells break no kept item,
+# and an exception that matches no change fails the check, so they are not
+# listed. Without --write the committed table is compared with the one that
+# the record gives, and a stale table fails.
 
 import argparse
 import sys
@@ -15,14 +17,15 @@ HEADER = """# ==================================================================
 # ============================================================================
 # Written by scripts/eco_except.py from the ECO's cell record (make
 # eco-except ECO=1{revision} ECO_EXCEPT_WRITE=--write). The ECO adds the
-# patch's gates and the buffers that its repair needed, all named eco_*, and
-# removes {removed} gates of release 1.0 that fed only the changed pins. It
-# resizes {resized} and moves {moved} cells of release 1.0.
+# patch's gates and the buffers that its repair needed, all named eco_*,
+# which no kept item forbids, and removes the {removed} gates of release 1.0
+# listed below, which fed only the changed pins. It resizes {resized} and
+# moves {moved} cells of release 1.0.
 
 [frozen]
 start  = "{start}"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO of the push-serial fix: gates of the patch are added as eco_*, and gates whose only loads were the changed pins are removed"
+reason = "functional ECO of the push-serial fix: the gates of release 1.0 whose only loads were the changed pins are removed"
 """
 
 
@@ -53,7 +56,7 @@ def main():
     if any(not name.startswith("eco_") for name in changes["added"]):
         sys.exit("ECO EXCEPT FAIL: an added cell is not named eco_*")
 
-    names = ["eco_*"] + sorted(changes["removed"]) + sorted(changes["resized"])
+    names = sorted(changes["removed"]) + sorted(changes["resized"])
     lines = []
     for start in range(0, len(names), 6):
         lines.append("  " + ", ".join(f'"{name}"' for name in names[start:start + 6]))
