@@ -220,7 +220,9 @@ endif
 # gates of the changed cones, and flow/eco.tcl puts them into the routed 1.0
 # database: held cells stay, the patch is legalized beside its loads, dead
 # gates are swept, touched nets are routed again, and repair is confined to
-# the patch. The flow's final report and GDS merge then run on the result.
+# the patch. Its repair may take SLVT cells, as the clock tree step does:
+# without them the select of the stack's line by the link missed by 49 ps.
+# The flow's final report and GDS merge then run on the result.
 ECO_NETLIST = $(ECO_SYNTH)/marjoram_ipf.v
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -288,7 +290,7 @@ $(ECO_PATCH): $(STAMPS)/patch.sha
 	  --liberty $(ECO_LIB) -o $@
 
 $(STAMPS)/eco.sha: $(ECO_PATCH) flow/eco.tcl $(ROUTE_FILES) $(FINAL_FILES) FORCE
-	$(call content_stamp,$(ECO_START)/6_final.odb $(ECO_PATCH) flow/eco.tcl $(ROUTE_FILES) $(FINAL_FILES),$(DONT_USE) $(DONT_USE_SLVT))
+	$(call content_stamp,$(ECO_START)/6_final.odb $(ECO_PATCH) flow/eco.tcl $(ROUTE_FILES) $(FINAL_FILES),$(DONT_USE))
 
 $(BUILD)/final.def: $(STAMPS)/eco.sha
 	rm -rf $(FLOW_WORK)
@@ -296,7 +298,8 @@ $(BUILD)/final.def: $(STAMPS)/eco.sha
 	cp $(ECO_START)/6_final.odb $(RESULTS)/6_0_start.odb
 	for file in 6_0_start 6_1_fill 6_final; do cp $(ECO_START)/6_final.sdc $(RESULTS)/$$file.sdc; done
 	cp $(ECO_START)/scan_chains.txt $(RESULTS)/scan_chains.txt
-	ECO_PATCH=$(abspath $(ECO_PATCH)) $(FLOW) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
+	ECO_PATCH=$(abspath $(ECO_PATCH)) $(FLOW) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco run > /dev/null
 	test -f $(RESULTS)/6_1_fill.odb || { tail -30 $(FLOW_WORK)/logs/asap7/marjoram_ipf/base/6_0_eco.log; exit 1; }
 	STAGE_ODB=$(RESULTS)/6_1_fill.odb STAGE_DEF=$(BUILD)/route.def $(PNR_RUN) flow/write_def.tcl > /dev/null
 	$(FLOW) do-6_report do-gds

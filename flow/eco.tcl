@@ -6,6 +6,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 source $::env(ECO_PATCH)
 
+# The flow's steps bar these cells themselves, so the ECO's repair must too
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Global routing settings of the flow, and repair that only sizes and buffers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(FROZEN_NETLIST_TCL)
@@ -286,7 +289,10 @@ eco_session_follow
 
 # ---------------------------------------------------------------- repair
 
-# Repair may size and buffer only the patch and the nets it touches
+# Repair may size and buffer only the patch and the nets it touches. It
+# aims 10 ps past the period, because the final report on extracted wires
+# read revision B's patch 9 ps worse than this estimate.
+set eco_setup_margin 10
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -301,7 +307,7 @@ foreach name [dict keys $touched] {
   }
 }
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]

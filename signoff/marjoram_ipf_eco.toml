@@ -19,4 +19,4 @@ gds   = "build/marjoram_ipf_eco/flow/results/asap7/marjoram_ipf/base/6_final.gds
 
 [[fault]]
 patch = "tests/faults/push_serial_link.patch"
-fails = "bench:test=alias"
+fails = "bench:run/test=alias"
