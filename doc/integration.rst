@@ -23,9 +23,21 @@ interface, and its internal operation in the Marjoram-IPF specification.
 These notes give what the chip needs to place, clock, power, test and time
 the block.
 
-The notes describe release 1.0, commit a26173a, at which both outlines pass
-sign-off with the release bars (run R13). The views are rebuilt from that
+The notes describe release 1.1, commit 5e01e08, at which both outlines pass
+sign-off with the release bars (run R16). The views are rebuilt from that
 commit (section 13), and every figure names the run that gave it.
+
+Release 1.1 fixes the push-serial bug of release 1.0, by which a late
+training could give a call-target stack entry a wrong target index and its
+write-back could overwrite an unrelated target entry (Marjoram-IPF
+specification, section 3.8). The fix was carried into both routed 1.0
+layouts as an ECO. Nothing changes for the chip at the boundary: the
+ports, pins and pin order, the outline and core, the macros, the supply
+grid and feed points, the clock trees and the 16 scan chains are those of
+release 1.0, flop by flop. The patch adds gates inside the east band, next
+to the call-target stacks, and the timing models and figures of this
+document are those of the 1.1 layouts. Release 1.0 is commit a26173a (run
+R13).
 
 2. Outlines
 ===========
@@ -78,12 +90,13 @@ The tables below are generated from the two routed layouts by
 4. Views
 ========
 
-``make views`` writes the views of revision A to
-``build/marjoram_ipf/views``, and ``make views REVISION=b`` those of
-revision B to ``build/marjoram_ipf_b/views``. The files are named after the
-revision's build (``NAME`` below is ``marjoram_ipf`` or ``marjoram_ipf_b``),
-and every view holds the module, macro or cell ``marjoram_ipf``. They are
-listed below.
+``make views ECO=1`` writes the views of release 1.1 of revision A to
+``build/marjoram_ipf_eco/views``, and ``make views ECO=1 REVISION=b`` those
+of revision B to ``build/marjoram_ipf_b_eco/views``. The files are named
+after the build (``NAME`` below is ``marjoram_ipf_eco`` or
+``marjoram_ipf_b_eco``; without ``ECO=1``, release 1.0's
+``marjoram_ipf`` or ``marjoram_ipf_b``), and every view holds the module,
+macro or cell ``marjoram_ipf``. They are listed below.
 
 ============================  =========================================================
 File                          Content
@@ -118,7 +131,7 @@ model is never more optimistic than the block. The header of each file
 lists the latencies and the reference registers. In the wrapper of the
 views check (section 13), each model under these constraints gives the port
 slacks of each outline's own timing in its mode and corner within the
-check's 5 ps (figures in run R13). An earlier form of these constraints
+check's 5 ps (figures in runs R13 and R16). An earlier form of these constraints
 gave every output only the credit of the clock trunk that all registers
 share, and read revision B's output from ``committed_history[156]`` to
 ``scan_out[5]`` 5.2 ps worse than the layout (run R11): that register
@@ -149,17 +162,17 @@ the same insertion delays as clock tree path arcs.
 =======================================  ======  ======  ========  ===========  ========  ===========
 Figure                                   Corner  Target  A clk     A axi_clk    B clk     B axi_clk
 =======================================  ======  ======  ========  ===========  ========  ===========
-Mean insertion delay, pin to registers   SS              247.4     254.4        249.2     260.2
-Mean insertion delay, pin to registers   FF              169.0     161.4        169.9     161.5
-Largest insertion delay                  SS      300     264.7     255.1        264.5     260.8
-Largest insertion delay                  FF      300     186.1     161.9        185.5     162.3
-Skew within the clock                    SS      30      27.8      1.6          27.5      1.7
-Skew within the clock                    FF      30      27.2      1.3          26.2      1.5
-Mean of ``axi_clk`` against ``clk``      SS      20      7.0                    11.0
-Mean of ``axi_clk`` against ``clk``      FF      20      7.6                    8.4
+Mean insertion delay, pin to registers   SS              247.9     254.4        249.7     260.2
+Mean insertion delay, pin to registers   FF              169.3     161.4        170.2     161.5
+Largest insertion delay                  SS      300     265.1     255.1        264.5     260.8
+Largest insertion delay                  FF      300     186.5     161.9        185.5     162.3
+Skew within the clock                    SS      30      28.3      1.6          27.2      1.7
+Skew within the clock                    FF      30      27.6      1.3          26.0      1.5
+Mean of ``axi_clk`` against ``clk``      SS      20      6.5                    10.5
+Mean of ``axi_clk`` against ``clk``      FF      20      8.0                    8.7
 =======================================  ======  ======  ========  ===========  ========  ===========
 
-The figures are in ps, from the own clock report of run R13 on the routed
+The figures are in ps, from the own clock report of run R16 on the routed
 layout of each revision with its extracted parasitics. Each clock pin is
 driven in the block's constraints by a ``BUFx4_ASAP7_75t_R``, the leaf
 driver of the chip clock spine.
@@ -229,11 +242,11 @@ place a via stack at each. The figures are listed below.
 =============================================  ======================  ===========  ===========  ===
 Figure                                         Limit or basis          Revision A   Revision B   Run
 =============================================  ======================  ===========  ===========  ===
-Power in the sustained workload, TT, 847 ps                            144.9 mW     144.7 mW     R13
-Current in each rail, workload, at 0.70 V                              207 mA       207 mA       R13
+Power in the sustained workload, TT, 847 ps                            145.1 mW     144.9 mW     R16
+Current in each rail, workload, at 0.70 V                              207 mA       207 mA       R16
 Current in each rail, plan estimate            200 mW at 0.70 V        285 mA       285 mA       none
-Static IR drop, ``VDD``                        at most 2.5%            1.32%        1.22%        R13
-Static IR drop, ``VSS``                        at most 2.5%            1.44%        1.40%        R13
+Static IR drop, ``VDD``                        at most 2.5%            1.32%        1.22%        R16
+Static IR drop, ``VSS``                        at most 2.5%            1.44%        1.40%        R16
 =============================================  ======================  ===========  ===========  ===
 
 The plan estimate is that of the Marjoram-IPF specification, section 8.1.
@@ -249,8 +262,8 @@ share of its total drop limit must leave the block's 2.5% free.
 
 Every register except the reset synchronizers is a scan flop. The 16 chains
 are stitched by location, and revision B has revision A's chains flop by
-flop. The chains are listed below, with the lengths of the layout's chain
-file.
+flop. Release 1.1's ECO adds no register, so its chains are release 1.0's.
+The chains are listed below, with the lengths of the layout's chain file.
 
 =======  ===========  ==========  ===============  ================
 Chain    Clock        Registers   Input            Output
@@ -335,22 +348,24 @@ The known weaknesses of the block are listed below.
   few free target accesses. 2,805 trainings were dropped at the full
   training queue in a window of 6,100 cycles. Throughput is met, but
   training almost stops under that load.
-* The call-target stack's 4-bit push serial can name a newer entry when a
-  training is decided 16 or more pushes after its call, which then takes a
-  wrong index. That costs prefetch accuracy and never a line that the L1I
-  must have.
 * A call committed within two cycles of its prediction, or while its lookup
   waits behind a history replay, loses its recorded ways, and a call that
   retires before the replay reaches it gets no lookup. Both cost only
   training (Marjoram-IPF specification, sections 3.4 and 3.9).
 * The bench's reference model has no lookup queue or slot contention.
+* Release 1.1's ECO spent setup margin on the path from the write broadcast
+  through the stack's line compare: +20.2 ps at SS in revision A and +17.8
+  ps in revision B (run R16), from +27.7 and +21.9 ps. Its repair used SLVT
+  cells, 4.5% and 4.0% of cells against the 25% cap, and revision B's
+  target channel reaches 64.9% of cell density against the 65% limit.
 * The DRC deck runs on a sample of windows (section 11).
 * The views check compares each model's worst port slacks with the
   block's, not every path. Revision A's models read the hold from
   ``axi_rst_n`` to its synchronizer 0.8 ps better than the block does
-  (run R13), within the check's 5 ps.
+  (runs R13 and R16), within the check's 5 ps.
 * Revision A's hold margin at FF is 1.6 ps, on the path from ``axi_rst_n``
-  to the first stage of its synchronizer (run R13).
+  to the first stage of its synchronizer (runs R13 and R16), a path that
+  the ECO of release 1.1 does not touch.
 * Revision B's chains keep revision A's order across a placement of its
   own, so some scan hops and scan inputs run far, and revision B's flow
   times its scan inputs at their functional budget.
@@ -366,14 +381,15 @@ below.
 ===============================  ===========================================================
 Command                          Result
 ===============================  ===========================================================
-``make final``                   Revision A from synthesis to GDS, in ``build/marjoram_ipf``
-``make final REVISION=b``        Revision B from revision A's scan netlist, in ``build/marjoram_ipf_b``
-``make views``                   Revision A's views (section 4)
-``make views REVISION=b``        Revision B's views
-``make views-check``             The views check of revision A, with ``REVISION=b`` of B
-``make pin-compare``             Revision B's pins against revision A's
+``make final ECO=1``             Release 1.1 of revision A: release 1.0 and its ECO, in ``build/marjoram_ipf_eco``
+``make final ECO=1 REVISION=b``  Release 1.1 of revision B, in ``build/marjoram_ipf_b_eco``
+``make final``                   Release 1.0 of revision A from synthesis to GDS, in ``build/marjoram_ipf``
+``make final REVISION=b``        Release 1.0 of revision B from revision A's scan netlist, in ``build/marjoram_ipf_b``
+``make views ECO=1``             Release 1.1 views of revision A (section 4), with ``REVISION=b`` of B
+``make views-check ECO=1``       The views check of revision A, with ``REVISION=b`` of B
+``make pin-compare ECO=1``       Revision B's pins against revision A's
 ``make pin-table``               The pin tables of section 3, from both routed layouts
-``make signoff``                 Both revisions from a clean build, sign-off and every own check
+``make signoff``                 Both revisions of release 1.1 from a clean build, sign-off and every own check
 ===============================  ===========================================================
 
 The views check holds the LEF's pins to the routed layout by name, layer

@@ -13,7 +13,7 @@ Release 1.0 of both outlines was rebuilt from ``rtl/release_1_0.patch``
 with the flow of release 1.0. Its figures equal R13's (revision A routed at
 60.08%, largest logic band 60.6%), so the start layouts are release 1.0's.
 The ECO stage (``make eco ECO=1``, with ``REVISION=b`` for B) was then
-tried on revision A five times, each trial reading the cause of the one
+tried on revision A seven times, each trial reading the cause of the one
 before, and then run on revision B. Each run took about two minutes.
 
 ==========  ===============================  ======  ===========  =========  ===========  =====================
@@ -23,8 +23,10 @@ Trial       Change                           Gates   Overflow     Router     Set
 2           Patch placed at its loads        3,923   123,782      not run    -840 ps      failed
 3           laypnr's follow_edits            3,893   112,063      93,656     -299 ps      failed
 4           Taps from the nearest buffer     3,893   112,063      127,967    -282 ps      failed
-5           One compare through a select     3,149   12, then 0   0          +7.6 ps      closed
-B           Trial 5 on revision B            3,149   3, then 0    0          +2.8 ps      closed
+5           One compare through a select     3,149   12, then 0   0          +7.6 ps      closed, see below
+B           Trial 5 on revision B            3,149   3, then 0    0          +2.8 ps      closed, see below
+6           Flow's barred cells, no SLVT     3,149   12, then 0   0          -38.4 ps     failed
+7           SLVT allowed, 10 ps margin       3,149   12, then 0   0          +16.2 ps     closed (A and B)
 ==========  ===============================  ======  ===========  =========  ===========  =====================
 
 Overflow is the global router's after placement of the patch, router
@@ -46,6 +48,18 @@ select of the line at the link's position, whose bits lie in the same
 slices, and placed each gate first at its loads and then between its pins.
 It closed with no overflow and no router violation.
 
+Trial 5's repair ran without the flow's list of barred cells, which the
+flow's steps set themselves, so it took weak cells (140 HB1xp67, 122
+NOR2xp33) and SLVT gates; sign-off was not affected, but the layouts broke
+the flow's own rules, and revision B's final report read -1.0 ps where the
+repair had aimed at 0. That was seen in the first whole release run
+(R16, commit 3860bc4), whose flow check failed on revision B. Trial 6 set
+the barred list including SLVT, and the select of the line by the link
+then missed by 49 ps (``ws_link`` to a status clock gate). Trial 7 (commit
+5e01e08) allows SLVT in the ECO's repair, as in the clock tree step, and
+aims 10 ps past the period: the final reports read +14.3 ps on revision A
+and +11.9 ps on revision B, with no weak cell.
+
 2. Patch
 ========
 
@@ -58,12 +72,12 @@ ECO's cell record, the frozen check of sign-off and the flow's final report.
 Figure                               Revision A        Revision B
 ===================================  ================  ================
 Patch gates added                    3,149             3,149
-Repair buffers added                 599               394
+Repair buffers added (trial 7)       447               516
 1.0 gates removed (swept)            1,810             1,800
 1.0 cells resized or moved           0                 0
-Nets rerouted (sign-off ``frozen``)  8,776 of 97,157   see R16
+Nets rerouted                        see R16           see R16
 Router violations after the ECO      0                 0
-Flow setup, hold after the ECO       +1.9, +3.9 ps     +2.8, +7.9 ps
+Flow setup, hold (trial 7)           +14.3, +3.9 ps    +11.9, +7.6 ps
 ===================================  ================  ================
 
 The picture ``doc/eco_patch.png`` (``make eco-picture``) shows the cells
@@ -74,9 +88,10 @@ gates stood.
 3. Checks on the ECO layouts
 ============================
 
-On revision A, sign-off's slack, electrical and clock checks passed
-(setup at SS +11.2 ps, hold at FF +1.6 ps on ``axi_rst_n`` to its
-synchronizer, as in release 1.0), the views check passed on all six models
+These checks ran on trial 5's layouts. On revision A, sign-off's slack,
+electrical and clock checks passed (setup at SS +11.2 ps, hold at FF +1.6
+ps on ``axi_rst_n`` to its synchronizer, as in release 1.0), the views
+check passed on all six models
 (largest difference 0.8 ps), and the equivalence of the final netlist with
 release 1.1's RTL was proved (``EQUIVALENT (exit 0)``). The clock trees
 moved by at most 0.5 ps (clk skew at SS 27.8 to 28.3 ps, insertion 264.7 to
@@ -85,9 +100,10 @@ scan chains equal release 1.0's, and the east band rose from 50.1% to 52.0%
 of cell density. The alias run passed on both outlines' 1.1 netlists and
 failed on both 1.0 netlists with the line of R14.
 
-Runs of sign-off with ``--record``, limited to the checks that give the
-recorded figures (bench, size, placement, routing, slack, power,
-exceptions, constrained), wrote ``runs/signoff.csv`` for both new names.
+Runs of sign-off with ``--record`` on trial 5's layouts, limited to the
+checks that give the recorded figures (bench, size, placement, routing,
+slack, power, exceptions, constrained), wrote ``runs/signoff.csv`` for both
+new names. Trial 7's figures were compared with that record in R16.
 
 4. Not met
 ==========

@@ -32,6 +32,10 @@ R11-B  fe8b0c1   Sign-off        +21.9 ps  0         +6.4 ps  0         0       
 R12    fe8b0c1   Views           n/a       n/a       n/a      n/a       n/a        n/a             Hand-off views of both outlines
 R13    a26173a   Sign-off        +27.7 ps  0         +1.6 ps  0         0          29,096 routed   Release 1.0, both outlines, --release
 R13-B  a26173a   Sign-off        +21.9 ps  0         +6.4 ps  0         0          28,872 routed   Revision B's release sign-off
+R14    c10f318   Bench           n/a       n/a       n/a      n/a       n/a        n/a             The push-serial case on 1.0
+R15    b556707   ECO, routed     +14.3 ps  0         +3.9 ps  0         0          not measured    ECO trials on both outlines
+R16    5e01e08   Sign-off        +20.2 ps  0         +1.6 ps  0         0          28,987 routed   Release 1.1, both outlines, --release
+R16-B  5e01e08   Sign-off        +17.8 ps  0         +6.0 ps  0         0          28,774 routed   Revision B's release 1.1 sign-off
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -61,3 +65,14 @@ passed: the flow check, the supply feed points, the equivalence of the final
 netlist with the RTL, the clock report, the SLVT share, the floorplan and
 scan checks, the flush of 20,904 scan bits and the four-state runs. The lock
 check does not apply in a checkout with no locked limits beside it.
+
+R14 runs the alias run of the testbench on release 1.0's RTL, where it
+fails, and on release 1.1's (``runs/r14_push_serial_case.rst``). R15 is
+the ECO of release 1.1 on both routed 1.0 layouts, seven trials on
+revision A and the run on revision B, with the flow's own slacks of the
+last trial (``runs/r15_eco.rst``). R16 is ``make signoff
+SIGNOFF_OPTIONS=--release`` on a clean checkout of commit 5e01e08, release
+1.1: both outlines passed with ``--release`` and every own check passed, in
+1 hour 1 minute (``runs/r16_release_1_1.rst``). Its areas are sign-off's cell
+area plus the macros' 14,206 um2, not the floorplan check's figure of the
+earlier rows.
