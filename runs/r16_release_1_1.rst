@@ -110,4 +110,10 @@ and the alias run on both releases' netlists stands in for it. The 1.0
 sign-off configurations were not run whole at this commit. Their function
 checks (lock, design, the eleven bench runs of release 1.0 and coverage)
 passed on the working tree of commit 6ee81e8, whose release 1.0 RTL and bench are those of 5e01e08; the whole run of R13 at
-a26173a is their last recorded pass. ``make ci`` was not run on this commit.
+a26173a is their last recorded pass. ``make ci`` (``.ci/run``) passed on a
+clean checkout of commit eea9940, which adds only records and documents to
+5e01e08, with an empty home folder, in 1,076 s: sign-off's lock, design,
+bench, coverage and mutant checks of release 1.1, both outlines' 1.0 flows
+with their checks, and both ECOs with the flow check, equivalence, frozen
+table, clock and pin comparison with release 1.0, scan and band density
+checks, then the pin comparison of both releases.
