@@ -34,26 +34,26 @@ OUTLINE_FILES =
 endif
 
 # ECO=1 names release 1.1 of the outline: its 1.0 layout with the ECO of
-# flow/eco.tcl, built from the present RTL
-ECO      ?= 0
-ECO_SYNTH = build/marjoram_ipf_eco/synth
+# flow/eco.tcl. Release 1.1's sources are rtl/, tb/ and model/ with the
+# patches of eco/ applied, in a copy under build/.
+ECO        ?= 0
+ECO_SYNTH   = build/marjoram_ipf_eco/synth
+RELEASE_1_1 = build/release_1_1
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+RTL_1_1     = $(addprefix $(RELEASE_1_1)/,$(RTL_SOURCES))
 
 ifeq ($(ECO),1)
 NAME          = $(NAME_1_0)_eco
 BUILD        ?= $(BUILD_1_0)_eco
-RTL_FILES     = $(RTL_SOURCES)
+RTL_FILES     = $(RTL_1_1)
+BENCH_LIST    = $(RELEASE_1_1)/bench.f
 SYNTH_STAGES  = $(ECO_SYNTH)/stages
 else
 NAME          = $(NAME_1_0)
 BUILD        ?= $(BUILD_1_0)
+RTL_FILES     = $(RTL_SOURCES)
+BENCH_LIST    = tb/bench.f
 endif
-
-# Both outlines of release 1.0 are built from release 1.0's RTL, which is
-# the present RTL with rtl/release_1_0.patch applied, in a copy under build/.
-# Release 1.1 is those layouts with the ECO of 'make eco'.
-RTL_1_0_DIR  = build/rtl_1_0
-RTL_1_0      = $(addprefix $(RTL_1_0_DIR)/,$(RTL_SOURCES))
-RTL_FILES   ?= $(RTL_1_0)
 
 SYNTH_SDC   = constraints/marjoram_ipf_flow.sdc
 FLOW_WORK   = $(abspath $(BUILD)/flow)
@@ -84,8 +84,8 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 
 SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
-.PHONY: rtl-1.0 synth synth-1.1 eco eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
-        power-sources views flow-check picture eco-picture signoff signoff-1.0 ci-eco own-checks floorplan-final scan-final band-density \
+.PHONY: release-1.1 synth synth-1.1 eco eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
+        power-sources views flow-check picture eco-picture signoff signoff-lane ci-eco own-checks floorplan-final scan-final band-density \
         pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow FORCE
 
 synth:     $(NETLIST)
@@ -101,26 +101,29 @@ final:     $(BUILD)/final.def
 # on a stamp that holds the hashes of its inputs and is rewritten only when
 # they differ, so a rebuilt input of the same content stops the chain.
 # $(1): input files, $(2): settings that are not files
+# The new stamp has a name of its own, so that two makes can judge one stage.
 define content_stamp
-	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	@mkdir -p $(dir $@); new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1); } > $$new; \
+	 if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@) changed"; fi
 endef
 
-# ---------------------------------------------------------------- release 1.0 RTL
+# ---------------------------------------------------------------- release 1.1 sources
 
-rtl-1.0: $(RTL_1_0_DIR)/rtl.sha
+# The copy is written beside the old one and replaces it only when its
+# content differs, so that the stages after it see no change otherwise.
+# Its bench.f names the copy's files.
+release-1.1: $(RELEASE_1_1)/sources.sha
 
-$(RTL_1_0_DIR)/rtl.sha: $(RTL_SOURCES) rtl/release_1_0.patch FORCE
-	@rm -rf $(RTL_1_0_DIR).new
-	@mkdir -p $(RTL_1_0_DIR).new/rtl
-	@cp $(RTL_SOURCES) $(RTL_1_0_DIR).new/rtl/
-	@patch -s -p1 -d $(RTL_1_0_DIR).new < rtl/release_1_0.patch
-	@cd $(RTL_1_0_DIR).new && sha256sum rtl/*.v > rtl.sha
-	@if [ -d $(RTL_1_0_DIR) ] && cmp -s $(RTL_1_0_DIR).new/rtl.sha $@; then rm -rf $(RTL_1_0_DIR).new; \
-	 else rm -rf $(RTL_1_0_DIR); mv $(RTL_1_0_DIR).new $(RTL_1_0_DIR); echo "release 1.0 RTL written"; fi
+$(RELEASE_1_1)/sources.sha: $(RTL_SOURCES) $(ECO_PATCHES) $(wildcard tb/*.sv tb/*.f tb/models/*.v model/*.sv) FORCE
+	@new=$(RELEASE_1_1).new.$$$$; rm -rf $$new; mkdir -p $$new; \
+	 cp -r rtl tb model $$new/; \
+	 for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $$new < $$patch || exit 1; done; \
+	 sed 's|^|$(RELEASE_1_1)/|' tb/bench.f > $$new/bench.f; \
+	 (cd $$new && find rtl tb model bench.f -type f | sort | xargs sha256sum) > $$new/sources.sha; \
+	 if [ -d $(RELEASE_1_1) ] && cmp -s $$new/sources.sha $@; then rm -rf $$new; \
+	 else rm -rf $(RELEASE_1_1); mv $$new $(RELEASE_1_1); echo "release 1.1 sources written"; fi
 
-$(RTL_1_0): $(RTL_1_0_DIR)/rtl.sha
+$(RTL_1_1) $(RELEASE_1_1)/bench.f: $(RELEASE_1_1)/sources.sha
 
 ifneq ($(REVISION),b)
 $(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) FORCE
@@ -215,7 +218,7 @@ endif
 
 # ---------------------------------------------------------------- release 1.1 ECO
 
-# The present RTL is synthesized as release 1.0 was. scripts/eco_patch.py
+# Release 1.1's RTL is synthesized as release 1.0's was. scripts/eco_patch.py
 # compares that netlist with the outline's routed 1.0 netlist and writes the
 # gates of the changed cones, and flow/eco.tcl puts them into the routed 1.0
 # database: held cells stay, the patch is legalized beside its loads, dead
@@ -233,12 +236,12 @@ ECO_LIB      = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INV
 
 synth-1.1: $(ECO_NETLIST)
 
-$(ECO_SYNTH)/synth.sha: $(RTL_SOURCES) tools/synth.tcl $(SYNTH_SDC) FORCE
-	$(call content_stamp,$(RTL_SOURCES) tools/synth.tcl $(SYNTH_SDC),$(FLOW_THREADS))
+$(ECO_SYNTH)/synth.sha: $(RTL_1_1) tools/synth.tcl $(SYNTH_SDC) FORCE
+	$(call content_stamp,$(RTL_1_1) tools/synth.tcl $(SYNTH_SDC),$(FLOW_THREADS))
 
 $(ECO_NETLIST): $(ECO_SYNTH)/synth.sha
 	rm -rf $(ECO_SYNTH)/stages
-	SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_SYNTH)/stages \
+	SYNTH_SOURCES="$(RTL_1_1)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_SYNTH)/stages \
 	  $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(ECO_SYNTH)/synth.log
 
@@ -261,11 +264,11 @@ clock-compare: $(BUILD)/final.def
 # The alias run of the testbench on both releases' final netlists: it must
 # pass on release 1.1's and fail on release 1.0's, which shows the fix in
 # the layout
-alias-netlist: $(BUILD)/final.def
+alias-netlist: $(BUILD)/final.def $(RELEASE_1_1)/sources.sha
 	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(FINAL_V) +test=alias \
-	  --work $(BUILD)/alias_1_1
+	  --sources $(RELEASE_1_1) --work $(BUILD)/alias_1_1
 	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(ECO_START)/6_final.v +test=alias \
-	  --expect fail --work $(BUILD)/alias_1_0
+	  --sources $(RELEASE_1_1) --expect fail --work $(BUILD)/alias_1_0
 
 pin-compare-release: $(BUILD)/final.def
 	python3 scripts/pin_compare.py --same-outline $(ECO_START)/6_final.def $(FINAL_DEF)
@@ -322,24 +325,24 @@ scan-flush: $(BUILD)/final.def
 	SCAN_FLUSH_SIMULATOR="$(SIM_RUN)" $(PINNED) python3 scripts/scan_flush.py $(FINAL_V) \
 	  $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_flush
 
-# Reset and register runs of the bench in four states: no output unknown
-# after reset
-fourstate:
-	@mkdir -p $(BUILD_A)/fourstate
+# Reset and register runs of the release's bench in four states: no output
+# unknown after reset
+fourstate: $(BENCH_LIST)
+	@mkdir -p $(BUILD)/fourstate
 	for test in reset axi; do \
-	  $(FOURSTATE_RUN) +test=$$test > $(BUILD_A)/fourstate/$$test.log 2>&1 || { tail -20 $(BUILD_A)/fourstate/$$test.log; exit 1; }; \
-	  grep -q "^BENCH PASS" $(BUILD_A)/fourstate/$$test.log || { tail -20 $(BUILD_A)/fourstate/$$test.log; exit 1; }; \
-	  echo "four-state $$test: BENCH PASS"; \
+	  $(FOURSTATE_RUN) -f $(BENCH_LIST) +test=$$test > $(BUILD)/fourstate/$$test.log 2>&1 || { tail -20 $(BUILD)/fourstate/$$test.log; exit 1; }; \
+	  grep -q "^BENCH PASS" $(BUILD)/fourstate/$$test.log || { tail -20 $(BUILD)/fourstate/$$test.log; exit 1; }; \
+	  echo "four-state $$test of $(NAME): BENCH PASS"; \
 	done
 
 # Final netlist against the RTL with scan held off
-equiv: $(BUILD)/final.def
+equiv: $(BUILD)/final.def $(RTL_FILES)
 	$(EQUIV_RUN) $(BUILD)/equiv $(FINAL_V) $(SYNTH_STAGES) $(RTL_FILES)
 
 # Release 1.1's netlist against release 1.0's RTL must differ, which shows
 # that the patch is in the layout
-equiv-1.0: $(BUILD)/final.def $(RTL_1_0)
-	$(EQUIV_DIFFERS_RUN) $(BUILD)/equiv_1_0 $(FINAL_V) $(BUILD_A)/synth/stages $(RTL_1_0)
+equiv-1.0: $(BUILD)/final.def
+	$(EQUIV_DIFFERS_RUN) $(BUILD)/equiv_1_0 $(FINAL_V) $(BUILD_A)/synth/stages $(RTL_SOURCES)
 
 # Clock trees of the final layout at SS and FF, on its extracted wires
 clock-report: $(BUILD)/final.def
@@ -455,56 +458,52 @@ own-checks: $(BUILD)/final.def
 	done; \
 	exit $$status
 
-# Both outlines from a clean build to GDS, the sign-off command on each on
-# four jobs, then the project's own checks of each, the pin comparison and
-# the four-state runs. Revision A's sign-off runs on cores of its own
-# beside revision B's flow and sign-off. SIGNOFF_OPTIONS=--record has the
-# command write runs/signoff.csv, after a change that moves its figures;
-# --release holds both outlines to the release bars.
+# Both releases of both outlines from a clean build, each of the four
+# configurations signed off on four jobs, the own checks of every build, the
+# pin comparisons and the four-state runs of both releases. Revision A is
+# built first, since revision B starts from its scan netlist. Each outline
+# then has a lane of its own cores: release 1.0's sign-off, release 1.1's,
+# then the own checks of both. At most two sign-offs run at once, each on
+# four jobs. SIGNOFF_OPTIONS=--record has the command write
+# runs/signoff.csv, after a change that moves its figures; --release holds
+# every configuration to the release bars.
 SIGNOFF_OPTIONS   ?=
 SIGNOFF_SIDE_CPUS  = 8-14
 
 signoff:
-	rm -rf $(BUILD_A) $(BUILD_B) $(BUILD_A)_eco $(BUILD_B)_eco $(ECO_SYNTH) $(RTL_1_0_DIR)
+	rm -rf $(BUILD_A) $(BUILD_B) $(BUILD_A)_eco $(BUILD_B)_eco $(ECO_SYNTH) $(RELEASE_1_1)
+	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory REVISION=a ECO=1 final
-	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run signoff/marjoram_ipf_eco.toml -j 4 $(SIGNOFF_OPTIONS) \
-	  --out build/signoff_full > build/signoff_full.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory REVISION=a CPU_SET=$(SIGNOFF_SIDE_CPUS) signoff-lane > build/signoff_lane_a.log 2>&1 & lane=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory REVISION=b ECO=1 final || status=1; \
-	test $$status -ne 0 || taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b_eco.toml -j 4 $(SIGNOFF_OPTIONS) \
-	  --out build/signoff_full_b || status=1; \
-	wait $$first || status=1; \
-	tail -3 build/signoff_full.log; \
-	$(MAKE) --no-print-directory REVISION=a ECO=1 own-checks || status=1; \
-	$(MAKE) --no-print-directory REVISION=b ECO=1 own-checks || status=1; \
+	$(MAKE) --no-print-directory REVISION=b signoff-lane || status=1; \
+	wait $$lane || status=1; \
+	grep -h "^SIGNOFF \|OWN CHECK FAIL" build/signoff_lane_a.log; \
+	$(MAKE) --no-print-directory pin-compare || status=1; \
 	$(MAKE) --no-print-directory ECO=1 pin-compare || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory ECO=1 fourstate || status=1; \
 	exit $$status
 
-# Release 1.0 of both outlines against their own configurations, which
-# name release 1.0's RTL, from a clean build
-signoff-1.0:
-	rm -rf $(BUILD_A) $(BUILD_B) $(RTL_1_0_DIR)
-	$(MAKE) --no-print-directory REVISION=a final
-	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run signoff/marjoram_ipf.toml -j 4 $(SIGNOFF_OPTIONS) \
-	  --out build/signoff_1_0 > build/signoff_1_0.log 2>&1 & first=$$!; \
+signoff-lane:
 	status=0; \
-	$(MAKE) --no-print-directory REVISION=b final || status=1; \
-	test $$status -ne 0 || taskset -c $(CPU_SET) signoff run signoff/marjoram_ipf_b.toml -j 4 $(SIGNOFF_OPTIONS) \
-	  --out build/signoff_1_0_b || status=1; \
-	wait $$first || status=1; \
-	tail -3 build/signoff_1_0.log; \
+	$(MAKE) --no-print-directory ECO=1 final || exit 1; \
+	$(PINNED) signoff run signoff/$(NAME_1_0).toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_$(NAME_1_0) || status=1; \
+	$(PINNED) signoff run signoff/$(NAME_1_0)_eco.toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_$(NAME_1_0)_eco || status=1; \
+	$(MAKE) --no-print-directory ECO=0 own-checks || status=1; \
+	$(MAKE) --no-print-directory ECO=1 own-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 
-# Two halves side by side on their own cores. The function half runs
-# sign-off's lock, design, bench, coverage and mutants. The layout half runs,
-# for each outline, the flow at full size through detailed routing and its
-# final reports, the supply feed points, the equivalence of the final netlist
-# with the RTL, sign-off's early checks on the placed DEF, the floorplan,
-# scan and band density checks, and last the pin comparison. Within a half
-# the first failure stops the run.
+# Release 1.1's sources are copied first, then two halves run side by side
+# on their own cores. The function half runs sign-off's lock, design, bench,
+# coverage and mutants on release 1.0, then on release 1.1. The layout half
+# runs, for each outline, the flow at full size through detailed routing and
+# its final reports, the supply feed points, the equivalence of the final
+# netlist with the RTL, sign-off's early checks on the placed DEF, the
+# floorplan, scan and band density checks, then the ECO and its checks, and
+# last the pin comparisons. Within a half the first failure stops the run.
 CI_FUNCTION_CPUS = 8-14
 CI_FUNCTION_JOBS = 7
 
@@ -512,16 +511,19 @@ CI_FUNCTION_JOBS = 7
 # pass its job slots to the flow's Makefile, which then streams the GDS
 # before the final DEF is written, and to sign-off's own compiles.
 ci:
+	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory ci-function & function=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
 	wait $$function; function_status=$$?; \
 	test $$layout -eq 0 && test $$function_status -eq 0
 
 ci-function:
-	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf_eco.toml -j $(CI_FUNCTION_JOBS) \
-	  --only lock,design,bench,coverage --out build/signoff_ci
-	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/marjoram_ipf_eco.toml -j $(CI_FUNCTION_JOBS) \
-	  --only mutants --out build/signoff_ci_mutants
+	for name in marjoram_ipf marjoram_ipf_eco; do \
+	  taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$$name.toml -j $(CI_FUNCTION_JOBS) \
+	    --only lock,design,bench,coverage --out build/signoff_ci_$$name || exit 1; \
+	  taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$$name.toml -j $(CI_FUNCTION_JOBS) \
+	    --only mutants --out build/signoff_ci_mutants_$$name || exit 1; \
+	done
 
 ci-layout:
 	$(MAKE) --no-print-directory REVISION=a ci-flow

@@ -63,10 +63,10 @@
       "+test=useful",
       "+test=writeback",
       "+test=stall",
-      "+test=random +seed=1 +next_seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=pipeline",
-      "+test=workload",
-      "+test=alias"
+      "+test=workload"
     ],
     "timescale": "1ns/1ps"
   },

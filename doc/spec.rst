@@ -21,7 +21,8 @@ Research and Development, 2026), sections 2.1 and 2.2.
 There is one instance per core. The block is hardened once, flat, in ASAP7 at
 1.18 GHz, and stepped on the chip. The level, the top module and the sign-off
 configuration are named ``marjoram_ipf``, and every other module is prefixed
-``ipf_``.
+``ipf_``. This specification describes release 1.1, which is release 1.0
+with the correction of the stack's link match in section 3.8.
 
 1.1 Parameters and widths
 -------------------------
@@ -365,10 +366,15 @@ own target line. A late training then gives its index only to a newer entry
 whose call has the same target line, and that index names the target entry
 of that line, as the entry's own training or tracker match would. Any other
 entry keeps its index, or stays without one, and its write-back can no longer
-reach a target entry that another call's training placed. (Release 1.0
-matched the link alone: a late training gave a newer entry a wrong index,
-and that entry's write-back could overwrite an unrelated target entry with
-its vector.)
+reach a target entry that another call's training placed.
+
+Erratum of release 1.0. Release 1.0 matches the link alone, without the
+trained line (``ws_tgt_ltag`` does not exist there). A training decided 16
+or more pushes after its call then gives a newer entry with the same
+position and serial a wrong index, and that entry's write-back can
+overwrite an unrelated target entry with its vector. This costs prefetch
+accuracy, never a line that the L1I must have. Release 1.1 corrects it by
+an ECO on the routed layouts.
 
 3.9 In-flight queue and history repair
 --------------------------------------

@@ -336,7 +336,6 @@ module marjoram_ipf #(
   wire         ws_tgt_new;
   wire [6:0]   ws_tgt_set;
   wire [3:0]   ws_tgt_way;
-  wire [34:0]  ws_tgt_ltag;
   wire         ws_link_valid;
   wire [1:0]   ws_thread;
   wire [7:0]   ws_link;
@@ -510,7 +509,6 @@ module marjoram_ipf #(
     .ws_link_valid           (ws_link_valid),
     .ws_thread               (ws_thread),
     .ws_link                 (ws_link),
-    .ws_tgt_ltag             (ws_tgt_ltag),
     .init_busy               (init_busy),
     .event_lookups           (event_lookups),
     .event_lookup_drops      (event_lookup_drops),
@@ -733,7 +731,6 @@ module marjoram_ipf #(
           .ws_link_valid (ws_link_valid),
           .ws_thread     (ws_thread),
           .ws_link       (ws_link),
-          .ws_tgt_ltag   (ws_tgt_ltag),
           .st_link       (st_link[thread*8 +: 8]),
           .wb_valid      (thread_wb_valid[thread]),
           .wb_thread     (thread_wb_thread[thread*2 +: 2]),

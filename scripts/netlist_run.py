@@ -15,13 +15,15 @@ import sys
 from scan_flush import MACRO_MODELS, write_models
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-BENCH = [os.path.join(HERE, "..", "model", "ipf_model.sv"), os.path.join(HERE, "..", "tb", "marjoram_ipf_tb.sv")]
+BENCH = [os.path.join("model", "ipf_model.sv"), os.path.join("tb", "marjoram_ipf_tb.sv")]
 
 
 def main():
     parser = argparse.ArgumentParser(description="One testbench run on a final netlist.")
     parser.add_argument("netlist")
     parser.add_argument("plusargs", nargs="+", help="the run's plusargs, such as +test=alias")
+    parser.add_argument("--sources", default=os.path.join(HERE, ".."),
+                        help="folder that holds the bench's tb/ and model/, such as a release's copy")
     parser.add_argument("--work", required=True)
     parser.add_argument("--expect", choices=("pass", "fail"), default="pass")
     parser.add_argument("--simulator", default=os.environ.get("NETLIST_RUN_SIMULATOR", ""),
@@ -35,7 +37,12 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     sources = os.path.join(args.work, "sources.f")
     with open(sources, "w") as handle:
-        files = [*map(os.path.abspath, BENCH), os.path.abspath(args.netlist), *MACRO_MODELS,
+        bench = [os.path.abspath(os.path.join(args.sources, name)) for name in BENCH]
+        for name in bench:
+            if not os.path.isfile(name):
+                print(f"NETLIST RUN FAIL: no bench file {name}")
+                return 1
+        files = [*bench, os.path.abspath(args.netlist), *MACRO_MODELS,
                  *write_models(args.work)]
         handle.write("\n".join(files) + "\n")
     command = [*shlex.split(args.simulator), "--top", "marjoram_ipf_tb", "-f", sources, *args.plusargs]

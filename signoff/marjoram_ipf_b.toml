@@ -4,9 +4,8 @@
 
 include = ["signoff/marjoram_ipf_b.limits.toml", "signoff/marjoram_ipf.common.toml", "signoff/marjoram_ipf_b.power.toml"]
 
-# Release 1.0's RTL and testbench runs, without the run of the push-serial
-# case that release 1.1 fixed
-design = "design_1_0.json"
+# Release 1.0's RTL and testbench as released
+design = "design.json"
 
 # ---------------------------------------------------------------- files
 

@@ -1,24 +1,24 @@
 {
   "top": "marjoram_ipf",
   "files": [
-    "build/rtl_1_0/rtl/ipf_call_in.v",
-    "build/rtl_1_0/rtl/ipf_call_stack.v",
-    "build/rtl_1_0/rtl/ipf_clock_gate.v",
-    "build/rtl_1_0/rtl/ipf_commit_in.v",
-    "build/rtl_1_0/rtl/ipf_counters.v",
-    "build/rtl_1_0/rtl/ipf_fdp_queue.v",
-    "build/rtl_1_0/rtl/ipf_issue.v",
-    "build/rtl_1_0/rtl/ipf_regs.v",
-    "build/rtl_1_0/rtl/ipf_reset_sync.v",
-    "build/rtl_1_0/rtl/ipf_sig_table.v",
-    "build/rtl_1_0/rtl/ipf_signature.v",
-    "build/rtl_1_0/rtl/ipf_sram_sig.v",
-    "build/rtl_1_0/rtl/ipf_sram_target.v",
-    "build/rtl_1_0/rtl/ipf_table_ctrl.v",
-    "build/rtl_1_0/rtl/ipf_target_table.v",
-    "build/rtl_1_0/rtl/ipf_tracker.v",
-    "build/rtl_1_0/rtl/ipf_tracker_shared.v",
-    "build/rtl_1_0/rtl/marjoram_ipf.v"
+    "build/release_1_1/rtl/ipf_call_in.v",
+    "build/release_1_1/rtl/ipf_call_stack.v",
+    "build/release_1_1/rtl/ipf_clock_gate.v",
+    "build/release_1_1/rtl/ipf_commit_in.v",
+    "build/release_1_1/rtl/ipf_counters.v",
+    "build/release_1_1/rtl/ipf_fdp_queue.v",
+    "build/release_1_1/rtl/ipf_issue.v",
+    "build/release_1_1/rtl/ipf_regs.v",
+    "build/release_1_1/rtl/ipf_reset_sync.v",
+    "build/release_1_1/rtl/ipf_sig_table.v",
+    "build/release_1_1/rtl/ipf_signature.v",
+    "build/release_1_1/rtl/ipf_sram_sig.v",
+    "build/release_1_1/rtl/ipf_sram_target.v",
+    "build/release_1_1/rtl/ipf_table_ctrl.v",
+    "build/release_1_1/rtl/ipf_target_table.v",
+    "build/release_1_1/rtl/ipf_tracker.v",
+    "build/release_1_1/rtl/ipf_tracker_shared.v",
+    "build/release_1_1/rtl/marjoram_ipf.v"
   ],
   "inc": [],
   "clocks": [
@@ -48,8 +48,8 @@
   "bench": {
     "top": "marjoram_ipf_tb",
     "files": [
-      "model/ipf_model.sv",
-      "tb/marjoram_ipf_tb.sv"
+      "build/release_1_1/model/ipf_model.sv",
+      "build/release_1_1/tb/marjoram_ipf_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -65,12 +65,13 @@
       "+test=stall",
       "+test=random +seed=1 +next_seed=2",
       "+test=pipeline",
-      "+test=workload"
+      "+test=workload",
+      "+test=alias"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "model/ipf_model.sv",
+  "model": "build/release_1_1/model/ipf_model.sv",
   "macros": [
     "fakeram7_256x32",
     "fakeram7_128x64"
