@@ -35,9 +35,9 @@ export ECO_SESSION_TCL = $(abspath tools/eco_session.tcl)
 # ---------------------------------------------------------------- simulation
 
 # poppy compiles and runs a bench in one call, in four states. The scan flush
-# gives it the bench's top and a file list.
+# gives it the bench's top and a file list, the four-state runs a file list.
 SIM_RUN       = $(PINNED) poppy sim
-FOURSTATE_RUN = $(PINNED) poppy sim -f tb/bench.f --top marjoram_ipf_tb --seed 1
+FOURSTATE_RUN = $(PINNED) poppy sim --top marjoram_ipf_tb --seed 1
 
 # A bench run on a final netlist, from random register values
 NETLIST_SIM_RUN = $(PINNED) poppy sim --seed 1 --two-state=random:1 --two-state-module marjoram_ipf
