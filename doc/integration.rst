@@ -389,7 +389,7 @@ Command                          Result
 ``make views-check ECO=1``       The views check of revision A, with ``REVISION=b`` of B
 ``make pin-compare ECO=1``       Revision B's pins against revision A's
 ``make pin-table``               The pin tables of section 3, from both routed layouts
-``make signoff``                 Both revisions of release 1.1 from a clean build, sign-off and every own check
+``make signoff``                 Both releases of both revisions from a clean build, sign-off and every own check
 ===============================  ===========================================================
 
 The views check holds the LEF's pins to the routed layout by name, layer
