@@ -23,9 +23,13 @@ interface, and its internal operation in the Marjoram-IPF specification.
 These notes give what the chip needs to place, clock, power, test and time
 the block.
 
-The notes describe release 1.1, commit 5e01e08, at which both outlines pass
-sign-off with the release bars (run R16). The views are rebuilt from that
-commit (section 13), and every figure names the run that gave it.
+The notes describe release 1.1.1, commit 5a661f0, at which both releases
+of both outlines pass sign-off with the release bars (run R17). Release
+1.1.1 changes only how the repository holds release 1.1's change, as
+patches in ``eco/`` against release 1.0's sources, so its layouts, views
+and figures are those of release 1.1 (commit 5e01e08, run R16), with
+byte-identical final DEFs and netlists. The views are rebuilt from the
+checkout (section 13), and every figure names the run that gave it.
 
 Release 1.1 fixes the push-serial bug of release 1.0, by which a late
 training could give a call-target stack entry a wrong target index and its

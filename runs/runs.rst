@@ -36,6 +36,10 @@ R14    c10f318   Bench           n/a       n/a       n/a      n/a       n/a     
 R15    b556707   ECO, routed     +14.3 ps  0         +3.9 ps  0         0          not measured    ECO trials on both outlines
 R16    5e01e08   Sign-off        +20.2 ps  0         +1.6 ps  0         0          28,987 routed   Release 1.1, both outlines, --release
 R16-B  5e01e08   Sign-off        +17.8 ps  0         +6.0 ps  0         0          28,774 routed   Revision B's release 1.1 sign-off
+R17    5a661f0   Sign-off        +27.7 ps  0         +1.6 ps  0         0          28,790 routed   Release 1.1.1, revision A's 1.0
+R17-A  5a661f0   Sign-off        +20.2 ps  0         +1.6 ps  0         0          28,987 routed   Release 1.1.1, revision A's 1.1
+R17-B  5a661f0   Sign-off        +21.9 ps  0         +6.4 ps  0         0          28,577 routed   Release 1.1.1, revision B's 1.0
+R17-C  5a661f0   Sign-off        +17.8 ps  0         +6.0 ps  0         0          28,774 routed   Release 1.1.1, revision B's 1.1
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -76,3 +80,11 @@ SIGNOFF_OPTIONS=--release`` on a clean checkout of commit 5e01e08, release
 1 hour 1 minute (``runs/r16_release_1_1.rst``). Its areas are sign-off's cell
 area plus the macros' 14,206 um2, not the floorplan check's figure of the
 earlier rows.
+
+R17 is ``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of
+commit 5a661f0, release 1.1.1, which keeps release 1.0's sources as
+released and release 1.1's change as patches in ``eco/``: all four
+configurations passed with ``--release`` and every own check of both
+releases passed, in 1 hour 45 minutes (``runs/r17_release_1_1_1.rst``).
+Its 1.0 rows equal R13's and its 1.1 rows R16's, with the same final DEFs
+and netlists. Its areas are counted as R16's.
