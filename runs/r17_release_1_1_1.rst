@@ -173,3 +173,10 @@ R15, with the 588 changed endpoints undecided, and the alias run on both
 releases' netlists stands in for it. The comparison of the merged 1.0
 configurations with release 1.0's and of the final files with R16's were
 made for this record and are not checks of the project.
+
+``make ci`` (``.ci/run``) passed on a clean checkout of commit 35d43d6,
+which adds only this record and documents to 5a661f0, with an empty home
+folder, in 1,007 s: sign-off's lock, design, bench, coverage and mutant
+checks of release 1.0 and then of release 1.1, beside both outlines' 1.0
+flows with their checks, both ECOs with theirs, and the pin comparisons of
+both releases.
