@@ -166,7 +166,9 @@ PY
 cp -r "$stages" "$work/in/stages"
 
 quoted=$(for library in $libraries; do printf "'%s', " "$library"; done | sed 's/, $//')
-sed "s|@LIBERTY@|$quoted|" "$(dirname "$0")/equiv.yaml" > "$work/job.yaml"
+# EQUIV_JOB may name another job, such as the register-by-register one
+job_template=${EQUIV_JOB:-$(dirname "$0")/equiv.yaml}
+sed "s|@LIBERTY@|$quoted|" "$job_template" > "$work/job.yaml"
 
 # ---------------------------------------------------------------- proof
 

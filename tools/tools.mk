@@ -48,6 +48,11 @@ NETLIST_SIM_RUN = $(PINNED) poppy sim --seed 1 --two-state=random:1 --two-state-
 # netlist, the synthesis stages and the RTL as arguments
 EQUIV_RUN = $(PINNED) tools/equiv.sh
 
-# The same proof where a difference is expected: passes only on eqcheck's
-# verdict of a difference, never on a time-out or an undecided point
+# The proof register by register: each flop against the reference register
+# of its name, from the first frame
+EQUIV_PAIRED_RUN = $(PINNED) env EQUIV_JOB=$(abspath tools/equiv_paired.yaml) tools/equiv.sh
+
+# The register-by-register proof where a difference is expected: passes
+# only on eqcheck's verdict of a difference, at points that DIFFERS_WHERE
+# matches, never on a time-out or an undecided point
 EQUIV_DIFFERS_RUN = $(PINNED) tools/equiv_differs.sh
