@@ -339,10 +339,13 @@ fourstate: $(BENCH_LIST)
 equiv: $(BUILD)/final.def $(RTL_FILES)
 	$(EQUIV_RUN) $(BUILD)/equiv $(FINAL_V) $(SYNTH_STAGES) $(RTL_FILES)
 
-# Release 1.1's netlist against release 1.0's RTL must differ, which shows
+# Release 1.1's netlist, register by register, equals release 1.1's RTL and
+# differs from release 1.0's, only in the call-target stacks, which shows
 # that the patch is in the layout
-equiv-1.0: $(BUILD)/final.def
-	$(EQUIV_DIFFERS_RUN) $(BUILD)/equiv_1_0 $(FINAL_V) $(BUILD_A)/synth/stages $(RTL_SOURCES)
+equiv-1.0: $(BUILD)/final.def $(RTL_FILES)
+	$(EQUIV_PAIRED_RUN) $(BUILD)/equiv_paired $(FINAL_V) $(SYNTH_STAGES) $(RTL_FILES)
+	DIFFERS_WHERE='^g_commit\[[0-9]+\]\.g_active\.u_call_stack\.' \
+	  $(EQUIV_DIFFERS_RUN) $(BUILD)/equiv_1_0 $(FINAL_V) $(BUILD_A)/synth/stages $(RTL_SOURCES)
 
 # Clock trees of the final layout at SS and FF, on its extracted wires
 clock-report: $(BUILD)/final.def
@@ -449,7 +452,7 @@ scan-final: $(BUILD)/final.def
 # The project's own checks of one revision's final layout. Every check
 # runs, and any failure sets the exit.
 OWN_CHECKS = flow-check power-sources equiv clock-report vt-share floorplan-final scan-final band-density scan-flush \
-             views-check $(if $(filter 1,$(ECO)),eco-except clock-compare pin-compare-release alias-netlist)
+             views-check $(if $(filter 1,$(ECO)),eco-except clock-compare pin-compare-release alias-netlist equiv-1.0)
 
 own-checks: $(BUILD)/final.def
 	status=0; \
@@ -534,12 +537,14 @@ ci-layout:
 	$(MAKE) --no-print-directory ECO=1 pin-compare
 
 # Release 1.1 of the outline: the ECO, its final reports, the equivalence
-# of the patched netlist with the RTL, the frozen table, the clock trees
-# and pins against release 1.0, scan chains and band density
+# of the patched netlist with the RTL, its difference from release 1.0's
+# RTL, the frozen table, the clock trees and pins against release 1.0, scan
+# chains and band density
 ci-eco:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv-1.0
 	$(MAKE) --no-print-directory eco-except
 	$(MAKE) --no-print-directory clock-compare
 	$(MAKE) --no-print-directory pin-compare-release
