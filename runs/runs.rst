@@ -40,6 +40,7 @@ R17    5a661f0   Sign-off        +27.7 ps  0         +1.6 ps  0         0       
 R17-A  5a661f0   Sign-off        +20.2 ps  0         +1.6 ps  0         0          28,987 routed   Release 1.1.1, revision A's 1.1
 R17-B  5a661f0   Sign-off        +21.9 ps  0         +6.4 ps  0         0          28,577 routed   Release 1.1.1, revision B's 1.0
 R17-C  5a661f0   Sign-off        +17.8 ps  0         +6.0 ps  0         0          28,774 routed   Release 1.1.1, revision B's 1.1
+R18    61c9e3d   Proof           n/a       n/a       n/a      n/a       n/a        n/a             1.1 layouts against 1.0's RTL, decided
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -88,3 +89,8 @@ configurations passed with ``--release`` and every own check of both
 releases passed, in 1 hour 45 minutes (``runs/r17_release_1_1_1.rst``).
 Its 1.0 rows equal R13's and its 1.1 rows R16's, with the same final DEFs
 and netlists. Its areas are counted as R16's.
+
+R18 proves, register by register, that each 1.1 final netlist equals
+release 1.1's RTL and differs from release 1.0's in the call-target
+stacks, which the proof from reset left undecided in R15
+(``runs/r18_equiv_differs.rst``).
