@@ -67,3 +67,7 @@ that each of the 588 changed endpoints differs. The paired proof against
 release 1.1's RTL was not added to ``make equiv``, whose proof from reset
 stays as it was. The new target was added after release 1.1.1 and is not
 part of R17's ``make signoff``.
+
+``make ci`` on a clean checkout of commit 0b2fb91 with an empty home folder
+ran ``make equiv-1.0`` on both outlines (``EQUIV DIFFERS PASS`` twice) and
+passed in 1,074 s.
