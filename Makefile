@@ -467,9 +467,10 @@ own-checks: $(BUILD)/final.def
 # built first, since revision B starts from its scan netlist. Each outline
 # then has a lane of its own cores: release 1.0's sign-off, release 1.1's,
 # then the own checks of both. At most two sign-offs run at once, each on
-# four jobs. SIGNOFF_OPTIONS=--record has the command write
-# runs/signoff.csv, after a change that moves its figures; --release holds
-# every configuration to the release bars.
+# four jobs. SIGNOFF_OPTIONS=--release holds every configuration to the
+# release bars. After a change that moves the recorded figures, run each
+# configuration alone with --record, since the two lanes would write
+# runs/signoff.csv at the same time.
 SIGNOFF_OPTIONS   ?=
 SIGNOFF_SIDE_CPUS  = 8-14
 
