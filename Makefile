@@ -42,7 +42,23 @@ RELEASE_1_1 = build/release_1_1
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 RTL_1_1     = $(addprefix $(RELEASE_1_1)/,$(RTL_SOURCES))
 
-ifeq ($(ECO),1)
+# SPARES=1 names release 1.2: release 1.1's layout of the outline with the
+# spare clusters of flow/spares.tcl, from release 1.1's sources
+SPARES     ?= 0
+RESULTS_1_0 = $(abspath $(BUILD_1_0))/flow/results/asap7/marjoram_ipf/base
+RESULTS_1_1 = $(abspath $(BUILD_1_0))_eco/flow/results/asap7/marjoram_ipf/base
+
+ifeq ($(ECO)$(SPARES),11)
+$(error ECO=1 and SPARES=1 name two releases)
+endif
+
+ifeq ($(SPARES),1)
+NAME          = $(NAME_1_0)_spares
+BUILD        ?= $(BUILD_1_0)_spares
+RTL_FILES     = $(RTL_1_1)
+BENCH_LIST    = $(RELEASE_1_1)/bench.f
+SYNTH_STAGES  = $(ECO_SYNTH)/stages
+else ifeq ($(ECO),1)
 NAME          = $(NAME_1_0)_eco
 BUILD        ?= $(BUILD_1_0)_eco
 RTL_FILES     = $(RTL_1_1)
@@ -84,9 +100,9 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 
 SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
-.PHONY: release-1.1 synth synth-1.1 eco eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
+.PHONY: release-1.1 synth synth-1.1 eco spares spare-picture spare-check spare-check-bad spare-cost eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
         power-sources views flow-check picture eco-picture signoff signoff-lane ci-eco own-checks floorplan-final scan-final band-density \
-        pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow FORCE
+        pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow ci-spares FORCE
 
 synth:     $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -210,7 +226,7 @@ $(BUILD)/route.def: $(STAMPS)/route.sha
 
 # Final database, extraction and reports, DEF, netlist and GDS with the
 # kit's layer map, which sign-off reads in the flow's results
-ifneq ($(ECO),1)
+ifeq ($(ECO)$(SPARES),00)
 $(BUILD)/final.def: $(STAMPS)/final.sha
 	$(FLOW) do-finish do-gds
 	cp $(FINAL_DEF) $@
@@ -247,31 +263,37 @@ $(ECO_NETLIST): $(ECO_SYNTH)/synth.sha
 
 # The frozen table of sign-off lists the ECO's cells. After a new ECO,
 # 'make eco-except ECO=1 ECO_EXCEPT_WRITE=--write' rewrites it.
-ifeq ($(ECO),1)
-ECO_START = $(abspath $(BUILD_1_0))/flow/results/asap7/marjoram_ipf/base
+ifneq ($(ECO)$(SPARES),00)
+ECO_START = $(RESULTS_1_0)
 ECO_OUTLINE = $(if $(filter b,$(REVISION)),revision B,revision A)
 
-# The clock trees and the pins of release 1.1 against release 1.0 of the
-# same outline: no figure of the trees may move by more than 1 ps, and no
-# pin or die edge at all
-clock-compare: $(BUILD)/final.def
-	-LAYOUT_DEF=$(ECO_START)/6_final.def LAYOUT_SPEF=$(ECO_START)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl \
-	  > $(BUILD)/clock_report_1_0.txt 2>&1
-	-LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl \
-	  > $(BUILD)/clock_report_1_1.txt 2>&1
-	python3 scripts/clock_compare.py $(BUILD)/clock_report_1_0.txt $(BUILD)/clock_report_1_1.txt
+# The release that this one changes: 1.0 for the ECO, 1.1 for the spares
+PREVIOUS_RESULTS = $(if $(filter 1,$(SPARES)),$(RESULTS_1_1),$(RESULTS_1_0))
 
-# The alias run of the testbench on both releases' final netlists: it must
-# pass on release 1.1's and fail on release 1.0's, which shows the fix in
-# the layout
+# The clock trees and the pins of the release against the release it
+# changes, on the same outline: no figure of the trees may move by more
+# than 1 ps, and no pin or die edge at all
+clock-compare: $(BUILD)/final.def
+	-LAYOUT_DEF=$(PREVIOUS_RESULTS)/6_final.def LAYOUT_SPEF=$(PREVIOUS_RESULTS)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl \
+	  > $(BUILD)/clock_report_before.txt 2>&1
+	-LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) scripts/clock_report.tcl \
+	  > $(BUILD)/clock_report_after.txt 2>&1
+	python3 scripts/clock_compare.py $(BUILD)/clock_report_before.txt $(BUILD)/clock_report_after.txt
+
+# The alias run of the testbench on the release's final netlist and on
+# release 1.0's: it must pass on the first and fail on the second, which
+# shows the fix in the layout
 alias-netlist: $(BUILD)/final.def $(RELEASE_1_1)/sources.sha
 	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(FINAL_V) +test=alias \
 	  --sources $(RELEASE_1_1) --work $(BUILD)/alias_1_1
-	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(ECO_START)/6_final.v +test=alias \
+	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(RESULTS_1_0)/6_final.v +test=alias \
 	  --sources $(RELEASE_1_1) --expect fail --work $(BUILD)/alias_1_0
 
 pin-compare-release: $(BUILD)/final.def
-	python3 scripts/pin_compare.py --same-outline $(ECO_START)/6_final.def $(FINAL_DEF)
+	python3 scripts/pin_compare.py --same-outline $(PREVIOUS_RESULTS)/6_final.def $(FINAL_DEF)
+endif
+
+ifeq ($(ECO),1)
 
 eco-except: $(BUILD)/final.def
 	python3 scripts/eco_except.py $(FLOW_WORK)/reports/asap7/marjoram_ipf/base/eco_cells.txt \
@@ -309,10 +331,63 @@ $(BUILD)/final.def: $(STAMPS)/eco.sha
 	cp $(FINAL_DEF) $@
 endif
 
+# ---------------------------------------------------------------- release 1.2 spares
+
+# flow/spares.tcl adds the spare clusters of flow/spare_plan.tcl to release
+# 1.1's routed database: every cell of release 1.1 is held, the clusters'
+# places are found from the bands and the cells around them, their inputs
+# are tied in the cluster, and only their tie nets are routed. The flow's
+# final report and GDS merge then run on the result.
+ifeq ($(SPARES),1)
+SPARE_FILES = flow/spares.tcl flow/spare_plan.tcl flow/bands.tcl flow/floorplan_settings.tcl tools/eco_session.tcl
+
+spares: $(BUILD)/final.def
+
+$(BUILD_1_0)_eco/final.def: FORCE
+	$(MAKE) --no-print-directory REVISION=$(REVISION) ECO=1 SPARES=0 final
+
+$(STAMPS)/spares.sha: $(BUILD_1_0)_eco/final.def $(SPARE_FILES) $(FINAL_FILES) FORCE
+	$(call content_stamp,$(RESULTS_1_1)/6_final.odb $(SPARE_FILES) $(FINAL_FILES),$(DONT_USE))
+
+$(BUILD)/final.def: $(STAMPS)/spares.sha
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(RESULTS)
+	cp $(RESULTS_1_1)/6_final.odb $(RESULTS)/6_0_start.odb
+	for file in 6_0_start 6_1_fill 6_final; do cp $(RESULTS_1_1)/6_final.sdc $(RESULTS)/$$file.sdc; done
+	cp $(RESULTS_1_1)/scan_chains.txt $(RESULTS)/scan_chains.txt
+	$(FLOW) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/spares.tcl) RUN_LOG_NAME_STEM=6_0_spares run > /dev/null
+	test -f $(RESULTS)/6_1_fill.odb || { tail -30 $(FLOW_WORK)/logs/asap7/marjoram_ipf/base/6_0_spares.log; exit 1; }
+	STAGE_ODB=$(RESULTS)/6_1_fill.odb STAGE_DEF=$(BUILD)/route.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	$(FLOW) do-6_report do-gds
+	cp $(FINAL_DEF) $@
+
+# Spare counts, ties, distances, clusters by band and band density
+spare-check: $(BUILD)/final.def
+	LAYOUT_DEF=$(FINAL_DEF) $(PINNED) openroad -exit scripts/spare_check.tcl
+
+# Leakage of the spares at the typical corner, which sign-off's power
+# figure uses, and their share of the stuck-at fault sites
+SPARE_COST_LIB = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_TT_nldm_211120 INVBUF_$(vt)VT_TT_nldm_220122 \
+                   OA_$(vt)VT_TT_nldm_211120 SIMPLE_$(vt)VT_TT_nldm_211120,$(PLATFORM_LIB)/asap7sc7p5t_$(group).lib.gz) \
+                   $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
+
+spare-cost: $(BUILD)/final.def
+	python3 scripts/spare_cost.py $(FINAL_V) --liberty $(SPARE_COST_LIB)
+
+# The same check on a copy without the east band's spares, which must fail
+spare-check-bad: $(BUILD)/final.def
+	LAYOUT_DEF=$(FINAL_DEF) SPARE_DROP_BAND=east SPARE_DROP_DEF=$(BUILD)/spare_drop.def \
+	  $(PINNED) openroad -exit scripts/spare_drop.tcl > $(BUILD)/spare_drop.log 2>&1 || { tail -5 $(BUILD)/spare_drop.log; exit 1; }
+	! LAYOUT_DEF=$(BUILD)/spare_drop.def $(PINNED) openroad -exit scripts/spare_check.tcl > $(BUILD)/spare_check_bad.log 2>&1
+	grep -q "^SPARE CHECK FAIL" $(BUILD)/spare_check_bad.log
+	@grep "^MISS" $(BUILD)/spare_check_bad.log | head -5
+	@echo "spare check fails without the east band's spares"
+endif
+
 # ---------------------------------------------------------------- checks and picture
 
 # Revision B's chains must equal revision A's, flop by flop
-ifneq ($(REVISION)$(ECO),a0)
+ifneq ($(REVISION)$(ECO)$(SPARES),a00)
 SCAN_REFERENCE = SCAN_REFERENCE=$(SCAN_CHAINS)
 endif
 
@@ -360,13 +435,13 @@ band-density: $(BUILD)/final.def
 	LAYOUT_DEF=$(FINAL_DEF) $(PINNED) openroad -exit scripts/band_density.tcl
 
 # Pins of revision B against revision A: west, north and south unmoved, east
-# in order at the same heights
-# ECO=1 compares the two outlines of release 1.1.
-PIN_SUFFIX = $(if $(filter 1,$(ECO)),_eco)
+# in order at the same heights.
+# ECO=1 compares the two outlines of release 1.1, SPARES=1 those of 1.2.
+PIN_SUFFIX = $(if $(filter 1,$(ECO)),_eco)$(if $(filter 1,$(SPARES)),_spares)
 
 pin-compare:
-	$(MAKE) --no-print-directory REVISION=a ECO=$(ECO) final
-	$(MAKE) --no-print-directory REVISION=b ECO=$(ECO) final
+	$(MAKE) --no-print-directory REVISION=a ECO=$(ECO) SPARES=$(SPARES) final
+	$(MAKE) --no-print-directory REVISION=b ECO=$(ECO) SPARES=$(SPARES) final
 	python3 scripts/pin_compare.py $(BUILD_A)$(PIN_SUFFIX)/final.def $(BUILD_B)$(PIN_SUFFIX)/final.def
 
 # Hand-off views named after the build: parasitics as sign-off extracts them,
@@ -403,8 +478,9 @@ power-sources: $(BUILD)/final.def
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(NAME_1_0).power.toml $(POWER_SOURCES_WRITE)
 
 # The flow's final reports against the rules of CI
-ifeq ($(ECO),1)
-FLOW_CHECK_START = --eco-start $(abspath $(BUILD_1_0))/flow/logs/asap7/marjoram_ipf/base
+ifneq ($(ECO)$(SPARES),00)
+FLOW_CHECK_START = --eco-start $(abspath $(BUILD_1_0))/flow/logs/asap7/marjoram_ipf/base \
+                   --stage-log $(if $(filter 1,$(SPARES)),6_0_spares.log,6_0_eco.log)
 endif
 
 flow-check: $(BUILD)/final.def
@@ -439,6 +515,16 @@ eco-picture:
 	  --layout $(BUILD_A)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_A)/$(ECO_RESULTS)/6_final.def $(BUILD_A)_eco/$(ECO_RECORD) \
 	  --layout $(BUILD_B)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_B)/$(ECO_RESULTS)/6_final.def $(BUILD_B)_eco/$(ECO_RECORD)
 
+# The spare clusters of release 1.2 on both whole outlines, in red
+SPARE_RECORD = flow/reports/asap7/marjoram_ipf/base/spare_cells.txt
+
+spare-picture:
+	$(MAKE) --no-print-directory REVISION=a SPARES=1 final
+	$(MAKE) --no-print-directory REVISION=b SPARES=1 final
+	python3 scripts/eco_picture.py --lef $(ECO_LEF) -o doc/spares.png --from-x 0 --scale 0.5 --grow 0.8 --spares-only \
+	  --layout $(BUILD_A)_spares/$(ECO_RESULTS)/6_final.def $(BUILD_A)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_A)_spares/$(SPARE_RECORD) \
+	  --layout $(BUILD_B)_spares/$(ECO_RESULTS)/6_final.def $(BUILD_B)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_B)_spares/$(SPARE_RECORD)
+
 # The routed DEF, since the final one is written without the routing
 # obstructions of the keep-out, which the check reads
 floorplan-final: $(BUILD)/final.def
@@ -452,7 +538,8 @@ scan-final: $(BUILD)/final.def
 # The project's own checks of one revision's final layout. Every check
 # runs, and any failure sets the exit.
 OWN_CHECKS = flow-check power-sources equiv clock-report vt-share floorplan-final scan-final band-density scan-flush \
-             views-check $(if $(filter 1,$(ECO)),eco-except clock-compare pin-compare-release alias-netlist equiv-1.0)
+             views-check $(if $(filter 1,$(ECO)),eco-except clock-compare pin-compare-release alias-netlist equiv-1.0) \
+             $(if $(filter 1,$(SPARES)),spare-check spare-check-bad spare-cost clock-compare pin-compare-release alias-netlist equiv-1.0)
 
 own-checks: $(BUILD)/final.def
 	status=0; \
@@ -461,21 +548,22 @@ own-checks: $(BUILD)/final.def
 	done; \
 	exit $$status
 
-# Both releases of both outlines from a clean build, each of the four
+# The three releases of both outlines from a clean build, each of the six
 # configurations signed off on four jobs, the own checks of every build, the
-# pin comparisons and the four-state runs of both releases. Revision A is
-# built first, since revision B starts from its scan netlist. Each outline
-# then has a lane of its own cores: release 1.0's sign-off, release 1.1's,
-# then the own checks of both. At most two sign-offs run at once, each on
-# four jobs. SIGNOFF_OPTIONS=--release holds every configuration to the
-# release bars. After a change that moves the recorded figures, run each
-# configuration alone with --record, since the two lanes would write
-# runs/signoff.csv at the same time.
+# pin comparisons and the four-state runs of releases 1.0 and 1.1 (1.2 has
+# 1.1's sources). Revision A is built first, since revision B starts from
+# its scan netlist. Each outline then has a lane of its own cores: the
+# sign-offs of releases 1.0, 1.1 and 1.2, then the own checks of all three.
+# At most two sign-offs run at once, each on four jobs.
+# SIGNOFF_OPTIONS=--release holds every configuration to the release bars.
+# After a change that moves the recorded figures, run each configuration
+# alone with --record, since the two lanes would write runs/signoff.csv at
+# the same time.
 SIGNOFF_OPTIONS   ?=
 SIGNOFF_SIDE_CPUS  = 8-14
 
 signoff:
-	rm -rf $(BUILD_A) $(BUILD_B) $(BUILD_A)_eco $(BUILD_B)_eco $(ECO_SYNTH) $(RELEASE_1_1)
+	rm -rf $(BUILD_A) $(BUILD_B) $(BUILD_A)_eco $(BUILD_B)_eco $(BUILD_A)_spares $(BUILD_B)_spares $(ECO_SYNTH) $(RELEASE_1_1)
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory REVISION=a ECO=1 final
 	$(MAKE) --no-print-directory REVISION=a CPU_SET=$(SIGNOFF_SIDE_CPUS) signoff-lane > build/signoff_lane_a.log 2>&1 & lane=$$!; \
@@ -485,17 +573,20 @@ signoff:
 	grep -h "^SIGNOFF \|OWN CHECK FAIL" build/signoff_lane_a.log; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
 	$(MAKE) --no-print-directory ECO=1 pin-compare || status=1; \
+	$(MAKE) --no-print-directory SPARES=1 pin-compare || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory ECO=1 fourstate || status=1; \
 	exit $$status
 
 signoff-lane:
 	status=0; \
-	$(MAKE) --no-print-directory ECO=1 final || exit 1; \
-	$(PINNED) signoff run signoff/$(NAME_1_0).toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_$(NAME_1_0) || status=1; \
-	$(PINNED) signoff run signoff/$(NAME_1_0)_eco.toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_$(NAME_1_0)_eco || status=1; \
+	$(MAKE) --no-print-directory SPARES=1 final || exit 1; \
+	for name in $(NAME_1_0) $(NAME_1_0)_eco $(NAME_1_0)_spares; do \
+	  $(PINNED) signoff run signoff/$$name.toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_$$name || status=1; \
+	done; \
 	$(MAKE) --no-print-directory ECO=0 own-checks || status=1; \
 	$(MAKE) --no-print-directory ECO=1 own-checks || status=1; \
+	$(MAKE) --no-print-directory SPARES=1 own-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
@@ -506,8 +597,10 @@ signoff-lane:
 # runs, for each outline, the flow at full size through detailed routing and
 # its final reports, the supply feed points, the equivalence of the final
 # netlist with the RTL, sign-off's early checks on the placed DEF, the
-# floorplan, scan and band density checks, then the ECO and its checks, and
-# last the pin comparisons. Within a half the first failure stops the run.
+# floorplan, scan and band density checks, then the ECO and its checks, the
+# spare stage and its checks, and last the pin comparisons of the three
+# releases. Release 1.2 has release 1.1's sources, so the function half
+# covers it. Within a half the first failure stops the run.
 CI_FUNCTION_CPUS = 8-14
 CI_FUNCTION_JOBS = 7
 
@@ -532,10 +625,13 @@ ci-function:
 ci-layout:
 	$(MAKE) --no-print-directory REVISION=a ci-flow
 	$(MAKE) --no-print-directory REVISION=a ECO=1 ci-eco
+	$(MAKE) --no-print-directory REVISION=a SPARES=1 ci-spares
 	$(MAKE) --no-print-directory REVISION=b ci-flow
 	$(MAKE) --no-print-directory REVISION=b ECO=1 ci-eco
+	$(MAKE) --no-print-directory REVISION=b SPARES=1 ci-spares
 	$(MAKE) --no-print-directory pin-compare
 	$(MAKE) --no-print-directory ECO=1 pin-compare
+	$(MAKE) --no-print-directory SPARES=1 pin-compare
 
 # Release 1.1 of the outline: the ECO, its final reports, the equivalence
 # of the patched netlist with the RTL, its difference from release 1.0's
@@ -547,6 +643,21 @@ ci-eco:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-1.0
 	$(MAKE) --no-print-directory eco-except
+	$(MAKE) --no-print-directory clock-compare
+	$(MAKE) --no-print-directory pin-compare-release
+	$(MAKE) --no-print-directory scan-final
+	$(MAKE) --no-print-directory band-density
+
+# Release 1.2 of the outline: the spare stage, its final reports, the spare
+# check and its failing copy, the equivalence of the netlist with release
+# 1.1's RTL, the clock trees and pins against release 1.1, scan chains and
+# band density
+ci-spares:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory spare-check
+	$(MAKE) --no-print-directory spare-check-bad
+	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory clock-compare
 	$(MAKE) --no-print-directory pin-compare-release
 	$(MAKE) --no-print-directory scan-final

@@ -27,10 +27,10 @@ def read_figures(path, prefix):
     return figures
 
 
-def router_violations(log_dir, eco):
+def router_violations(log_dir, stage_log):
     """Violations left by the last iteration of the detailed router."""
-    path = os.path.join(log_dir, "6_0_eco.log" if eco else "5_2_route.log")
-    pattern = r"Eco check: router_violations (\d+)" if eco else r"Number of violations = (\d+)"
+    path = os.path.join(log_dir, stage_log or "5_2_route.log")
+    pattern = r"(?:Eco|Spare) check: router_violations (\d+)" if stage_log else r"Number of violations = (\d+)"
     if not os.path.exists(path):
         return None
     count = None
@@ -67,7 +67,8 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the flow's final reports.")
     parser.add_argument("logs", help="the flow's log folder")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--eco-start", help="for an ECO's logs: the log folder of the layout it started from")
+    parser.add_argument("--eco-start", help="for an ECO's logs: the log folder of the layout that held the clock trees")
+    parser.add_argument("--stage-log", default="6_0_eco.log", help="for an ECO's logs: the log of its routing stage")
     args = parser.parse_args()
 
     # An ECO keeps the constraints of its start, whose clock tree step counted them
@@ -100,7 +101,7 @@ def main():
                 faults.append(f"{name}: {value:.0f}")
 
     # Waived by a row of the pending list
-    violations = router_violations(args.logs, args.eco_start is not None)
+    violations = router_violations(args.logs, args.stage_log if args.eco_start else None)
     if violations is None:
         faults.append("router_violations: no count in the router's log")
     else:
