@@ -4,8 +4,10 @@
 # ============================================================================
 # Draws the cells of the layout after the ECO in grey, macros in dark grey,
 # the patch's gates in red, the buffers of its repair in orange and the
-# places of the gates that it swept, from the layout before, in blue. Each
-# layout given is drawn below the one before, at one scale.
+# places of the gates that it swept, from the layout before, in blue. Spare
+# cells and their ties are drawn in red too, each grown by --grow so that a
+# cluster shows at the scale of a whole outline. Each layout given is drawn
+# below the one before, at one scale.
 
 import argparse
 import re
@@ -20,6 +22,7 @@ COLOURS = {
     "patch": (220, 30, 30),
     "repair": (245, 150, 20),
     "swept": (40, 90, 230),
+    "spare": (220, 30, 30),
 }
 
 
@@ -59,28 +62,33 @@ def draw(image, box, x0, scale, height, colour):
     image[max(top, 0):bottom, max(left, 0):right] = colour
 
 
-def picture(after, before, swept, sizes, x_from, scale):
+def picture(after, before, swept, sizes, x_from, scale, grow, spares_only):
     die, cells = def_cells(after)
     width = int((die[2] - x_from) / scale) + 1
     height = int(die[3] / scale) + 1
     image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
-    layers = {"macro": [], "cell": [], "repair": [], "patch": []}
+    layers = {"macro": [], "cell": [], "repair": [], "patch": [], "spare": []}
     for name, master, x, y, orientation in cells:
         if master not in sizes or name.startswith("FILLER") or name.startswith("TAP"):
             continue
         w, h = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             w, h = h, w
-        kind = ("patch" if name.startswith("eco_g") else "repair" if name.startswith("eco_")
-                else "macro" if master.startswith("fakeram") else "cell")
-        layers[kind].append((x, y, x + w, y + h))
+        kind = ("spare" if name.startswith("spare_")
+                else "macro" if master.startswith("fakeram")
+                else "cell" if spares_only
+                else "patch" if name.startswith("eco_g") else "repair" if name.startswith("eco_") else "cell")
+        if kind == "spare":
+            layers[kind].append((x - grow, y - grow, x + w + grow, y + h + grow))
+        else:
+            layers[kind].append((x, y, x + w, y + h))
     _, old_cells = def_cells(before)
     layers["swept"] = []
     for name, master, x, y, orientation in old_cells:
         if name in swept and master in sizes:
             w, h = sizes[master]
             layers["swept"].append((x, y, x + w, y + h))
-    for kind in ("macro", "cell", "swept", "repair", "patch"):
+    for kind in ("macro", "cell", "swept", "repair", "patch", "spare"):
         for box in layers[kind]:
             if box[2] >= x_from:
                 draw(image, box, x_from, scale, height, COLOURS[kind])
@@ -109,6 +117,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--from-x", type=float, default=150.0, help="west edge of the window, um")
     parser.add_argument("--scale", type=float, default=0.2, help="um a pixel")
+    parser.add_argument("--grow", type=float, default=0.0, help="margin drawn around each spare cell, um")
+    parser.add_argument("--spares-only", action="store_true", help="mark the spares alone")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -116,7 +126,7 @@ def main():
     images = []
     for after, before, record in args.layout:
         swept = {line.split()[1] for line in open(record) if line.startswith("removed")}
-        image, counts = picture(after, before, swept, sizes, args.from_x, args.scale)
+        image, counts = picture(after, before, swept, sizes, args.from_x, args.scale, args.grow, args.spares_only)
         print(f"{after}: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
         images.append(image)
     width = max(image.shape[1] for image in images)
