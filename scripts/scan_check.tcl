@@ -5,8 +5,10 @@
 # and repair buffers. Prints each miss and exits 1 if there is any:
 #   LAYOUT_DEF=build/marjoram_ipf/place.def openroad -exit scripts/scan_check.tcl
 # With SCAN_REFERENCE naming a chain file (scan_chains.txt of the flow), each
-# chain must hold the same registers in the same order as that file.
+# chain must hold the same registers in the same order as that file. Spare
+# flops stay out of the chains, with scan enable and scan input tied low.
 
+source [file join [file dirname [info script]] .. flow spare_plan.tcl]
 source [file join [file dirname [info script]] layout_load.tcl]
 
 set block  [ord::get_db_block]
@@ -17,6 +19,18 @@ proc miss {text} {
     puts "MISS $text"
   }
   incr ::misses
+}
+
+# True for a pin on a net that a tie-low cell drives
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] && [[[$candidate getInst] getMaster] getName] eq $::spares::tie_master} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Clock port behind a pin, through clock gates, buffers and inverters
@@ -112,7 +126,15 @@ dict for {clock list} $lengths {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] && ![dict exists $seen [$inst getName]]} {
-    miss "scan flop [$inst getName] is in no chain"
+    if {![string match $::spares::prefix* [$inst getName]]} {
+      miss "scan flop [$inst getName] is in no chain"
+      continue
+    }
+    foreach pin {SE SI} {
+      if {![tied_low [$inst findITerm $pin]]} {
+        miss "spare flop [$inst getName] has $pin not tied low"
+      }
+    }
   }
   if {[string match DFFHQN* $master] && ![regexp {stage[12]} [$inst getName]]} {
     miss "register [$inst getName] is not a scan flop"
