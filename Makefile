@@ -100,7 +100,7 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 
 SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
-.PHONY: release-1.1 synth synth-1.1 eco spares spare-picture spare-check spare-check-bad spare-cost eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
+.PHONY: release-1.1 synth synth-1.1 eco spares spare-picture slack-compare spare-check spare-check-bad spare-cost eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
         power-sources views flow-check picture eco-picture signoff signoff-lane ci-eco own-checks floorplan-final scan-final band-density \
         pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow ci-spares FORCE
 
@@ -374,6 +374,14 @@ SPARE_COST_LIB = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_TT_nldm_211120 I
 spare-cost: $(BUILD)/final.def
 	python3 scripts/spare_cost.py $(FINAL_V) --liberty $(SPARE_COST_LIB)
 
+# Sign-off's slack in every mode at every corner, and its power and drop,
+# of release 1.2 against release 1.1, from the reports of make signoff
+SIGNOFF_REPORTS ?= build
+
+slack-compare:
+	python3 scripts/slack_compare.py $(SIGNOFF_REPORTS)/signoff_$(NAME_1_0)_eco/report.json \
+	  $(SIGNOFF_REPORTS)/signoff_$(NAME)/report.json
+
 # The same check on a copy without the east band's spares, which must fail
 spare-check-bad: $(BUILD)/final.def
 	LAYOUT_DEF=$(FINAL_DEF) SPARE_DROP_BAND=east SPARE_DROP_DEF=$(BUILD)/spare_drop.def \
@@ -587,6 +595,7 @@ signoff-lane:
 	$(MAKE) --no-print-directory ECO=0 own-checks || status=1; \
 	$(MAKE) --no-print-directory ECO=1 own-checks || status=1; \
 	$(MAKE) --no-print-directory SPARES=1 own-checks || status=1; \
+	$(MAKE) --no-print-directory SPARES=1 slack-compare || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
