@@ -1015,3 +1015,142 @@ Chains   Clock        Registers         Shift of one load at 10 ns
 
 Chain 15 holds the control registers and the AXI4-Lite slave state. It is
 short, and a load takes as long as the longest ``clk`` chain.
+
+10. Spare cells
+===============
+
+Release 1.2 adds spare cells to the routed layouts of release 1.1, so that a
+late fix can be made in the metal layers alone. The spares are placed in
+clusters in the gaps that the fill cells held. No cell, pin or clock wire of
+release 1.1 moves, and the spares do nothing until a metal change connects
+them. Every spare, tie cell and tie net is named with the prefix
+``spare_``, a cluster's cells ``spare_c<N>_<kind><copy>`` and its ties
+``spare_c<N>_tie<copy>``.
+
+10.1 Cluster
+------------
+
+The mix follows the late fixes that a block of this kind needs most often.
+A condition gated by a register bit takes a NAND2 or NOR2 with an inverter.
+A term added to an enable or a compare takes an AND-OR or OR-AND gate. A
+select in a data path takes the AND-OR 2-2 gate with an inverter. A counter
+that must saturate, or a compare of two fields, takes XOR or XNOR gates. A
+new long wire takes the buffer, and a changed reset value or a new state
+bit takes the flop. Every spare is an RVT cell, the flavour of 70% of the
+cells of release 1.1 in revision A and 72% in revision B, at the drive that
+the design uses most. One cluster holds the cells listed below.
+
+=========  ======================  =====  =============================================
+Kind       Cell                    Count  Typical use
+=========  ======================  =====  =============================================
+inv        ``INVx1_ASAP7_75t_R``   2      Inverted select or enable
+nand2      ``NAND2x1_ASAP7_75t_R`` 2      Gating by a register bit
+nor2       ``NOR2x1_ASAP7_75t_R``  2      Gating by an active-low bit
+ao21       ``AO21x1_ASAP7_75t_R``  1      Term added to an enable
+oa21       ``OA21x2_ASAP7_75t_R``  1      Term added to a condition or compare
+ao22       ``AO22x1_ASAP7_75t_R``  1      Two-way select in a data path
+xor2       ``XOR2x2_ASAP7_75t_R``  1      Compare, parity, counter saturation
+xnor2      ``XNOR2x2_ASAP7_75t_R`` 1      Equality compare
+buf        ``BUFx4_ASAP7_75t_R``   1      Buffer on a new long wire
+flop       ``SDFHx1_ASAP7_75t_R``  1      New state bit or changed reset value
+tie        ``TIELOx1_ASAP7_75t_R`` 2      Holds the cluster's inputs low
+=========  ======================  =====  =============================================
+
+The 13 spares of a cluster take 1.63 um2 with their ties and are laid on
+two adjacent rows, about 3 um wide. Each cluster has its own two tie cells,
+and every input of its spares, the flop's clock, scan enable and scan
+input included, is tied low by them, at most 16 inputs to a tie. The
+spares' outputs are left open. The router and repair leave the spares and
+their tie nets alone.
+
+10.2 Placement
+--------------
+
+The clusters' places are found from the floorplan's bands and the cells of
+release 1.1, with no place given by hand. A cluster centre lies on a row at
+least 1.5 um clear of every macro halo and the keep-out, on a 3 um grid.
+The centres are chosen greedily, each taking the most cells not yet covered,
+in four passes.
+
+1. The cells within 6 um of the core's east edge, from centres as near it.
+2. The cells of a band that has no room for a cluster, from centres in the
+   bands beside it, within 33 um.
+3. Every other standard cell, within 24 um.
+4. The registers of the call-target stacks, the table controller and the
+   issue logic, within 16 um, so that these units get the denser clusters.
+
+A band takes no cluster once its density would pass 64.6%, which keeps it
+under the 65% limit. The 24 um radius leaves 6 um of the 30 um target for a
+cluster's own width and the 3 um grid. Revision B's target channel is at
+64.9% in release 1.1, so it has no room for a cluster, and its cells are
+served by clusters in the centre and east bands at the sides of the target
+band. Its cells lie about 26 um from either side, so they cannot all come
+within 30 um of every kind, and the plan holds them to 40 um instead.
+
+10.3 Targets
+------------
+
+The targets and the figures of the spare check (run R19) are listed below,
+for both outlines. Distances are Manhattan, between cell centres, from every
+standard cell of release 1.1 to the nearest spare of each kind.
+
+=============================================  ============  =================  =================
+Target                                         Limit         Revision A         Revision B
+=============================================  ============  =================  =================
+Spares, share of release 1.1's final cells     1% to 2%      1,391 (1.48%)      1,183 (1.28%)
+Clusters, with two ties each                                 107                91
+Worst distance to each combinational kind      30 um         27.3 um            27.2 um
+Worst distance in B's target channel           30 um         n/a                35.7 um (plan 40)
+Worst distance to a spare flop                 60 um         27.4 um            37.5 um
+Clusters by band, west to east                 one or more   11, 26, 25, 10,    10, 28, 24, 0,
+                                                             35                 29
+Clusters at the east edge (within 8 um)        one or more   6                  7
+Mean distance, dense units against the rest    smaller       7.12, 8.79 um      8.30, 10.60 um
+Densest logic band with the spares             65%           61.6%              64.9%
+Spares in the keep-out or a macro halo         none          none               none
+=============================================  ============  =================  =================
+
+Revision B's target channel misses the 30 um target. Between 3,008 (NOR2)
+and 3,591 (buffer) of its cells lie beyond 30 um of a spare of a kind, at
+most 35.7 um, because the channel's middle lies about 26 um from either
+side of the target band. The spare check holds those cells to the plan's
+40 um and prints their count.
+
+The spare flop is placed with the other kinds, which brings every cell
+within the combinational reach of a flop and meets the 60 um target with
+room to spare.
+
+10.4 Cost
+---------
+
+The spares add leakage and untestable faults, and nothing else. Their
+leakage at the typical corner, from the Liberty views' state-averaged
+figures, is 198 nW in revision A and 168 nW in revision B, which is 0.08%
+and 0.09% of the standard cells' leakage. The spare flops are left out of
+the scan chains, and the inputs of every spare are tied. Their stuck-at
+faults can be neither set nor seen, so they are untestable. They are 0.84%
+of the fault sites in revision A and 0.72% in revision B, and the stuck-at
+coverage counted over all faults falls by those amounts. Coverage counted
+over testable faults is unchanged.
+
+10.5 Use in a metal change
+--------------------------
+
+A metal-only change keeps every base layer of release 1.2, which is judged
+against release 1.2's final DEF with ``base_layers`` kept. The spares are
+connected on M1 to M7, as the block's signal routing is. A combinational
+spare is connected by removing its inputs from the tie net and wiring them
+and its output to the nets of the fix. Unused inputs of a used spare stay
+on the tie, which is low. A spare flop is used as follows.
+
+- Its clock pin leaves the tie and is joined to a leaf net of the ``clk``
+  tree in the same region, so that the tree's skew changes by one load.
+- It has no reset pin. A reset value is made by a spare AND-OR or OR-AND
+  gate on D with the synchronized reset, as the block's other registers
+  are.
+- Its scan enable and scan input stay tied low, so the new register stays
+  out of the chains. Stitching it into a chain would change the chain's
+  length and order, which the test program would then follow.
+
+A used spare is renamed only in the change's own records, so that the
+frozen table of the metal change can name it.
