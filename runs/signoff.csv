@@ -74,6 +74,31 @@ marjoram_ipf_b_eco,setup_slack_ns,0.007303
 marjoram_ipf_b_eco,synth_cells,77981
 marjoram_ipf_b_eco,timed_endpoints,97203
 marjoram_ipf_b_eco,wire_length_um,890137
+marjoram_ipf_b_spares,bench_call_to_request_cycles,9
+marjoram_ipf_b_spares,bench_cycles,14226
+marjoram_ipf_b_spares,bench_line_busy_pct,97
+marjoram_ipf_b_spares,bench_line_lost_slots,0
+marjoram_ipf_b_spares,bench_lookup_drops,95
+marjoram_ipf_b_spares,bench_lookups_per_cycle,0.984
+marjoram_ipf_b_spares,bench_table_busy_pct,100
+marjoram_ipf_b_spares,bench_table_lost_slots,0
+marjoram_ipf_b_spares,bench_train_drops_queue,2805
+marjoram_ipf_b_spares,bench_train_drops_ways,93
+marjoram_ipf_b_spares,bench_workload_end_ns,10416.4
+marjoram_ipf_b_spares,bench_workload_start_ns,5270
+marjoram_ipf_b_spares,bench_writes_per_cycle,0.016
+marjoram_ipf_b_spares,cell_area_um2,14716.6
+marjoram_ipf_b_spares,core_area_um2,44251
+marjoram_ipf_b_spares,die_area_um2,46100.9
+marjoram_ipf_b_spares,excepted_endpoints,0
+marjoram_ipf_b_spares,exceptions,3
+marjoram_ipf_b_spares,hold_slack_ns,0.006383
+marjoram_ipf_b_spares,period_ns,0.847
+marjoram_ipf_b_spares,power_mw,144.919
+marjoram_ipf_b_spares,setup_slack_ns,0.01775
+marjoram_ipf_b_spares,synth_cells,77981
+marjoram_ipf_b_spares,timed_endpoints,97203
+marjoram_ipf_b_spares,wire_length_um,891691
 marjoram_ipf_eco,bench_call_to_request_cycles,9
 marjoram_ipf_eco,bench_cycles,14226
 marjoram_ipf_eco,bench_line_busy_pct,97
@@ -99,3 +124,28 @@ marjoram_ipf_eco,setup_slack_ns,0.011212
 marjoram_ipf_eco,synth_cells,77981
 marjoram_ipf_eco,timed_endpoints,97203
 marjoram_ipf_eco,wire_length_um,849407
+marjoram_ipf_spares,bench_call_to_request_cycles,9
+marjoram_ipf_spares,bench_cycles,14226
+marjoram_ipf_spares,bench_line_busy_pct,97
+marjoram_ipf_spares,bench_line_lost_slots,0
+marjoram_ipf_spares,bench_lookup_drops,95
+marjoram_ipf_spares,bench_lookups_per_cycle,0.984
+marjoram_ipf_spares,bench_table_busy_pct,100
+marjoram_ipf_spares,bench_table_lost_slots,0
+marjoram_ipf_spares,bench_train_drops_queue,2805
+marjoram_ipf_spares,bench_train_drops_ways,93
+marjoram_ipf_spares,bench_workload_end_ns,10416.4
+marjoram_ipf_spares,bench_workload_start_ns,5270
+marjoram_ipf_spares,bench_writes_per_cycle,0.016
+marjoram_ipf_spares,cell_area_um2,14955.9
+marjoram_ipf_spares,core_area_um2,48650.9
+marjoram_ipf_spares,die_area_um2,50603
+marjoram_ipf_spares,excepted_endpoints,0
+marjoram_ipf_spares,exceptions,3
+marjoram_ipf_spares,hold_slack_ns,0.001609
+marjoram_ipf_spares,period_ns,0.847
+marjoram_ipf_spares,power_mw,145.095
+marjoram_ipf_spares,setup_slack_ns,0.020192
+marjoram_ipf_spares,synth_cells,77981
+marjoram_ipf_spares,timed_endpoints,97203
+marjoram_ipf_spares,wire_length_um,850136
