@@ -23,13 +23,20 @@ interface, and its internal operation in the Marjoram-IPF specification.
 These notes give what the chip needs to place, clock, power, test and time
 the block.
 
-The notes describe release 1.1.1, commit 5a661f0, at which both releases
-of both outlines pass sign-off with the release bars (run R17). Release
-1.1.1 changes only how the repository holds release 1.1's change, as
-patches in ``eco/`` against release 1.0's sources, so its layouts, views
-and figures are those of release 1.1 (commit 5e01e08, run R16), with
-byte-identical final DEFs and netlists. The views are rebuilt from the
-checkout (section 13), and every figure names the run that gave it.
+The notes describe release 1.2, commit a159584, at which releases 1.0,
+1.1 and 1.2 of both outlines pass sign-off with the release bars (run R19).
+Release 1.2 is release 1.1 with spare cells added to both routed layouts
+(section 14). Its boundary, pins, clock trees, scan chains and function
+are those of release 1.1, and its timing is within 2 ps of release 1.1's
+in every mode and corner (run R19), so the views of release 1.1 and 1.2
+serve alike, and the 1.2 views are the ones to hand off. The views are
+rebuilt from the checkout (section 13), and every figure names the run
+that gave it.
+
+Release 1.1.1, commit 5a661f0, changed only how the repository holds
+release 1.1's change, as patches in ``eco/`` against release 1.0's
+sources. Its layouts, views and figures are those of release 1.1 (commit
+5e01e08, run R16), with byte-identical final DEFs and netlists.
 
 Release 1.1 fixes the push-serial bug of release 1.0, by which a late
 training could give a call-target stack entry a wrong target index and its
@@ -94,13 +101,15 @@ The tables below are generated from the two routed layouts by
 4. Views
 ========
 
-``make views ECO=1`` writes the views of release 1.1 of revision A to
-``build/marjoram_ipf_eco/views``, and ``make views ECO=1 REVISION=b`` those
-of revision B to ``build/marjoram_ipf_b_eco/views``. The files are named
-after the build (``NAME`` below is ``marjoram_ipf_eco`` or
-``marjoram_ipf_b_eco``; without ``ECO=1``, release 1.0's
-``marjoram_ipf`` or ``marjoram_ipf_b``), and every view holds the module,
-macro or cell ``marjoram_ipf``. They are listed below.
+``make views SPARES=1`` writes the views of release 1.2 of revision A to
+``build/marjoram_ipf_spares/views``, and ``make views SPARES=1 REVISION=b``
+those of revision B to ``build/marjoram_ipf_b_spares/views``. The files are
+named after the build (``NAME`` below is ``marjoram_ipf_spares`` or
+``marjoram_ipf_b_spares``; with ``ECO=1`` in place of ``SPARES=1``,
+release 1.1's ``marjoram_ipf_eco`` or ``marjoram_ipf_b_eco``; with
+neither, release 1.0's ``marjoram_ipf`` or ``marjoram_ipf_b``), and every
+view holds the module, macro or cell ``marjoram_ipf``. The netlist of
+release 1.2 holds the spares. They are listed below.
 
 ============================  =========================================================
 File                          Content
@@ -373,6 +382,12 @@ The known weaknesses of the block are listed below.
 * Revision B's chains keep revision A's order across a placement of its
   own, so some scan hops and scan inputs run far, and revision B's flow
   times its scan inputs at their functional budget.
+* Revision B's target channel holds no spare cluster, so up to 3,591 of
+  its cells lie beyond 30 um of a spare of some kind, at most 35.7 um (run
+  R19, section 14).
+* The spares' stuck-at faults are untestable: 0.84% of the fault sites in
+  revision A and 0.72% in revision B (Marjoram-IPF specification, section
+  10.4).
 
 13. Rebuilding
 ==============
@@ -385,15 +400,18 @@ below.
 ===============================  ===========================================================
 Command                          Result
 ===============================  ===========================================================
+``make spares``                  Release 1.2 of revision A: release 1.1 and its spares, in ``build/marjoram_ipf_spares``
+``make spares REVISION=b``       Release 1.2 of revision B, in ``build/marjoram_ipf_b_spares``
+``make spare-check``             The spare check of section 14, with ``REVISION=b`` of B
 ``make final ECO=1``             Release 1.1 of revision A: release 1.0 and its ECO, in ``build/marjoram_ipf_eco``
 ``make final ECO=1 REVISION=b``  Release 1.1 of revision B, in ``build/marjoram_ipf_b_eco``
 ``make final``                   Release 1.0 of revision A from synthesis to GDS, in ``build/marjoram_ipf``
 ``make final REVISION=b``        Release 1.0 of revision B from revision A's scan netlist, in ``build/marjoram_ipf_b``
-``make views ECO=1``             Release 1.1 views of revision A (section 4), with ``REVISION=b`` of B
-``make views-check ECO=1``       The views check of revision A, with ``REVISION=b`` of B
-``make pin-compare ECO=1``       Revision B's pins against revision A's
+``make views SPARES=1``          Release 1.2 views of revision A (section 4), with ``REVISION=b`` of B
+``make views-check SPARES=1``    The views check of revision A, with ``REVISION=b`` of B
+``make pin-compare SPARES=1``    Revision B's pins against revision A's
 ``make pin-table``               The pin tables of section 3, from both routed layouts
-``make signoff``                 Both releases of both revisions from a clean build, sign-off and every own check
+``make signoff``                 The three releases of both revisions from a clean build, sign-off and every own check
 ===============================  ===========================================================
 
 The views check holds the LEF's pins to the routed layout by name, layer
@@ -405,3 +423,38 @@ constraints, each in a session that holds only its own corner, and compares
 the worst setup and hold slack from the inputs and to the outputs with the
 block's own timing of the routed layout in the same mode and corner, to
 within 5 ps.
+
+14. Spare cells
+===============
+
+Release 1.2 adds spare cells to both outlines of release 1.1 for metal-only
+fixes (Marjoram-IPF specification, section 10). Every cell, pin and clock
+wire of release 1.1 stays in place, and the boundary, views and timing are
+unchanged for the chip. The spares stand in clusters of 13 cells, each with
+its own two tie cells, and every spare, tie and tie net is named
+``spare_c<N>_...``. The clusters of each band, and the units that they
+serve, are listed below (run R19).
+
+=====================  ==============================================================  ==========  ==========
+Band                   Units served                                                    A           B
+=====================  ==============================================================  ==========  ==========
+West                   Input registers, fetch-directed queue, speculative histories    11          10
+Signature channels     Signature table compare and way select                          26          28
+Centre                 Committed histories, table controller, registers, counters      25          24
+Target channel         Target table compare and victim                                 10          0
+East                   Commit input, trackers, call-target stacks, issue               35          29
+Total                                                                                  107         91
+=====================  ==============================================================  ==========  ==========
+
+Revision B's target channel has no room for a cluster under the 65%
+density limit, so its logic is served by clusters in the centre and east
+bands at the sides of the target macros, within 36 um where the other
+bands are within 30 um. Clusters at the core's east edge (6 in revision A,
+7 in revision B) serve the commit input and the ends of the trackers.
+
+A metal-only change may use M1 to M7, as the block's own routing does, and
+keeps every base layer. Its sign-off configuration keeps ``base_layers``
+in its frozen table against the final DEF of release 1.2 of the same
+outline, with the used spares' new connections excepted by name. A used
+spare flop is clocked from a ``clk`` leaf net near it and stays out of the
+scan chains, so the chains and the test program are unchanged.

@@ -1040,21 +1040,21 @@ bit takes the flop. Every spare is an RVT cell, the flavour of 70% of the
 cells of release 1.1 in revision A and 72% in revision B, at the drive that
 the design uses most. One cluster holds the cells listed below.
 
-=========  ======================  =====  =============================================
-Kind       Cell                    Count  Typical use
-=========  ======================  =====  =============================================
-inv        ``INVx1_ASAP7_75t_R``   2      Inverted select or enable
-nand2      ``NAND2x1_ASAP7_75t_R`` 2      Gating by a register bit
-nor2       ``NOR2x1_ASAP7_75t_R``  2      Gating by an active-low bit
-ao21       ``AO21x1_ASAP7_75t_R``  1      Term added to an enable
-oa21       ``OA21x2_ASAP7_75t_R``  1      Term added to a condition or compare
-ao22       ``AO22x1_ASAP7_75t_R``  1      Two-way select in a data path
-xor2       ``XOR2x2_ASAP7_75t_R``  1      Compare, parity, counter saturation
-xnor2      ``XNOR2x2_ASAP7_75t_R`` 1      Equality compare
-buf        ``BUFx4_ASAP7_75t_R``   1      Buffer on a new long wire
-flop       ``SDFHx1_ASAP7_75t_R``  1      New state bit or changed reset value
-tie        ``TIELOx1_ASAP7_75t_R`` 2      Holds the cluster's inputs low
-=========  ======================  =====  =============================================
+=========  =======================  =====  =============================================
+Kind       Cell                     Count  Typical use
+=========  =======================  =====  =============================================
+inv        ``INVx1_ASAP7_75t_R``    2      Inverted select or enable
+nand2      ``NAND2x1_ASAP7_75t_R``  2      Gating by a register bit
+nor2       ``NOR2x1_ASAP7_75t_R``   2      Gating by an active-low bit
+ao21       ``AO21x1_ASAP7_75t_R``   1      Term added to an enable
+oa21       ``OA21x2_ASAP7_75t_R``   1      Term added to a condition or compare
+ao22       ``AO22x1_ASAP7_75t_R``   1      Two-way select in a data path
+xor2       ``XOR2x2_ASAP7_75t_R``   1      Compare, parity, counter saturation
+xnor2      ``XNOR2x2_ASAP7_75t_R``  1      Equality compare
+buf        ``BUFx4_ASAP7_75t_R``    1      Buffer on a new long wire
+flop       ``SDFHx1_ASAP7_75t_R``   1      New state bit or changed reset value
+tie        ``TIELOx1_ASAP7_75t_R``  2      Holds the cluster's inputs low
+=========  =======================  =====  =============================================
 
 The 13 spares of a cluster take 1.63 um2 with their ties and are laid on
 two adjacent rows, about 3 um wide. Each cluster has its own two tie cells,

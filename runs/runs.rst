@@ -41,6 +41,8 @@ R17-A  5a661f0   Sign-off        +20.2 ps  0         +1.6 ps  0         0       
 R17-B  5a661f0   Sign-off        +21.9 ps  0         +6.4 ps  0         0          28,577 routed   Release 1.1.1, revision B's 1.0
 R17-C  5a661f0   Sign-off        +17.8 ps  0         +6.0 ps  0         0          28,774 routed   Release 1.1.1, revision B's 1.1
 R18    61c9e3d   Proof           n/a       n/a       n/a      n/a       n/a        n/a             1.1 layouts against 1.0's RTL, decided
+R19    a159584   Sign-off        +20.2 ps  0         +1.6 ps  0         0          29,162 routed   Release 1.2, revision A's spares
+R19-B  a159584   Sign-off        +17.8 ps  0         +6.4 ps  0         0          28,923 routed   Release 1.2, revision B's spares
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -94,3 +96,10 @@ R18 proves, register by register, that each 1.1 final netlist equals
 release 1.1's RTL and differs from release 1.0's in the call-target
 stacks, which the proof from reset left undecided in R15
 (``runs/r18_equiv_differs.rst``).
+
+R19 is ``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of
+commit a159584, release 1.2, which adds spare clusters to both routed
+1.1 layouts: all six configurations passed with ``--release`` and every
+own check of the three releases passed (``runs/r19_release_1_2.rst``). Its
+1.0 and 1.1 figures equal R17's, with the same final DEFs and netlists, so
+only the 1.2 rows are listed. Its areas are counted as R16's.
