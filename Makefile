@@ -561,7 +561,8 @@ own-checks: $(BUILD)/final.def
 # pin comparisons and the four-state runs of releases 1.0 and 1.1 (1.2 has
 # 1.1's sources). Revision A is built first, since revision B starts from
 # its scan netlist. Each outline then has a lane of its own cores: the
-# sign-offs of releases 1.0, 1.1 and 1.2, then the own checks of all three.
+# sign-offs of releases 1.0, 1.1 and 1.2, the own checks of all three, and
+# the comparison of 1.2's slack, power and drop with 1.1's.
 # At most two sign-offs run at once, each on four jobs.
 # SIGNOFF_OPTIONS=--release holds every configuration to the release bars.
 # After a change that moves the recorded figures, run each configuration
