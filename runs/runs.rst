@@ -43,6 +43,8 @@ R17-C  5a661f0   Sign-off        +17.8 ps  0         +6.0 ps  0         0       
 R18    61c9e3d   Proof           n/a       n/a       n/a      n/a       n/a        n/a             1.1 layouts against 1.0's RTL, decided
 R19    a159584   Sign-off        +20.2 ps  0         +1.6 ps  0         0          29,162 routed   Release 1.2, revision A's spares
 R19-B  a159584   Sign-off        +17.8 ps  0         +6.4 ps  0         0          28,923 routed   Release 1.2, revision B's spares
+R20    5d8083b   Sign-off        +20.2 ps  0         +1.6 ps  0         0          29,162 routed   Release 1.2 repeated on a new machine
+R20-B  5d8083b   Sign-off        +17.8 ps  0         +6.4 ps  0         0          28,923 routed   Revision B's 1.2, new machine
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -103,3 +105,9 @@ commit a159584, release 1.2, which adds spare clusters to both routed
 own check of the three releases passed (``runs/r19_release_1_2.rst``). Its
 1.0 and 1.1 figures equal R17's, with the same final DEFs and netlists, so
 only the 1.2 rows are listed. Its areas are counted as R16's.
+
+R20 repeats R19's release run on a new machine, on a clean checkout of
+commit 5d8083b: all six configurations passed with ``--release``, every
+own check passed, and every figure equals R19's. Its final DEFs and
+netlists equal those of the CI run on the same machine
+(``runs/r20_release_repeat.rst``).
