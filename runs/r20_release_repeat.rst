@@ -47,11 +47,11 @@ four-state runs of releases 1.0 and 1.1 passed.
 ==============
 
 Each of the 25 recorded figures of the 1.0 and 1.2 configurations equals
-``runs/signoff.csv`` to the record's six digits. The 1.1 rows of the
-record are older than R16's layouts: their cell area, wire length and
-power differ by under 0.2%, revision B's hold by 0.1 ps, and their setup slack (+11.2 and +7.3 ps) lies
-below the measured +20.2 and +17.8 ps; the record check passed them, as in
-R17 and R19. The setup and hold
+``runs/signoff.csv`` to the record's six digits. The 1.1 rows of the record
+are older than R16's layouts: their cell area, wire length and power differ
+by under 0.2%, revision B's hold by 0.1 ps, and their setup slack (+11.2
+and +7.3 ps) lies below the measured +20.2 and +17.8 ps; the record check
+passed them, as in R17 and R19. The setup and hold
 slacks, power and drop of every configuration, the frozen check's
 figures of 1.2 (cells added 1,605 and 1,365, none moved, resized or
 removed, 315 and 272 nets rerouted) and the slack comparison's table equal
