@@ -255,7 +255,9 @@ most one request a cycle. The thread field of a call-target or function-body
 request is the thread of the predicted call.
 
 In each cycle the fetch-directed queue is served first, and the expansions
-fill the remaining slots round-robin over threads and expansions.
+fill the remaining slots round-robin over threads and expansions. While
+``CTRL.ISSUE_OFF`` is 1, no expansion sends a request and only the
+fetch-directed queue is served (section 6.1).
 
 5. Latency
 ==========
@@ -290,7 +292,7 @@ by its reset. They are listed below.
 =======  ================  ====  ==========  ==============================================
 Offset   Register          Type  Reset       Fields
 =======  ================  ====  ==========  ==============================================
-0x000    ``CTRL``          RW    0x000000F1  [0] ENABLE, [7:4] THREAD_EN
+0x000    ``CTRL``          RW    0x000000F1  [0] ENABLE, [1] ISSUE_OFF, [7:4] THREAD_EN
 0x004    ``USEFUL_INIT``   RW    0x00000001  [1:0] useful bits of a new signature entry
 0x008    ``TRACK_AGE``     RW    0x00000040  [7:0] age-out threshold, units of 16 cycles
 0x00C    ``STATUS``        RO    0x00000000  [0] INIT_BUSY, [1] CLK_RESET
@@ -305,6 +307,40 @@ both 1. ``STATUS.INIT_BUSY`` is 1 while the initialization walk runs, and
 ``STATUS.CLK_RESET`` is 1 while ``clk`` is in reset. Tracker ages saturate at
 255, so with ``TRACK_AGE`` at 255 an entry ages out only when a new entry
 needs its place. ``CTX2`` and ``CTX3`` exist at every value of ``THREADS``.
+
+``CTRL.ISSUE_OFF`` stops the block's own prefetches while its tables keep
+training, so that the L1I sees the fetch-directed stream alone. It exists from
+release 1.3 and reads 0 in earlier releases. A write changes it when
+``s_axi_wstrb[0]`` is 1, at the rising edge of ``axi_clk`` at which the
+write's AW and W transfers complete. That edge is also a rising edge of
+``clk``. Edges are counted below in ``clk`` periods, with edge E the edge at
+which the bit changes to 1 and edge C the edge at which it changes back to 0.
+
+* The bit acts first in the ``clk`` cycle that begins at edge E. Requests of
+  source 1 or 2 that a slot loaded at edge E or earlier, at most two per slot,
+  are still transferred as usual, and no other request of source 1 or 2
+  appears at the port until the bit is cleared. With ``l1i_reqN_ready`` held
+  high, the last request of source 1 or 2 is transferred at edge E+1 at the
+  latest.
+* The bit acts last in the ``clk`` cycle that ends at edge C. The first
+  request of source 1 or 2 after the clear raises ``l1i_reqN_valid`` in the
+  cycle that begins at edge C+1 at the earliest, and is transferred at edge
+  C+2 at the earliest.
+* Fetch-directed requests are served exactly as with the bit at 0, and
+  ``FDP_REQUESTS`` counts them.
+* An expansion that is busy when the bit is set stops where it is. When the
+  bit is cleared it goes on from the line at which it stopped, with the same
+  vector. A new target of a thread with an idle expansion still loads into it
+  and waits. A target that finds both expansions of its thread busy is
+  dropped and counted in ``EXPANSION_DROPS``, which happens far more often
+  while the bit is 1.
+* Lookups, training, table writes, write-backs, the trackers and the counters
+  go on by their usual rules. A target that reaches an expansion is entered
+  in its tracker as with the bit at 0. ``CALL_REQUESTS`` stops rising after
+  the last transfer of source 1 or 2.
+
+The bit acts on all threads alike. An ``axi_clk`` reset alone clears it, and
+the ``clk`` domain goes on with it at 0.
 
 6.2 Counters
 ------------
@@ -452,7 +488,8 @@ accept every outcome that a free order allows.
    * - A control register write during traffic
      - The ``clk`` domain uses the new value from a cycle near the write's
        response. Which calls and records around that cycle see the old
-       value and which the new one is free.
+       value and which the new one is free. ``CTRL.ISSUE_OFF`` is the
+       exception, and its first and last cycles are given in section 6.1.
    * - An AXI read and write presented together
      - The slave serves one, and then the other. Which one goes first is
        free.

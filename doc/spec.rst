@@ -438,7 +438,7 @@ carries a request every cycle. The fetch-directed queue advances when its
 entries are chosen. A new target goes to expansion 0 of its
 thread when that is idle, else to expansion 1. A request carries the thread,
 the line and a 2-bit source. The two slots are independent, and the L1I takes
-duplicate and reordered requests.
+duplicate and reordered requests. The source codes are listed below.
 
 ================  =================
 Source            Meaning
@@ -447,6 +447,40 @@ Source            Meaning
 1                 Call target
 2                 Function body
 ================  =================
+
+From release 1.3, ``CTRL.ISSUE_OFF`` stops the expansions' requests while the
+tables keep training. The round-robin choice has two found terms, one for the
+first and one for the second expansion with a request, and both are gated
+with the complement of the bit. While the bit is 1 the choice sees no
+expansion. No expansion is offered to a slot, none advances, and the
+round-robin pointer holds its value. Fetch-directed entries are taken into
+the slots as with the bit at 0, since they are served first in any case. The
+bit is taken from its ``axi_clk`` register without a synchronizer, because the
+path from ``axi_clk`` to ``clk`` is a synchronous single-cycle path. The
+choice of the ``clk`` cycle that begins at the edge completing the CTRL write
+already sees the new value. A request of source 1 or 2 that is already in an
+output register or skid entry is still sent. The resulting first and last
+cycles at the port are given in the Marjoram-IPF interface, section 6.1.
+
+An expansion that is busy when the bit is set keeps its line and vector, and
+is offered again from the same line when the bit is cleared. A new target of
+a thread with an idle expansion still loads into it and waits. When both
+expansions of a thread are busy, a further target is dropped and counted in
+``EXPANSION_DROPS``, as with the bit at 0, and this happens far more often
+while the bit is 1. Lookups, table reads, training, table writes,
+write-backs and the trackers go on by their usual rules. A target that
+reaches an expansion is entered in its tracker, and tracker entries age and
+are marked used as with the bit at 0. Every counter keeps counting its own
+events, so ``CALL_REQUESTS`` stops rising after the last request of source 1
+or 2 and ``FDP_REQUESTS`` counts every fetch-directed request. The bit acts on
+all threads alike.
+
+This form of the effect takes the fewest gates. Gating the two found terms
+takes two AND gates and the complement of the bit. Gating at the slot outputs
+instead would need a compare of the source on both slots, and would stall
+fetch-directed requests behind a held request of source 1 or 2. Stopping only
+the loading of new expansions would let a started expansion send up to 16
+more lines.
 
 3.11 Fetch-directed queue
 -------------------------
@@ -515,10 +549,10 @@ a write both wait they alternate, the read first after reset. Address bits
 registers complete with OKAY and change nothing. An address outside the map
 completes with SLVERR. The control registers are listed below.
 
-=======  ================  ====  ==========  =========================================
+=======  ================  ====  ==========  ==========================================
 Offset   Register          Type  Reset       Fields
-=======  ================  ====  ==========  =========================================
-0x000    ``CTRL``          RW    0x000000F1  [0] ENABLE, [7:4] THREAD_EN
+=======  ================  ====  ==========  ==========================================
+0x000    ``CTRL``          RW    0x000000F1  [0] ENABLE, [1] ISSUE_OFF, [7:4] THREAD_EN
 0x004    ``USEFUL_INIT``   RW    0x00000001  [1:0] useful bits of a new entry
 0x008    ``TRACK_AGE``     RW    0x00000040  [7:0] age-out threshold, units of 16 cycles
 0x00C    ``STATUS``        RO    0x00000000  [0] INIT_BUSY, [1] CLK_RESET
@@ -526,7 +560,11 @@ Offset   Register          Type  Reset       Fields
 0x014    ``CTX1``          RW    0x00000000  [7:0] context of thread 1
 0x018    ``CTX2``          RW    0x00000000  [7:0] context of thread 2
 0x01C    ``CTX3``          RW    0x00000000  [7:0] context of thread 3
-=======  ================  ====  ==========  =========================================
+=======  ================  ====  ==========  ==========================================
+
+``CTRL.ISSUE_OFF`` exists from release 1.3 and reads 0 in earlier releases.
+Like the other fields of ``CTRL`` it is written through byte lane 0 and
+cleared only by the ``axi_clk`` reset. Its effect is given in section 3.10.
 
 The counters are 32 bits wide, read-only, cleared by the ``clk`` reset and
 wrap at 2^32. They take their increments through a register, so a read sees
@@ -650,7 +688,8 @@ signals, so it adds wires but no register.
 
 Each tracker loads an expansion with ``exp_valid``, ``exp_line`` and
 ``exp_vector``. The issue unit returns ``exp_free`` for each thread, high when
-an expansion of that thread is idle.
+an expansion of that thread is idle. From release 1.3 the register unit sends
+``CTRL.ISSUE_OFF`` to the issue unit as ``issue_off`` (section 3.10).
 
 6. Clocks, modes and budgets
 ============================
