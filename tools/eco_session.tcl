@@ -20,3 +20,21 @@ proc eco_session_finish {} {
   puts "eco: follow_edits -detailed $result"
   return [dict get $result violations]
 }
+
+# A try that can be taken back, wires and all
+proc eco_session_try {} {
+  begin_trial
+}
+
+proc eco_session_keep {} {
+  end_trial -keep
+}
+
+proc eco_session_undo {} {
+  end_trial -undo
+}
+
+# Routing layers of the given nets, as a range such as M2-M5
+proc eco_session_layers {range nets} {
+  set_net_routing -layers $range $nets
+}
