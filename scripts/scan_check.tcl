@@ -6,7 +6,9 @@
 #   LAYOUT_DEF=build/marjoram_ipf/place.def openroad -exit scripts/scan_check.tcl
 # With SCAN_REFERENCE naming a chain file (scan_chains.txt of the flow), each
 # chain must hold the same registers in the same order as that file. Spare
-# flops stay out of the chains, with scan enable and scan input tied low.
+# flops stay out of the chains, with scan enable and scan input tied low,
+# and with clock and D tied low too unless SCAN_SPARES_USED names the
+# record of a metal change (metal_change.txt) that lists the flop as used.
 
 source [file join [file dirname [info script]] .. flow spare_plan.tcl]
 source [file join [file dirname [info script]] layout_load.tcl]
@@ -21,12 +23,15 @@ proc miss {text} {
   incr ::misses
 }
 
-# True for a pin on a net that a tie-low cell drives
-proc tied_low {iterm} {
+# True for a pin on a net that a tie-low cell drives, one named with prefix
+# if given
+proc tied_low {iterm {prefix ""}} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return 0 }
   foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal] && [[[$candidate getInst] getMaster] getName] eq $::spares::tie_master} {
+    set inst [$candidate getInst]
+    if {[$candidate isOutputSignal] && [[$inst getMaster] getName] eq $::spares::tie_master
+        && [string match $prefix* [$inst getName]]} {
       return 1
     }
   }
@@ -115,6 +120,24 @@ for {set index 0} {$index < 16} {incr index} {
   puts "chain $index $wanted $length"
 }
 
+# ---------------------------------------------------------------- used spare flops
+
+set record_path ""
+set used_flops [dict create]
+if {[info exists ::env(SCAN_SPARES_USED)] && $::env(SCAN_SPARES_USED) ne ""} {
+  set record_path $::env(SCAN_SPARES_USED)
+  source [file join [file dirname [info script]] change_record.tcl]
+  set record [::change_record::read $record_path]
+  foreach problem [dict get $record problems] {
+    miss $problem
+  }
+  dict for {spare entry} [dict get $record used] {
+    if {[dict get $entry kind] eq "flop"} {
+      dict set used_flops $spare 0
+    }
+  }
+}
+
 # ---------------------------------------------------------------- balance and coverage
 
 dict for {clock list} $lengths {
@@ -130,15 +153,49 @@ foreach inst [$block getInsts] {
       miss "scan flop [$inst getName] is in no chain"
       continue
     }
+    set name [$inst getName]
     foreach pin {SE SI} {
       if {![tied_low [$inst findITerm $pin]]} {
-        miss "spare flop [$inst getName] has $pin not tied low"
+        miss "spare flop $name has $pin not tied low"
+      }
+    }
+
+    # A used spare flop keeps its spare ties and takes a clock that
+    # reaches a clock port
+    if {[dict exists $used_flops $name]} {
+      dict set used_flops $name 1
+      foreach pin {SE SI} {
+        if {![tied_low [$inst findITerm $pin] $::spares::prefix]} {
+          miss "used spare flop $name has $pin off the spare ties"
+        }
+      }
+      set clock [clock_port [$inst findITerm CLK]]
+      if {$clock in {clk axi_clk}} {
+        puts "used spare flop $name on $clock"
+      } else {
+        miss "used spare flop $name is clocked by '$clock', not clk or axi_clk"
+      }
+      continue
+    }
+    foreach pin {CLK D} {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL" && ![tied_low $iterm]} {
+        miss "spare flop $name has $pin on [[$iterm getNet] getName], and no change record lists it"
       }
     }
   }
   if {[string match DFFHQN* $master] && ![regexp {stage[12]} [$inst getName]]} {
     miss "register [$inst getName] is not a scan flop"
   }
+}
+
+dict for {name found} $used_flops {
+  if {!$found} {
+    miss "the change record lists spare flop $name, which is not an unchained spare flop of the layout"
+  }
+}
+if {$record_path ne ""} {
+  puts "change record $record_path: [dict size $used_flops] used spare flops"
 }
 
 # ---------------------------------------------------------------- reference chains

@@ -2,6 +2,9 @@
 # spare_check.tcl : spare cells of a layout against the spare plan
 # ============================================================================
 # Usage: LAYOUT_DEF=build/marjoram_ipf_spares/final.def openroad -exit scripts/spare_check.tcl
+# After a metal change, SPARE_USED names its record (metal_change.txt). The
+# spares that the record lists must be connected as it says, every other
+# spare stays tied and open, and distances are taken to the free spares.
 
 set here [file dirname [info script]]
 source [file join $here .. flow floorplan_settings.tcl]
@@ -190,6 +193,19 @@ foreach entry $::spares::cluster {
 set combinational [lsearch -all -inline -not -exact $kinds flop]
 set dense_patterns $::spares::dense_units
 
+# ---------------------------------------------------------------- change record
+
+set with_record [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""}]
+set used [dict create]
+if {$with_record} {
+  source [file join $here change_record.tcl]
+  set record [::change_record::read $::env(SPARE_USED)]
+  set used [dict get $record used]
+  foreach problem [dict get $record problems] {
+    miss $problem
+  }
+}
+
 # ---------------------------------------------------------------- instances
 
 # Spares and ties go by their prefix. Function cells are every other
@@ -332,6 +348,52 @@ if {$share < $::spares::share_min || $share > $::spares::share_max} {
   miss [format "spare share %.2f%% outside %.1f%% to %.1f%%" $share $::spares::share_min $::spares::share_max]
 }
 
+# Used spares against the layout and the record's totals
+if {$with_record} {
+  set used_count [dict create]
+  set used_clusters [dict create]
+  dict for {spare entry} $used {
+    if {![dict exists $spare_kind $spare]} {
+      miss "the change record lists $spare, which is not a spare of the layout"
+      continue
+    }
+    set kind [dict get $spare_kind $spare]
+    dict incr used_count $kind
+    dict set used_clusters [dict get $cluster_of $spare] 1
+    if {[dict get $entry kind] ne $kind} {
+      miss "the change record gives $spare as [dict get $entry kind], the layout as $kind"
+    }
+    lassign [[$block findInst $spare] getLocation] x y
+    if {abs($x / $dbu - [dict get $entry x]) > 0.001 || abs($y / $dbu - [dict get $entry y]) > 0.001} {
+      miss [format "the change record places %s at %s %s, the layout at %.3f %.3f" $spare \
+                   [dict get $entry x] [dict get $entry y] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+  }
+
+  title "spares after the change ($::env(SPARE_USED))"
+  puts [format "%-8s %7s %7s %13s" kind used free "record free"]
+  set record_kinds [dict get $record kinds]
+  set uncounted {}
+  foreach kind $kinds {
+    set count [expr {[dict exists $used_count $kind] ? [dict get $used_count $kind] : 0}]
+    set free  [expr {[dict get $kind_total $kind] - $count}]
+    if {![dict exists $record_kinds $kind]} {
+      puts [format "%-8s %7d %7d %13s" $kind $count $free -]
+      lappend uncounted $kind
+      continue
+    }
+    set record_free [dict get $record_kinds $kind free]
+    puts [format "%-8s %7d %7d %13d" $kind $count $free $record_free]
+    if {[dict get $record_kinds $kind used] != $count || $record_free != $free} {
+      miss "the change record counts $kind spares as [dict get $record_kinds $kind used] used and $record_free free"
+    }
+  }
+  puts [format "%-8s %7d %7d" all [dict size $used] [expr {$spare_count - [dict size $used]}]]
+  if {[llength $uncounted]} {
+    miss "the change record gives no count of the [join $uncounted {, }] spares"
+  }
+}
+
 # Cluster content
 foreach cluster [lsort -integer [dict keys $clusters]] {
   set differences {}
@@ -359,10 +421,73 @@ proc signal_iterms {inst} {
   return $iterms
 }
 
+# Spare ties that drive a net
+proc net_ties {net} {
+  set ties {}
+  foreach other [$net getITerms] {
+    set driver [[$other getInst] getName]
+    if {[$other getIoType] eq "OUTPUT" && [dict exists $::role $driver] && [dict get $::role $driver] eq "tie"} {
+      lappend ties $driver
+    }
+  }
+  return $ties
+}
+
+# A used spare's pins go on the nets of its record, and the loads that it
+# takes over sit on its output. Its nets are function nets, so they are
+# left out of the spare nets.
+proc check_used {inst entry} {
+  set name [$inst getName]
+  set pins [dict get $entry pins]
+  set output "NULL"
+  foreach iterm [signal_iterms $inst] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "open" : [::change_record::plain [$net getName]]}]
+    if {![dict exists $pins $pin]} {
+      tally "used spare pins that the change record does not give" "$name/$pin on $net_name"
+    } elseif {[dict get $pins $pin] ne $net_name} {
+      tally "used spare pins on another net than the change record gives" "$name/$pin on $net_name, record [dict get $pins $pin]"
+    }
+    dict unset pins $pin
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set output $net
+      continue
+    }
+    if {$net eq "NULL"} continue
+    set ties [net_ties $net]
+    if {[llength $ties] == 1} {
+      dict incr ::tie_load [lindex $ties 0]
+    }
+  }
+  foreach pin [dict keys $pins] {
+    tally "pins in the change record that the used spare lacks" "$name/$pin"
+  }
+  foreach load [dict get $entry takes] {
+    set found 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {"[::change_record::plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" eq $load} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      tally "loads in the change record not on their used spare's output" "$load from $name"
+    }
+  }
+}
+
 set spare_nets [dict create]
 set tie_load [dict create]
+set off_tie [dict create]
 foreach inst $spare_insts {
   set name [$inst getName]
+  if {[dict exists $used $name]} {
+    check_used $inst [dict get $used $name]
+    continue
+  }
   foreach iterm [signal_iterms $inst] {
     set pin "$name/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
@@ -371,23 +496,29 @@ foreach inst $spare_insts {
     }
     if {[$iterm getIoType] eq "OUTPUT"} {
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        tally "spare outputs on a net with other pins" $pin
+        if {$with_record} {
+          dict lappend off_tie $name "[[$iterm getMTerm] getName] drives [$net getName]"
+        } else {
+          tally "spare outputs on a net with other pins" $pin
+        }
       }
       continue
     }
     if {$net eq "NULL"} {
-      tally "spare inputs left unconnected" $pin
+      if {$with_record} {
+        dict lappend off_tie $name "[[$iterm getMTerm] getName] open"
+      } else {
+        tally "spare inputs left unconnected" $pin
+      }
       continue
     }
-    set ties {}
-    foreach other [$net getITerms] {
-      set driver [[$other getInst] getName]
-      if {[$other getIoType] eq "OUTPUT" && [dict exists $role $driver] && [dict get $role $driver] eq "tie"} {
-        lappend ties $driver
-      }
-    }
+    set ties [net_ties $net]
     if {[llength $ties] != 1} {
-      tally "spare inputs not driven by exactly one spare tie" $pin
+      if {$with_record} {
+        dict lappend off_tie $name "[[$iterm getMTerm] getName] on [$net getName]"
+      } else {
+        tally "spare inputs not driven by exactly one spare tie" $pin
+      }
       continue
     }
     set tie [lindex $ties 0]
@@ -407,7 +538,9 @@ foreach inst $tie_insts {
     }
   }
   set load [expr {[dict exists $tie_load $name] ? [dict get $tie_load $name] : 0}]
-  if {$load == 0} {
+  if {$load == 0 && $with_record && [dict exists $used_clusters [dict get $cluster_of $name]]} {
+    puts "note: $name drives no spare since the change took its last inputs"
+  } elseif {$load == 0} {
     tally "ties that drive no spare" $name
   } elseif {$load > $::spares::tie_fanout} {
     tally "ties over $::spares::tie_fanout spare inputs" "$name ($load)"
@@ -436,12 +569,18 @@ if {[llength $loads]} {
 }
 report_tallies
 
+# Each spare off its tie that the record does not list
+dict for {name pins} $off_tie {
+  miss "$name is off its tie and the change record does not list it: [join $pins {, }]"
+}
+
 # ---------------------------------------------------------------- distances
 
-# Placed spares only; a kind with none placed cannot be measured
+# Placed spares only; a kind with none placed cannot be measured. After a
+# change its used spares are left out.
 set spare_points {}
 dict for {name kind} $spare_kind {
-  if {[dict exists $spare_centre $name]} {
+  if {[dict exists $spare_centre $name] && ![dict exists $used $name]} {
     lappend spare_points $kind {*}[dict get $spare_centre $name]
   }
 }
@@ -458,8 +597,8 @@ set started [clock milliseconds]
 set distance [nearest_spares $measured $spare_points $function_x $function_y $core_x1 $core_y1 6.0]
 set elapsed [expr {([clock milliseconds] - $started) / 1000.0}]
 
-title [format "distance to the nearest spare (um): worst, and cells beyond the target (%d cells in %.1f s)" \
-              [llength $function_x] $elapsed]
+title [format "distance to the nearest %sspare (um): worst, and cells beyond the target (%d cells in %.1f s)" \
+              [expr {$with_record ? "free " : ""}] [llength $function_x] $elapsed]
 set line [format "%-7s %7s" kind target]
 foreach name $band_names {
   append line [format " %19s" $name]
@@ -472,6 +611,7 @@ set beyond_list {}
 set channel_notes {}
 foreach kind $measured {
   set target [expr {$kind in $combinational ? $::spares::reach : $::spares::flop_reach}]
+  set spare_text [expr {$with_record ? "free $kind" : $kind}]
   set targets {}
   foreach name $band_names {
     if {$::plan::revision eq "b" && $name eq "target channel" && $kind in $combinational} {
@@ -501,7 +641,7 @@ foreach kind $measured {
   for {set band 0} {$band < [llength $bands]} {incr band} {
     if {[lindex $targets $band] != $target && [lindex $past_target $band]} {
       lappend channel_notes [format "note: %d cells of the %s band lie beyond %.1f um of a %s spare, worst %.1f um, held to %.1f um" \
-        [lindex $past_target $band] [lindex $band_names $band] $target $kind [lindex $worst $band] [lindex $targets $band]]
+        [lindex $past_target $band] [lindex $band_names $band] $target $spare_text [lindex $worst $band] [lindex $targets $band]]
     }
   }
   set line [format "%-7s %7.1f" $kind $target]
@@ -514,7 +654,7 @@ foreach kind $measured {
     if {[lindex $beyond $band]} {
       set cell [lindex $worst_cell $band]
       lappend beyond_list [format "%d function cells of the %s band with no %s spare within %.1f um, worst %s at (%.2f, %.2f), %.1f um away" \
-        [lindex $beyond $band] [lindex $band_names $band] $kind [lindex $targets $band] [lindex $function_name $cell] \
+        [lindex $beyond $band] [lindex $band_names $band] $spare_text [lindex $targets $band] [lindex $function_name $cell] \
         [lindex $function_x $cell] [lindex $function_y $cell] [lindex $worst $band]]
     }
   }
@@ -523,8 +663,15 @@ foreach kind $measured {
 foreach text $channel_notes {
   puts $text
 }
+# The targets hold for the spares as placed. Once a change has used some,
+# the reach to the free ones is reported against the same targets, since a
+# metal change cannot restore it.
 foreach text $beyond_list {
-  miss $text
+  if {$with_record} {
+    puts "note: $text"
+  } else {
+    miss $text
+  }
 }
 
 # ---------------------------------------------------------------- clusters by band
@@ -616,9 +763,12 @@ if {$dense_count == 0 || $other_count == 0 || [llength $measured] == 0} {
   set other_mean [expr {$other_sum / $other_count}]
   puts [format "%-34s %7d %12.2f" "registers of the dense units" $dense_count $dense_mean]
   puts [format "%-34s %7d %12.2f" "other function cells" $other_count $other_mean]
-  if {$dense_mean >= $other_mean} {
-    miss [format "registers of the dense units stand %.2f um from a spare on average, other cells %.2f um" \
-                 $dense_mean $other_mean]
+  set text [format "registers of the dense units stand %.2f um from a %sspare on average, other cells %.2f um" \
+                    $dense_mean [expr {$with_record ? "free " : ""}] $other_mean]
+  if {$dense_mean >= $other_mean && $with_record} {
+    puts "note: $text"
+  } elseif {$dense_mean >= $other_mean} {
+    miss $text
   }
 }
 
