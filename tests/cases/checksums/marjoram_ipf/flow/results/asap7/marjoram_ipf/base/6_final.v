@@ -1,0 +1,9 @@
+module marjoram_ipf (data_in,
+    data_out);
+ input data_in;
+ output data_out;
+
+
+ BUFx2_ASAP7_75t_R u_buffer (.A(data_in),
+    .Y(data_out));
+endmodule
