@@ -38,6 +38,7 @@ endif
 # patches of eco/ applied, in a copy under build/.
 ECO        ?= 0
 ECO_SYNTH   = build/marjoram_ipf_eco/synth
+METAL_SYNTH = build/marjoram_ipf_metal_synth
 RELEASE_1_1 = build/release_1_1
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 RTL_1_1     = $(addprefix $(RELEASE_1_1)/,$(RTL_SOURCES))
@@ -48,11 +49,22 @@ SPARES     ?= 0
 RESULTS_1_0 = $(abspath $(BUILD_1_0))/flow/results/asap7/marjoram_ipf/base
 RESULTS_1_1 = $(abspath $(BUILD_1_0))_eco/flow/results/asap7/marjoram_ipf/base
 
-ifeq ($(ECO)$(SPARES),11)
-$(error ECO=1 and SPARES=1 name two releases)
+# METAL=1 names release 1.3: release 1.2's layout of the outline with the
+# metal change of flow/metal.tcl on its spares, from release 1.3's sources
+METAL      ?= 0
+RESULTS_1_2 = $(abspath $(BUILD_1_0))_spares/flow/results/asap7/marjoram_ipf/base
+
+ifneq ($(filter 11,$(ECO)$(SPARES) $(ECO)$(METAL) $(SPARES)$(METAL)),)
+$(error ECO=1, SPARES=1 and METAL=1 name three releases)
 endif
 
-ifeq ($(SPARES),1)
+ifeq ($(METAL),1)
+NAME          = $(NAME_1_0)_metal
+BUILD        ?= $(BUILD_1_0)_metal
+RTL_FILES     = $(RTL_1_3)
+BENCH_LIST    = $(RELEASE_1_3)/bench.f
+SYNTH_STAGES  = $(METAL_SYNTH)/stages
+else ifeq ($(SPARES),1)
 NAME          = $(NAME_1_0)_spares
 BUILD        ?= $(BUILD_1_0)_spares
 RTL_FILES     = $(RTL_1_1)
@@ -100,9 +112,9 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 
 SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
-.PHONY: release-1.1 synth synth-1.1 eco spares spare-picture slack-compare spare-check spare-check-bad spare-cost eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
+.PHONY: release-1.1 release-1.3 synth-1.3 metal metal-plan-bad gds-layers-bad metal-picture issue-off-netlist issue-off-rtl equiv-1.1 gds-layers release-checksums release-checksums-check release-checksums-bad synth synth-1.1 eco spares spare-picture slack-compare spare-check spare-check-bad spare-cost eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
         power-sources views flow-check picture eco-picture signoff signoff-lane ci-eco own-checks floorplan-final scan-final band-density \
-        pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow ci-spares FORCE
+        pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow ci-spares ci-metal FORCE
 
 synth:     $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
@@ -140,6 +152,27 @@ $(RELEASE_1_1)/sources.sha: $(RTL_SOURCES) $(ECO_PATCHES) $(wildcard tb/*.sv tb/
 	 else rm -rf $(RELEASE_1_1); mv $$new $(RELEASE_1_1); echo "release 1.1 sources written"; fi
 
 $(RTL_1_1) $(RELEASE_1_1)/bench.f: $(RELEASE_1_1)/sources.sha
+
+# ---------------------------------------------------------------- release 1.3 sources
+
+# Release 1.1's copy with the patches of eco/release_1_3/ on top, written
+# and replaced as release 1.1's is
+RELEASE_1_3     = build/release_1_3
+PATCHES_1_3     = $(sort $(wildcard eco/release_1_3/*.patch))
+RTL_1_3         = $(addprefix $(RELEASE_1_3)/,$(RTL_SOURCES))
+
+release-1.3: $(RELEASE_1_3)/sources.sha
+
+$(RELEASE_1_3)/sources.sha: $(RELEASE_1_1)/sources.sha $(PATCHES_1_3) FORCE
+	@new=$(RELEASE_1_3).new.$$$$; rm -rf $$new; mkdir -p $$new; \
+	 cp -r $(RELEASE_1_1)/rtl $(RELEASE_1_1)/tb $(RELEASE_1_1)/model $$new/; \
+	 for patch in $(PATCHES_1_3); do patch -s -p1 --no-backup-if-mismatch -d $$new < $$patch || exit 1; done; \
+	 sed 's|^|$(RELEASE_1_3)/|' tb/bench.f > $$new/bench.f; \
+	 (cd $$new && find rtl tb model bench.f -type f | sort | xargs sha256sum) > $$new/sources.sha; \
+	 if [ -d $(RELEASE_1_3) ] && cmp -s $$new/sources.sha $@; then rm -rf $$new; \
+	 else rm -rf $(RELEASE_1_3); mv $$new $(RELEASE_1_3); echo "release 1.3 sources written"; fi
+
+$(RTL_1_3) $(RELEASE_1_3)/bench.f: $(RELEASE_1_3)/sources.sha
 
 ifneq ($(REVISION),b)
 $(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) FORCE
@@ -226,7 +259,7 @@ $(BUILD)/route.def: $(STAMPS)/route.sha
 
 # Final database, extraction and reports, DEF, netlist and GDS with the
 # kit's layer map, which sign-off reads in the flow's results
-ifeq ($(ECO)$(SPARES),00)
+ifeq ($(ECO)$(SPARES)$(METAL),000)
 $(BUILD)/final.def: $(STAMPS)/final.sha
 	$(FLOW) do-finish do-gds
 	cp $(FINAL_DEF) $@
@@ -263,12 +296,12 @@ $(ECO_NETLIST): $(ECO_SYNTH)/synth.sha
 
 # The frozen table of sign-off lists the ECO's cells. After a new ECO,
 # 'make eco-except ECO=1 ECO_EXCEPT_WRITE=--write' rewrites it.
-ifneq ($(ECO)$(SPARES),00)
+ifneq ($(ECO)$(SPARES)$(METAL),000)
 ECO_START = $(RESULTS_1_0)
 ECO_OUTLINE = $(if $(filter b,$(REVISION)),revision B,revision A)
 
 # The release that this one changes: 1.0 for the ECO, 1.1 for the spares
-PREVIOUS_RESULTS = $(if $(filter 1,$(SPARES)),$(RESULTS_1_1),$(RESULTS_1_0))
+PREVIOUS_RESULTS = $(if $(filter 1,$(METAL)),$(RESULTS_1_2),$(if $(filter 1,$(SPARES)),$(RESULTS_1_1),$(RESULTS_1_0)))
 
 # The clock trees and the pins of the release against the release it
 # changes, on the same outline: no figure of the trees may move by more
@@ -374,13 +407,6 @@ SPARE_COST_LIB = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_TT_nldm_211120 I
 spare-cost: $(BUILD)/final.def
 	python3 scripts/spare_cost.py $(FINAL_V) --liberty $(SPARE_COST_LIB)
 
-# Sign-off's slack in every mode at every corner, and its power and drop,
-# of release 1.2 against release 1.1, from the reports of make signoff
-SIGNOFF_REPORTS ?= build
-
-slack-compare:
-	python3 scripts/slack_compare.py $(SIGNOFF_REPORTS)/signoff_$(NAME_1_0)_eco/report.json \
-	  $(SIGNOFF_REPORTS)/signoff_$(NAME)/report.json
 
 # The same check on a copy without the east band's spares, which must fail
 spare-check-bad: $(BUILD)/final.def
@@ -392,11 +418,150 @@ spare-check-bad: $(BUILD)/final.def
 	@echo "spare check fails without the east band's spares"
 endif
 
+# ---------------------------------------------------------------- release 1.3 metal change
+
+# Release 1.3's RTL is synthesized as release 1.1's was. scripts/metal_plan.py
+# finds the rectification points of CTRL.ISSUE_OFF in the outline's routed
+# 1.2 netlist by function, and checks the planned spare gates against that
+# netlist on random values. flow/metal.tcl then connects the nearest free
+# spare of each kind, routes only the changed nets on the lowest layer range
+# that routes them with no violation, and stops on any cell added, moved,
+# resized or removed. The flow's final report and GDS merge then run on the
+# result.
+METAL_NETLIST      = $(METAL_SYNTH)/marjoram_ipf.v
+METAL_LAYER_RANGES = M2-M3 M2-M4 M2-M5 M2-M6 M2-M7
+
+synth-1.3: $(METAL_NETLIST)
+
+$(METAL_SYNTH)/synth.sha: $(RTL_1_3) tools/synth.tcl $(SYNTH_SDC) FORCE
+	$(call content_stamp,$(RTL_1_3) tools/synth.tcl $(SYNTH_SDC),$(FLOW_THREADS))
+
+$(METAL_NETLIST): $(METAL_SYNTH)/synth.sha
+	rm -rf $(METAL_SYNTH)/stages
+	SYNTH_SOURCES="$(RTL_1_3)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_STAGES=$(METAL_SYNTH)/stages \
+	  $(SYNTH_RUN) > $(METAL_SYNTH)/synth.log 2>&1 || { tail -20 $(METAL_SYNTH)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(METAL_SYNTH)/synth.log
+
+ifeq ($(METAL),1)
+METAL_FILES = flow/metal.tcl flow/spare_plan.tcl tools/eco_session.tcl
+METAL_PLAN  = $(BUILD)/metal_plan.tcl
+
+metal: $(BUILD)/final.def
+
+$(BUILD_1_0)_spares/final.def: FORCE
+	$(MAKE) --no-print-directory REVISION=$(REVISION) ECO=0 SPARES=1 METAL=0 final
+
+$(STAMPS)/metal_plan.sha: $(BUILD_1_0)_spares/final.def $(METAL_NETLIST) scripts/metal_plan.py scripts/eco_patch.py FORCE
+	$(call content_stamp,$(RESULTS_1_2)/6_final.v $(METAL_NETLIST) scripts/metal_plan.py scripts/eco_patch.py,)
+
+$(METAL_PLAN): $(STAMPS)/metal_plan.sha
+	$(PINNED) python3 scripts/metal_plan.py $(RESULTS_1_2)/6_final.v --new $(METAL_NETLIST) --lef $(ECO_LEF) \
+	  --liberty $(ECO_LIB) -o $@
+
+# The plan's check on a plan that leaves the second found term ungated, which
+# must fail
+metal-plan-bad: $(BUILD_1_0)_spares/final.def $(METAL_NETLIST)
+	! $(PINNED) python3 scripts/metal_plan.py $(RESULTS_1_2)/6_final.v --new $(METAL_NETLIST) --lef $(ECO_LEF) \
+	  --liberty $(ECO_LIB) --leave-loads second_offered -o $(BUILD)/metal_plan_bad.tcl > $(BUILD)/metal_plan_bad.log 2>&1
+	grep -q "endpoints differ from" $(BUILD)/metal_plan_bad.log
+	@grep -m3 "DIFFER" $(BUILD)/metal_plan_bad.log
+	@echo "the plan's check fails with the second found term ungated"
+
+$(STAMPS)/metal.sha: $(METAL_PLAN) $(METAL_FILES) $(FINAL_FILES) FORCE
+	$(call content_stamp,$(RESULTS_1_2)/6_final.odb $(METAL_PLAN) $(METAL_FILES) $(FINAL_FILES),$(METAL_LAYER_RANGES))
+
+$(BUILD)/final.def: $(STAMPS)/metal.sha
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(RESULTS)
+	cp $(RESULTS_1_2)/6_final.odb $(RESULTS)/6_0_start.odb
+	for file in 6_0_start 6_1_fill 6_final; do cp $(RESULTS_1_2)/6_final.sdc $(RESULTS)/$$file.sdc; done
+	cp $(RESULTS_1_2)/scan_chains.txt $(RESULTS)/scan_chains.txt
+	METAL_PLAN=$(abspath $(METAL_PLAN)) METAL_LAYER_RANGES="$(METAL_LAYER_RANGES)" $(FLOW) DONT_USE_CELLS="$(DONT_USE)" \
+	  RUN_SCRIPT=$(abspath flow/metal.tcl) RUN_LOG_NAME_STEM=6_0_metal run > /dev/null
+	test -f $(RESULTS)/6_1_fill.odb || { tail -30 $(FLOW_WORK)/logs/asap7/marjoram_ipf/base/6_0_metal.log; exit 1; }
+	STAGE_ODB=$(RESULTS)/6_1_fill.odb STAGE_DEF=$(BUILD)/route.def $(PNR_RUN) flow/write_def.tcl > /dev/null
+	$(FLOW) do-6_report do-gds
+	cp $(FINAL_DEF) $@
+
+METAL_RECORD = $(FLOW_WORK)/reports/asap7/marjoram_ipf/base/metal_change.txt
+
+# The spare check with the change record: only the used spares may leave
+# their ties, and the free spares' counts and reach are printed
+spare-check: $(BUILD)/final.def
+	LAYOUT_DEF=$(FINAL_DEF) SPARE_USED=$(METAL_RECORD) $(PINNED) openroad -exit scripts/spare_check.tcl
+
+# The same check on a copy that joins one more spare to a function net,
+# which must fail
+spare-check-bad: $(BUILD)/final.def
+	LAYOUT_DEF=$(FINAL_DEF) SPARE_USED=$(METAL_RECORD) SPARE_JOIN_DEF=$(BUILD)/spare_join.def \
+	  $(PINNED) openroad -exit scripts/spare_join.tcl > $(BUILD)/spare_join.log 2>&1 || { tail -5 $(BUILD)/spare_join.log; exit 1; }
+	! LAYOUT_DEF=$(BUILD)/spare_join.def SPARE_USED=$(METAL_RECORD) $(PINNED) openroad -exit scripts/spare_check.tcl \
+	  > $(BUILD)/spare_check_bad.log 2>&1
+	grep -q "^SPARE CHECK FAIL" $(BUILD)/spare_check_bad.log
+	@grep "^MISS" $(BUILD)/spare_check_bad.log | head -5
+	@echo "spare check fails with one more spare on a function net"
+
+# The directed run of the new bit on the release's final netlist and on
+# release 1.2's: it must pass on the first and fail on the second
+issue-off-netlist: $(BUILD)/final.def $(RELEASE_1_3)/sources.sha
+	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(FINAL_V) +test=issue_off \
+	  --sources $(RELEASE_1_3) --work $(BUILD)/issue_off_1_3
+	NETLIST_RUN_SIMULATOR="$(NETLIST_SIM_RUN)" python3 scripts/netlist_run.py $(RESULTS_1_2)/6_final.v +test=issue_off \
+	  --sources $(RELEASE_1_3) --expect fail --work $(BUILD)/issue_off_1_2
+
+# Release 1.3's netlist, register by register, differs from release 1.1's
+# RTL only in the register unit and the issue unit
+equiv-1.1: $(BUILD)/final.def $(RTL_FILES)
+	DIFFERS_WHERE='^u_(regs|issue)\.' \
+	  $(EQUIV_DIFFERS_RUN) $(BUILD)/equiv_1_1 $(FINAL_V) $(ECO_SYNTH)/stages $(RTL_1_1)
+
+# Masks of release 1.3 against release 1.2: no base layer, cell or
+# instance may change, and the changed routing layers are listed
+gds-layers: $(BUILD)/final.def
+	$(PINNED) $(PYTHON_EXE) scripts/gds_layers.py $(RESULTS_1_2)/6_final.gds $(RESULTS)/6_final.gds --base-only
+
+# The same comparison with one cell of release 1.2 moved by 10 nm, which
+# must report a base change and nothing worse
+gds-layers-bad: $(BUILD)/final.def
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); next(i for i in layout.top_cell().each_inst() if not i.cell.name.startswith("VIA_")).transform(db.Trans(10, 0)); layout.write(sys.argv[2])' \
+	  $(RESULTS_1_2)/6_final.gds $(BUILD)/gds_moved.gds
+	status=0; $(PINNED) $(PYTHON_EXE) scripts/gds_layers.py $(RESULTS_1_2)/6_final.gds $(BUILD)/gds_moved.gds --base-only || status=$$?; \
+	  test $$status -eq 1
+	@echo "the mask comparison reports a cell moved by 10 nm as a base change"
+endif
+
+# The directed run of the new bit on release 1.3's RTL passes, and on
+# release 1.1's RTL with release 1.3's bench it fails
+ISSUE_OFF_1_1 = build/issue_off_1_1
+
+issue-off-rtl: $(RELEASE_1_3)/sources.sha
+	@mkdir -p $(ISSUE_OFF_1_1)
+	$(FOURSTATE_RUN) -f $(RELEASE_1_3)/bench.f +test=issue_off > $(ISSUE_OFF_1_1)/release_1_3.log 2>&1 || true
+	grep -q "^BENCH PASS" $(ISSUE_OFF_1_1)/release_1_3.log || { tail -20 $(ISSUE_OFF_1_1)/release_1_3.log; exit 1; }
+	sed -e 's|^$(RELEASE_1_3)/rtl/|$(RELEASE_1_1)/rtl/|' $(RELEASE_1_3)/bench.f > $(ISSUE_OFF_1_1)/bench.f
+	$(FOURSTATE_RUN) -f $(ISSUE_OFF_1_1)/bench.f +test=issue_off > $(ISSUE_OFF_1_1)/release_1_1.log 2>&1 || true
+	grep -q "^BENCH FAIL" $(ISSUE_OFF_1_1)/release_1_1.log || { tail -20 $(ISSUE_OFF_1_1)/release_1_1.log; exit 1; }
+	@grep -m3 "ERROR" $(ISSUE_OFF_1_1)/release_1_1.log
+	@echo "issue_off passes on release 1.3's RTL and fails on release 1.1's"
+
+# Sign-off's slack in every mode at every corner, and its power and drop, of
+# release 1.2 against release 1.1 (SPARES=1) or of release 1.3 against
+# release 1.2 (METAL=1), from the reports of make signoff
+SIGNOFF_REPORTS ?= build
+PREVIOUS_NAME    = $(NAME_1_0)$(if $(filter 1,$(METAL)),_spares,_eco)
+
+slack-compare:
+	python3 scripts/slack_compare.py $(SIGNOFF_REPORTS)/signoff_$(PREVIOUS_NAME)/report.json \
+	  $(SIGNOFF_REPORTS)/signoff_$(NAME)/report.json
+
 # ---------------------------------------------------------------- checks and picture
 
 # Revision B's chains must equal revision A's, flop by flop
-ifneq ($(REVISION)$(ECO)$(SPARES),a00)
+ifneq ($(REVISION)$(ECO)$(SPARES)$(METAL),a000)
 SCAN_REFERENCE = SCAN_REFERENCE=$(SCAN_CHAINS)
+endif
+ifeq ($(METAL),1)
+SCAN_SPARES = SCAN_SPARES_USED=$(METAL_RECORD)
 endif
 
 check: $(BUILD)/place.def
@@ -445,7 +610,7 @@ band-density: $(BUILD)/final.def
 # Pins of revision B against revision A: west, north and south unmoved, east
 # in order at the same heights.
 # ECO=1 compares the two outlines of release 1.1, SPARES=1 those of 1.2.
-PIN_SUFFIX = $(if $(filter 1,$(ECO)),_eco)$(if $(filter 1,$(SPARES)),_spares)
+PIN_SUFFIX = $(if $(filter 1,$(ECO)),_eco)$(if $(filter 1,$(SPARES)),_spares)$(if $(filter 1,$(METAL)),_metal)
 
 pin-compare:
 	$(MAKE) --no-print-directory REVISION=a ECO=$(ECO) SPARES=$(SPARES) final
@@ -486,9 +651,9 @@ power-sources: $(BUILD)/final.def
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(NAME_1_0).power.toml $(POWER_SOURCES_WRITE)
 
 # The flow's final reports against the rules of CI
-ifneq ($(ECO)$(SPARES),00)
+ifneq ($(ECO)$(SPARES)$(METAL),000)
 FLOW_CHECK_START = --eco-start $(abspath $(BUILD_1_0))/flow/logs/asap7/marjoram_ipf/base \
-                   --stage-log $(if $(filter 1,$(SPARES)),6_0_spares.log,6_0_eco.log)
+                   --stage-log $(if $(filter 1,$(METAL)),6_0_metal.log,$(if $(filter 1,$(SPARES)),6_0_spares.log,6_0_eco.log))
 endif
 
 flow-check: $(BUILD)/final.def
@@ -533,13 +698,24 @@ spare-picture:
 	  --layout $(BUILD_A)_spares/$(ECO_RESULTS)/6_final.def $(BUILD_A)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_A)_spares/$(SPARE_RECORD) \
 	  --layout $(BUILD_B)_spares/$(ECO_RESULTS)/6_final.def $(BUILD_B)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_B)_spares/$(SPARE_RECORD)
 
+# The used spares of release 1.3 in red and the change's wires in blue, on
+# both whole outlines
+METAL_RECORD_PATH = flow/reports/asap7/marjoram_ipf/base/metal_change.txt
+
+metal-picture:
+	$(MAKE) --no-print-directory REVISION=a METAL=1 final
+	$(MAKE) --no-print-directory REVISION=b METAL=1 final
+	python3 scripts/metal_picture.py --lef $(ECO_LEF) -o doc/metal_change.png \
+	  --layout $(BUILD_A)_metal/$(ECO_RESULTS)/6_final.def $(BUILD_A)_metal/$(METAL_RECORD_PATH) \
+	  --layout $(BUILD_B)_metal/$(ECO_RESULTS)/6_final.def $(BUILD_B)_metal/$(METAL_RECORD_PATH)
+
 # The routed DEF, since the final one is written without the routing
 # obstructions of the keep-out, which the check reads
 floorplan-final: $(BUILD)/final.def
 	LAYOUT_DEF=$(BUILD)/route.def $(PINNED) openroad -exit scripts/floorplan_check.tcl
 
 scan-final: $(BUILD)/final.def
-	LAYOUT_DEF=$(FINAL_DEF) $(SCAN_REFERENCE) $(PINNED) openroad -exit scripts/scan_check.tcl
+	LAYOUT_DEF=$(FINAL_DEF) $(SCAN_REFERENCE) $(SCAN_SPARES) $(PINNED) openroad -exit scripts/scan_check.tcl
 
 # ---------------------------------------------------------------- sign-off
 
@@ -547,7 +723,8 @@ scan-final: $(BUILD)/final.def
 # runs, and any failure sets the exit.
 OWN_CHECKS = flow-check power-sources equiv clock-report vt-share floorplan-final scan-final band-density scan-flush \
              views-check $(if $(filter 1,$(ECO)),eco-except clock-compare pin-compare-release alias-netlist equiv-1.0) \
-             $(if $(filter 1,$(SPARES)),spare-check spare-check-bad spare-cost clock-compare pin-compare-release alias-netlist equiv-1.0)
+             $(if $(filter 1,$(SPARES)),spare-check spare-check-bad spare-cost clock-compare pin-compare-release alias-netlist equiv-1.0) \
+             $(if $(filter 1,$(METAL)),metal-plan-bad spare-check spare-check-bad clock-compare pin-compare-release issue-off-netlist equiv-1.1 gds-layers gds-layers-bad)
 
 own-checks: $(BUILD)/final.def
 	status=0; \
@@ -556,13 +733,15 @@ own-checks: $(BUILD)/final.def
 	done; \
 	exit $$status
 
-# The three releases of both outlines from a clean build, each of the six
+# The four releases of both outlines from a clean build, each of the eight
 # configurations signed off on four jobs, the own checks of every build, the
-# pin comparisons and the four-state runs of releases 1.0 and 1.1 (1.2 has
-# 1.1's sources). Revision A is built first, since revision B starts from
-# its scan netlist. Each outline then has a lane of its own cores: the
-# sign-offs of releases 1.0, 1.1 and 1.2, the own checks of all three, and
-# the comparison of 1.2's slack, power and drop with 1.1's.
+# pin comparisons, the four-state runs of releases 1.0, 1.1 and 1.3 (1.2 has
+# 1.1's sources), the directed run of the new bit on release 1.1's and 1.3's
+# RTL, and the checksum record of the released bytes. Revision A is built
+# first, since revision B starts from its scan netlist. Each outline then has
+# a lane of its own cores: the sign-offs of releases 1.0 to 1.3, the own
+# checks of all four, and the comparisons of 1.2's slack, power and drop with
+# 1.1's and of 1.3's with 1.2's.
 # At most two sign-offs run at once, each on four jobs.
 # SIGNOFF_OPTIONS=--release holds every configuration to the release bars.
 # After a change that moves the recorded figures, run each configuration
@@ -572,9 +751,12 @@ SIGNOFF_OPTIONS   ?=
 SIGNOFF_SIDE_CPUS  = 8-14
 
 signoff:
-	rm -rf $(BUILD_A) $(BUILD_B) $(BUILD_A)_eco $(BUILD_B)_eco $(BUILD_A)_spares $(BUILD_B)_spares $(ECO_SYNTH) $(RELEASE_1_1)
+	rm -rf $(BUILD_A) $(BUILD_B) $(BUILD_A)_eco $(BUILD_B)_eco $(BUILD_A)_spares $(BUILD_B)_spares \
+	  $(BUILD_A)_metal $(BUILD_B)_metal $(ECO_SYNTH) $(METAL_SYNTH) $(RELEASE_1_1) $(RELEASE_1_3)
 	$(MAKE) --no-print-directory release-1.1
+	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory REVISION=a ECO=1 final
+	$(MAKE) --no-print-directory synth-1.3
 	$(MAKE) --no-print-directory REVISION=a CPU_SET=$(SIGNOFF_SIDE_CPUS) signoff-lane > build/signoff_lane_a.log 2>&1 & lane=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory REVISION=b signoff-lane || status=1; \
@@ -583,34 +765,93 @@ signoff:
 	$(MAKE) --no-print-directory pin-compare || status=1; \
 	$(MAKE) --no-print-directory ECO=1 pin-compare || status=1; \
 	$(MAKE) --no-print-directory SPARES=1 pin-compare || status=1; \
+	$(MAKE) --no-print-directory METAL=1 pin-compare || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory ECO=1 fourstate || status=1; \
+	$(MAKE) --no-print-directory METAL=1 fourstate || status=1; \
+	$(MAKE) --no-print-directory issue-off-rtl || status=1; \
+	$(MAKE) --no-print-directory release-checksums-check || status=1; \
+	$(MAKE) --no-print-directory release-checksums-bad || status=1; \
 	exit $$status
 
 signoff-lane:
 	status=0; \
 	$(MAKE) --no-print-directory SPARES=1 final || exit 1; \
-	for name in $(NAME_1_0) $(NAME_1_0)_eco $(NAME_1_0)_spares; do \
+	$(MAKE) --no-print-directory METAL=1 final || exit 1; \
+	for name in $(NAME_1_0) $(NAME_1_0)_eco $(NAME_1_0)_spares $(NAME_1_0)_metal; do \
 	  $(PINNED) signoff run signoff/$$name.toml -j 4 $(SIGNOFF_OPTIONS) --out build/signoff_$$name || status=1; \
 	done; \
 	$(MAKE) --no-print-directory ECO=0 own-checks || status=1; \
 	$(MAKE) --no-print-directory ECO=1 own-checks || status=1; \
 	$(MAKE) --no-print-directory SPARES=1 own-checks || status=1; \
+	$(MAKE) --no-print-directory METAL=1 own-checks || status=1; \
 	$(MAKE) --no-print-directory SPARES=1 slack-compare || status=1; \
+	$(MAKE) --no-print-directory METAL=1 slack-compare || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- release checksums
+
+# The final DEF, netlist and GDS of every release and outline against the
+# committed record, GDS without its date records. After a release,
+# 'make release-checksums' rewrites the record from the builds.
+CHECKSUMS      = runs/release_checksums.txt
+CHECKSUMS_TEST = build/release_checksums_test
+CHECKSUMS_CASE = tests/cases/checksums
+CHECKSUMS_A    = marjoram_ipf/flow/results/asap7/marjoram_ipf/base
+CHECKSUMS_B    = marjoram_ipf_b/flow/results/asap7/marjoram_ipf/base
+CHECKSUMS_RUN  = python3 scripts/release_checksums.py --build-root $(CHECKSUMS_TEST)/root
+
+release-checksums:
+	python3 scripts/release_checksums.py --write $(CHECKSUMS)
+
+release-checksums-check:
+	python3 scripts/release_checksums.py --check $(CHECKSUMS)
+
+# The comparison on a small case: dates ignored, a changed byte of each
+# file, a missing netlist and a cut GDS caught
+release-checksums-bad:
+	rm -rf $(CHECKSUMS_TEST); mkdir -p $(CHECKSUMS_TEST); cp -r $(CHECKSUMS_CASE) $(CHECKSUMS_TEST)/root
+	$(CHECKSUMS_RUN) --write $(CHECKSUMS_TEST)/record.txt --release 1.0
+	$(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt
+	for byte in 11 79 187; do printf '\351' | dd of=$(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds bs=1 seek=$$byte conv=notrunc status=none; done
+	! cmp -s $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds
+	$(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt --release 1.0
+	printf '\341' | dd of=$(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds bs=1 seek=255 conv=notrunc status=none
+	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/geometry.log
+	grep "^DIFFER 1.0  A  gds" $(CHECKSUMS_TEST)/geometry.log
+	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
+	sed -i 's/( 150000 100000 )/( 150001 100000 )/' $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/6_final.def
+	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/def.log
+	grep "^DIFFER 1.0  B  def" $(CHECKSUMS_TEST)/def.log
+	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_B)/6_final.def $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/
+	sed -i 's/BUFx2/BUFx3/' $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.v
+	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/netlist.log
+	grep "^DIFFER 1.0  A  netlist" $(CHECKSUMS_TEST)/netlist.log
+	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.v $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
+	rm $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/6_final.v
+	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/missing.log
+	grep "^ERROR  1.0  B  netlist .* is missing" $(CHECKSUMS_TEST)/missing.log
+	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_B)/6_final.v $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/
+	truncate -s 200 $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds
+	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/truncated.log
+	grep "^ERROR  1.0  A  gds .* runs past the end" $(CHECKSUMS_TEST)/truncated.log
+	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
+	$(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt
+	@echo "release checksums ignore GDS dates and fail on a changed byte, a missing file and a cut GDS"
 
 # ---------------------------------------------------------------- continuous integration
 
-# Release 1.1's sources are copied first, then two halves run side by side
-# on their own cores. The function half runs sign-off's lock, design, bench,
-# coverage and mutants on release 1.0, then on release 1.1. The layout half
+# Release 1.1's and 1.3's sources are copied first, then two halves run side
+# by side on their own cores. The function half runs sign-off's lock, design,
+# bench, coverage and mutants on releases 1.0, 1.1 and 1.3. The layout half
 # runs, for each outline, the flow at full size through detailed routing and
 # its final reports, the supply feed points, the equivalence of the final
 # netlist with the RTL, sign-off's early checks on the placed DEF, the
 # floorplan, scan and band density checks, then the ECO and its checks, the
-# spare stage and its checks, and last the pin comparisons of the three
-# releases. Release 1.2 has release 1.1's sources, so the function half
-# covers it. Within a half the first failure stops the run.
+# spare stage and its checks, the metal change and its checks, and last the
+# pin comparisons of the four releases. Release 1.2 has release 1.1's
+# sources, so the function half covers it. Within a half the first failure
+# stops the run.
 CI_FUNCTION_CPUS = 8-14
 CI_FUNCTION_JOBS = 7
 
@@ -619,13 +860,14 @@ CI_FUNCTION_JOBS = 7
 # before the final DEF is written, and to sign-off's own compiles.
 ci:
 	$(MAKE) --no-print-directory release-1.1
+	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory ci-function & function=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
 	wait $$function; function_status=$$?; \
 	test $$layout -eq 0 && test $$function_status -eq 0
 
 ci-function:
-	for name in marjoram_ipf marjoram_ipf_eco; do \
+	for name in marjoram_ipf marjoram_ipf_eco marjoram_ipf_metal; do \
 	  taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$$name.toml -j $(CI_FUNCTION_JOBS) \
 	    --only lock,design,bench,coverage --out build/signoff_ci_$$name || exit 1; \
 	  taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/$$name.toml -j $(CI_FUNCTION_JOBS) \
@@ -636,12 +878,15 @@ ci-layout:
 	$(MAKE) --no-print-directory REVISION=a ci-flow
 	$(MAKE) --no-print-directory REVISION=a ECO=1 ci-eco
 	$(MAKE) --no-print-directory REVISION=a SPARES=1 ci-spares
+	$(MAKE) --no-print-directory REVISION=a METAL=1 ci-metal
 	$(MAKE) --no-print-directory REVISION=b ci-flow
 	$(MAKE) --no-print-directory REVISION=b ECO=1 ci-eco
 	$(MAKE) --no-print-directory REVISION=b SPARES=1 ci-spares
+	$(MAKE) --no-print-directory REVISION=b METAL=1 ci-metal
 	$(MAKE) --no-print-directory pin-compare
 	$(MAKE) --no-print-directory ECO=1 pin-compare
 	$(MAKE) --no-print-directory SPARES=1 pin-compare
+	$(MAKE) --no-print-directory METAL=1 pin-compare
 
 # Release 1.1 of the outline: the ECO, its final reports, the equivalence
 # of the patched netlist with the RTL, its difference from release 1.0's
@@ -672,6 +917,21 @@ ci-spares:
 	$(MAKE) --no-print-directory pin-compare-release
 	$(MAKE) --no-print-directory scan-final
 	$(MAKE) --no-print-directory band-density
+
+# Release 1.3 of the outline: the metal stage, its final reports, the spare
+# check with the used spares and its failing copy, the equivalence of the
+# netlist with release 1.3's RTL, the masks against release 1.2, the clock
+# trees and pins against release 1.2 and the scan chains
+ci-metal:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory spare-check
+	$(MAKE) --no-print-directory spare-check-bad
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory gds-layers
+	$(MAKE) --no-print-directory clock-compare
+	$(MAKE) --no-print-directory pin-compare-release
+	$(MAKE) --no-print-directory scan-final
 
 ci-flow:
 	$(MAKE) --no-print-directory final

@@ -21,8 +21,11 @@ Research and Development, 2026), sections 2.1 and 2.2.
 There is one instance per core. The block is hardened once, flat, in ASAP7 at
 1.18 GHz, and stepped on the chip. The level, the top module and the sign-off
 configuration are named ``marjoram_ipf``, and every other module is prefixed
-``ipf_``. This specification describes release 1.1, which is release 1.0
-with the correction of the stack's link match in section 3.8.
+``ipf_``. This specification describes release 1.3, which is release 1.0
+with the correction of the stack's link match in section 3.8 (release 1.1),
+the spare cells of section 10 (release 1.2) and the bit ``CTRL.ISSUE_OFF`` of
+section 3.10, made in metal on those spares as section 11 gives (release
+1.3).
 
 1.1 Parameters and widths
 -------------------------
@@ -1193,3 +1196,86 @@ on the tie, which is low. A spare flop is used as follows.
 
 A used spare is renamed only in the change's own records, so that the
 frozen table of the metal change can name it.
+
+11. Metal change of release 1.3
+===============================
+
+Release 1.3 adds ``CTRL.ISSUE_OFF`` to the routed layouts of release 1.2 in
+the metal layers alone. No cell is added, removed, moved or resized, and the
+logic is built from the spares of section 10. The RTL of release 1.3 is
+release 1.1's with one more patch, which is synthesized only to check the
+change.
+
+11.1 Rectification points
+-------------------------
+
+The change joins the existing logic at five points. They are found in each
+outline's netlist by function, from registers and ports that keep their
+names, because synthesis left the combinational nets unnamed. Every cone
+before a point is kept. The points are listed below.
+
+=================================  =====================================================
+Point                              Change
+=================================  =====================================================
+First found term of the choice     Its six loads move to an AND of the term and the bit's complement
+Second found term of the choice    Its two loads move to an AND of the term and the bit's complement
+Clock of ``CTRL``'s other bits     The new register's clock pin joins the leaf net of ``ctrl_enable``
+Write decode of ``CTRL``           The byte-0 write select, the write data and the reset feed the register's D
+D of read data bit 1               Moves to an AND-OR that adds the bit on a read of ``CTRL``
+=================================  =====================================================
+
+11.2 Spares used
+----------------
+
+The register is a spare flop. It has no reset pin, so its D is cleared by
+an AND with the complement of the ``axi_clk`` reset, and its clock is gated
+with ``CTRL``'s other bits. Its scan enable and scan input stay tied low, so
+it stays out of the chains. An AND is made from an AO21 with B on its tie or
+from an OA21 with A2 on its tie. The flop lies beside the control registers
+at the south edge, about 160 um from the issue unit. Its output drives a
+spare buffer beside it, which drives the long wire to a second buffer
+between it and the two gates of the choice. The spares used in each outline
+are listed below.
+
+========  ====  ==============================================  ======
+Function  Kind  Role                                            Count
+========  ====  ==============================================  ======
+Register  flop  ``ISSUE_OFF``, clocked with ``CTRL``            1
+AND       ao21  Byte-0 write select, read select, a found term  1 to 3
+AND       oa21  The same, where an OA21 is nearer               1 to 3
+NOR       nor2  Held value when not written                     1
+AND-OR    ao21  Written or held value, read data bit 1          2
+Inverter  inv   The bit for the read-back                       1
+Buffer    buf   The bit towards and at the issue unit           2
+========  ====  ==============================================  ======
+
+Revision A uses 4 AO21, 3 OA21 and 12 spares in all, revision B 3 AO21 and 4
+OA21. Each is the free spare of its kind nearest the point that it serves,
+at 1.1 to 24.1 um from it. The change record of each outline lists every
+spare, its pins' nets and the point that it serves, with the free spares
+left of each kind.
+
+11.3 Routing and masks
+----------------------
+
+The change's nets, the nets that it taps and the tie nets that it opens are
+routed again with every other wire fixed, on the lowest range of layers
+from M2 upwards that routes them with no router violation and no negative
+slack. M2 to M3 and M2 to M4 left the bit's long wire 34 ps and 17 ps short
+of the ``clk`` period in revision A, so both outlines use M2 to M5. In
+revision A one tapped net, the write strobe's, had run on M6 and now runs
+lower, and a neighbour moved by the router took a new M5 to M6 via, so M6
+and V5 change there as well. M7 to M9 and their vias are reused in both
+outlines. The masks that change are listed in the change record from a
+layer-by-layer comparison of the release 1.2 and 1.3 GDS.
+
+11.4 Cost
+---------
+
+The used spares were tied and untestable in release 1.2. The new register
+is outside the chains, so its D and QN logic is tested only through the
+functional paths. The register's faults and those of the eleven gates are
+about 0.01% of the fault sites, and the stuck-at coverage counted over all
+faults changes by less than that. The next metal change keeps
+``base_layers`` against release 1.3's final DEF.
+
