@@ -112,7 +112,7 @@ FLOW        = $(FLOW_RUN) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FL
 
 SIGNOFF     = $(PINNED) signoff run signoff/$(NAME).toml -j $(FLOW_THREADS)
 
-.PHONY: release-1.1 release-1.3 synth-1.3 metal metal-plan-bad gds-layers-bad metal-picture issue-off-netlist issue-off-rtl equiv-1.1 gds-layers release-checksums release-checksums-check release-checksums-bad synth synth-1.1 eco spares spare-picture slack-compare spare-check spare-check-bad spare-cost eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
+.PHONY: release-1.1 release-1.3 synth-1.3 metal metal-plan-bad metal-paths metal-record metal-record-one gds-layers-bad metal-picture issue-off-netlist issue-off-rtl equiv-1.1 gds-layers release-checksums release-checksums-check release-checksums-bad synth synth-1.1 eco spares spare-picture slack-compare spare-check spare-check-bad spare-cost eco-except equiv-1.0 alias-netlist clock-compare pin-compare-release scan-netlist floorplan place cts route final check scan-flush fourstate equiv clock-report vt-share \
         power-sources views flow-check picture eco-picture signoff signoff-lane ci-eco own-checks floorplan-final scan-final band-density \
         pin-compare views-check pin-table layout-picture ci ci-function ci-layout ci-flow ci-spares ci-metal FORCE
 
@@ -520,6 +520,23 @@ equiv-1.1: $(BUILD)/final.def $(RTL_FILES)
 gds-layers: $(BUILD)/final.def
 	$(PINNED) $(PYTHON_EXE) scripts/gds_layers.py $(RESULTS_1_2)/6_final.gds $(RESULTS)/6_final.gds --base-only
 
+# The outline's change record with the masks that change, as committed in
+# doc/ by 'make metal-record'
+metal-record-one: $(BUILD)/final.def
+	{ echo "# Written by 'make metal-record' from the metal stage's record and scripts/gds_layers.py. Do not edit."; \
+	  cat $(METAL_RECORD); \
+	  $(PINNED) $(PYTHON_EXE) scripts/gds_layers.py $(RESULTS_1_2)/6_final.gds $(RESULTS)/6_final.gds \
+	    | grep "^masks changed\|^BASE"; } > doc/metal_change_$(REVISION).txt
+	grep -q "^BASE UNCHANGED" doc/metal_change_$(REVISION).txt
+
+# Slack of the change's own paths at SS and at FF, each corner in a run of
+# its own
+metal-paths: $(BUILD)/final.def
+	for corner in ss ff; do \
+	  METAL_CORNER=$$corner METAL_RECORD=$(METAL_RECORD) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef \
+	    $(PNR_RUN) scripts/metal_paths.tcl || exit 1; \
+	done
+
 # The same comparison with one cell of release 1.2 moved by 10 nm, which
 # must report a base change and nothing worse
 gds-layers-bad: $(BUILD)/final.def
@@ -698,6 +715,9 @@ spare-picture:
 	  --layout $(BUILD_A)_spares/$(ECO_RESULTS)/6_final.def $(BUILD_A)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_A)_spares/$(SPARE_RECORD) \
 	  --layout $(BUILD_B)_spares/$(ECO_RESULTS)/6_final.def $(BUILD_B)_eco/$(ECO_RESULTS)/6_final.def $(BUILD_B)_spares/$(SPARE_RECORD)
 
+metal-record:
+	for revision in a b; do $(MAKE) --no-print-directory REVISION=$$revision METAL=1 metal-record-one || exit 1; done
+
 # The used spares of release 1.3 in red and the change's wires in blue, on
 # both whole outlines
 METAL_RECORD_PATH = flow/reports/asap7/marjoram_ipf/base/metal_change.txt
@@ -724,7 +744,7 @@ scan-final: $(BUILD)/final.def
 OWN_CHECKS = flow-check power-sources equiv clock-report vt-share floorplan-final scan-final band-density scan-flush \
              views-check $(if $(filter 1,$(ECO)),eco-except clock-compare pin-compare-release alias-netlist equiv-1.0) \
              $(if $(filter 1,$(SPARES)),spare-check spare-check-bad spare-cost clock-compare pin-compare-release alias-netlist equiv-1.0) \
-             $(if $(filter 1,$(METAL)),metal-plan-bad spare-check spare-check-bad clock-compare pin-compare-release issue-off-netlist equiv-1.1 gds-layers gds-layers-bad)
+             $(if $(filter 1,$(METAL)),metal-plan-bad spare-check spare-check-bad clock-compare pin-compare-release issue-off-netlist equiv-1.1 gds-layers gds-layers-bad metal-paths)
 
 own-checks: $(BUILD)/final.def
 	status=0; \

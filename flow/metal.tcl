@@ -340,7 +340,9 @@ dict for {name state} $start_cells {
 
 set report [open $::env(REPORTS_DIR)/metal_change.txt w]
 puts $report "# Release 1.3 change on the spares: CTRL.ISSUE_OFF"
-puts $report "# spare                     kind   function  role"
+puts $report "# Written by flow/metal.tcl. Each used spare with its kind, the function"
+puts $report "# that it takes, its role, place and purpose, then its pins' nets and the"
+puts $report "# loads that it takes over; then the spares used and left by kind."
 foreach gate $order {
   lassign $gate name function inputs moves purpose
   set inst [dict get $chosen $name]
