@@ -74,6 +74,31 @@ marjoram_ipf_b_eco,setup_slack_ns,0.007303
 marjoram_ipf_b_eco,synth_cells,77981
 marjoram_ipf_b_eco,timed_endpoints,97203
 marjoram_ipf_b_eco,wire_length_um,890137
+marjoram_ipf_b_metal,bench_call_to_request_cycles,9
+marjoram_ipf_b_metal,bench_cycles,14226
+marjoram_ipf_b_metal,bench_line_busy_pct,97
+marjoram_ipf_b_metal,bench_line_lost_slots,0
+marjoram_ipf_b_metal,bench_lookup_drops,95
+marjoram_ipf_b_metal,bench_lookups_per_cycle,0.984
+marjoram_ipf_b_metal,bench_table_busy_pct,100
+marjoram_ipf_b_metal,bench_table_lost_slots,0
+marjoram_ipf_b_metal,bench_train_drops_queue,2805
+marjoram_ipf_b_metal,bench_train_drops_ways,93
+marjoram_ipf_b_metal,bench_workload_end_ns,10416.4
+marjoram_ipf_b_metal,bench_workload_start_ns,5270
+marjoram_ipf_b_metal,bench_writes_per_cycle,0.016
+marjoram_ipf_b_metal,cell_area_um2,14716.6
+marjoram_ipf_b_metal,core_area_um2,44251
+marjoram_ipf_b_metal,die_area_um2,46100.9
+marjoram_ipf_b_metal,excepted_endpoints,0
+marjoram_ipf_b_metal,exceptions,3
+marjoram_ipf_b_metal,hold_slack_ns,0.006383
+marjoram_ipf_b_metal,period_ns,0.847
+marjoram_ipf_b_metal,power_mw,144.92
+marjoram_ipf_b_metal,setup_slack_ns,0.01775
+marjoram_ipf_b_metal,synth_cells,77714
+marjoram_ipf_b_metal,timed_endpoints,97205
+marjoram_ipf_b_metal,wire_length_um,892022
 marjoram_ipf_b_spares,bench_call_to_request_cycles,9
 marjoram_ipf_b_spares,bench_cycles,14226
 marjoram_ipf_b_spares,bench_line_busy_pct,97
@@ -124,6 +149,31 @@ marjoram_ipf_eco,setup_slack_ns,0.011212
 marjoram_ipf_eco,synth_cells,77981
 marjoram_ipf_eco,timed_endpoints,97203
 marjoram_ipf_eco,wire_length_um,849407
+marjoram_ipf_metal,bench_call_to_request_cycles,9
+marjoram_ipf_metal,bench_cycles,14226
+marjoram_ipf_metal,bench_line_busy_pct,97
+marjoram_ipf_metal,bench_line_lost_slots,0
+marjoram_ipf_metal,bench_lookup_drops,95
+marjoram_ipf_metal,bench_lookups_per_cycle,0.984
+marjoram_ipf_metal,bench_table_busy_pct,100
+marjoram_ipf_metal,bench_table_lost_slots,0
+marjoram_ipf_metal,bench_train_drops_queue,2805
+marjoram_ipf_metal,bench_train_drops_ways,93
+marjoram_ipf_metal,bench_workload_end_ns,10416.4
+marjoram_ipf_metal,bench_workload_start_ns,5270
+marjoram_ipf_metal,bench_writes_per_cycle,0.016
+marjoram_ipf_metal,cell_area_um2,14955.9
+marjoram_ipf_metal,core_area_um2,48650.9
+marjoram_ipf_metal,die_area_um2,50603
+marjoram_ipf_metal,excepted_endpoints,0
+marjoram_ipf_metal,exceptions,3
+marjoram_ipf_metal,hold_slack_ns,0.001642
+marjoram_ipf_metal,period_ns,0.847
+marjoram_ipf_metal,power_mw,145.096
+marjoram_ipf_metal,setup_slack_ns,0.020192
+marjoram_ipf_metal,synth_cells,77714
+marjoram_ipf_metal,timed_endpoints,97205
+marjoram_ipf_metal,wire_length_um,850592
 marjoram_ipf_spares,bench_call_to_request_cycles,9
 marjoram_ipf_spares,bench_cycles,14226
 marjoram_ipf_spares,bench_line_busy_pct,97
