@@ -23,15 +23,17 @@ interface, and its internal operation in the Marjoram-IPF specification.
 These notes give what the chip needs to place, clock, power, test and time
 the block.
 
-The notes describe release 1.2, commit a159584, at which releases 1.0,
-1.1 and 1.2 of both outlines pass sign-off with the release bars (run R19).
-Release 1.2 is release 1.1 with spare cells added to both routed layouts
-(section 14). Its boundary, pins, clock trees, scan chains and function
-are those of release 1.1, and its timing is within 2 ps of release 1.1's
-in every mode and corner (run R19), so the views of release 1.1 and 1.2
-serve alike, and the 1.2 views are the ones to hand off. The views are
-rebuilt from the checkout (section 13), and every figure names the run
-that gave it.
+The notes describe release 1.3, which adds the control bit
+``CTRL.ISSUE_OFF`` in metal alone to the routed layouts of release 1.2
+(section 15). Its boundary, pins, clock trees and scan chains are those of
+release 1.2, and the views of release 1.3 are the ones to hand off. The
+views are rebuilt from the checkout (section 13), and every figure names
+the run that gave it.
+
+Release 1.2, commit a159584, is release 1.1 with spare cells added to both
+routed layouts (section 14). Its boundary, pins, clock trees, scan chains
+and function are those of release 1.1, and its timing is within 2 ps of
+release 1.1's in every mode and corner (run R19).
 
 Release 1.1.1, commit 5a661f0, changed only how the repository holds
 release 1.1's change, as patches in ``eco/`` against release 1.0's
@@ -388,6 +390,11 @@ The known weaknesses of the block are listed below.
 * The spares' stuck-at faults are untestable: 0.84% of the fault sites in
   revision A and 0.72% in revision B (Marjoram-IPF specification, section
   10.4).
+* ``CTRL.ISSUE_OFF``'s register is outside the scan chains, so its logic
+  is tested only through functional paths (Marjoram-IPF specification,
+  section 11.4).
+* Release 1.3 changes revision A's M6 and V5 masks as well as M1 to M5,
+  because a tapped net had run on M6 (section 15.2).
 
 13. Rebuilding
 ==============
@@ -397,22 +404,25 @@ tools. The tools behind each step are listed in the build tools document in
 ``tools/`` (Marjoram-IPF build tools, section 2). The targets are listed
 below.
 
-===============================  ===========================================================
-Command                          Result
-===============================  ===========================================================
-``make spares``                  Release 1.2 of revision A: release 1.1 and its spares, in ``build/marjoram_ipf_spares``
-``make spares REVISION=b``       Release 1.2 of revision B, in ``build/marjoram_ipf_b_spares``
-``make spare-check``             The spare check of section 14, with ``REVISION=b`` of B
-``make final ECO=1``             Release 1.1 of revision A: release 1.0 and its ECO, in ``build/marjoram_ipf_eco``
-``make final ECO=1 REVISION=b``  Release 1.1 of revision B, in ``build/marjoram_ipf_b_eco``
-``make final``                   Release 1.0 of revision A from synthesis to GDS, in ``build/marjoram_ipf``
-``make final REVISION=b``        Release 1.0 of revision B from revision A's scan netlist, in ``build/marjoram_ipf_b``
-``make views SPARES=1``          Release 1.2 views of revision A (section 4), with ``REVISION=b`` of B
-``make views-check SPARES=1``    The views check of revision A, with ``REVISION=b`` of B
-``make pin-compare SPARES=1``    Revision B's pins against revision A's
-``make pin-table``               The pin tables of section 3, from both routed layouts
-``make signoff``                 The three releases of both revisions from a clean build, sign-off and every own check
-===============================  ===========================================================
+=================================  ============================================================================================
+Command                            Result
+=================================  ============================================================================================
+``make metal METAL=1``             Release 1.3 of revision A: release 1.2 and its metal change, in ``build/marjoram_ipf_metal``
+``make metal METAL=1 REVISION=b``  Release 1.3 of revision B, in ``build/marjoram_ipf_b_metal``
+``make views METAL=1``             Release 1.3 views of revision A (section 4), with ``REVISION=b`` of B
+``make spares``                    Release 1.2 of revision A: release 1.1 and its spares, in ``build/marjoram_ipf_spares``
+``make spares REVISION=b``         Release 1.2 of revision B, in ``build/marjoram_ipf_b_spares``
+``make spare-check``               The spare check of section 14, with ``REVISION=b`` of B
+``make final ECO=1``               Release 1.1 of revision A: release 1.0 and its ECO, in ``build/marjoram_ipf_eco``
+``make final ECO=1 REVISION=b``    Release 1.1 of revision B, in ``build/marjoram_ipf_b_eco``
+``make final``                     Release 1.0 of revision A from synthesis to GDS, in ``build/marjoram_ipf``
+``make final REVISION=b``          Release 1.0 of revision B from revision A's scan netlist, in ``build/marjoram_ipf_b``
+``make views SPARES=1``            Release 1.2 views of revision A (section 4), with ``REVISION=b`` of B
+``make views-check SPARES=1``      The views check of revision A, with ``REVISION=b`` of B
+``make pin-compare SPARES=1``      Revision B's pins against revision A's
+``make pin-table``                 The pin tables of section 3, from both routed layouts
+``make signoff``                   The four releases of both revisions from a clean build, sign-off and every own check
+=================================  ============================================================================================
 
 The views check holds the LEF's pins to the routed layout by name, layer
 and rectangle, the obstructions to M1 to M7 and the keep-out, the ports of
@@ -458,3 +468,71 @@ in its frozen table against the final DEF of release 1.2 of the same
 outline, with the used spares' new connections excepted by name. A used
 spare flop is clocked from a ``clk`` leaf net near it and stays out of the
 scan chains, so the chains and the test program are unchanged.
+
+15. Release 1.3
+===============
+
+Release 1.3 adds the control bit ``CTRL.ISSUE_OFF`` (``CTRL`` bit 1, reset
+0) to both outlines of release 1.2, made in the metal layers alone on the
+spares of section 14 (Marjoram-IPF specification, section 11). No cell is
+added, removed, moved or resized, and the boundary, pins, clock trees and
+scan chains are release 1.2's.
+
+15.1 Software
+-------------
+
+Software that drives the block writes ``CTRL`` with bit 1 set to stop the
+block's own prefetches, of source 1 and 2, while lookups and training go
+on, and clears it to resume from the trained tables. Fetch-directed
+requests pass as before. The bit reads back, so a read of ``CTRL`` after
+reset gives 0x000000F1 and with the bit set 0x000000F3. A write that sets
+ENABLE or THREAD_EN must keep bit 1 as wanted, since the byte holds all
+three fields. An ``axi_clk`` reset clears the bit. Releases before 1.3
+read bit 1 as 0 and ignore it. The exact first and last cycle are given in
+the Marjoram-IPF interface, section 6.1.
+
+15.2 Masks
+----------
+
+The change routes its nets on M2 to M5 in both outlines, with pin access on
+M1. The masks that change, from a comparison of the release 1.2 and 1.3
+GDS layer by layer, are listed below. Every base layer, cell and instance
+is unchanged in both.
+
+=========  =====================================  ==================
+Outline    Masks that change                      Masks reused
+=========  =====================================  ==================
+A          M1 to M6, V1 to V5                     V6, M7 to M9, V7 to V9
+B          M1 to M5, V1 to V4                     V5, M6 to M9, V6 to V9
+=========  =====================================  ==================
+
+In revision A the write strobe's net, which the change taps, had run on M6
+and is routed again on M5 and below, and a neighbour moved by the router
+took a new M5 to M6 via. The change records of both outlines are
+``doc/metal_change_a.txt`` and ``doc/metal_change_b.txt``.
+
+15.3 Spares left
+----------------
+
+Each outline used 12 spares (one flop, one inverter, one NOR2, four AO21,
+three OA21 and two buffers). The spares left are listed below.
+
+=======  =====  =====  =====  ====  ====  ====  =====  =====  ====  ====
+Outline  inv    nand2  nor2   ao21  oa21  ao22  xor2   xnor2  buf   flop
+=======  =====  =====  =====  ====  ====  ====  =====  =====  ====  ====
+A        213    214    213    103   104   107   107    107    105   106
+B        181    182    181    87    88    91    91     91     89    90
+=======  =====  =====  =====  ====  ====  ====  =====  =====  ====  ====
+
+After the change a few cells of revision A lie farther than 30 um from a
+free AO21 or OA21 (122 cells up to 36.7 um and 39 cells up to 32.6 um), where
+the used ones had served them. The spare check prints these distances.
+
+15.4 Next change
+----------------
+
+The next metal change keeps ``base_layers`` against release 1.3's final DEF
+of the same outline, and takes its spares from those left above. The
+change records name the used spares, which the spare check allows off their
+ties.
+

@@ -1241,16 +1241,15 @@ are listed below.
 Function  Kind  Role                                            Count
 ========  ====  ==============================================  ======
 Register  flop  ``ISSUE_OFF``, clocked with ``CTRL``            1
-AND       ao21  Byte-0 write select, read select, a found term  1 to 3
-AND       oa21  The same, where an OA21 is nearer               1 to 3
+AND       ao21  Byte-0 write select, read select, a found term  2
+AND       oa21  The same, where an OA21 is nearer               3
 NOR       nor2  Held value when not written                     1
 AND-OR    ao21  Written or held value, read data bit 1          2
 Inverter  inv   The bit for the read-back                       1
 Buffer    buf   The bit towards and at the issue unit           2
 ========  ====  ==============================================  ======
 
-Revision A uses 4 AO21, 3 OA21 and 12 spares in all, revision B 3 AO21 and 4
-OA21. Each is the free spare of its kind nearest the point that it serves,
+Each outline uses 4 AO21, 3 OA21 and 12 spares in all. Each is the free spare of its kind nearest the point that it serves,
 at 1.1 to 24.1 um from it. The change record of each outline lists every
 spare, its pins' nets and the point that it serves, with the free spares
 left of each kind.
