@@ -524,9 +524,22 @@ A        213    214    213    103   104   107   107    107    105   106
 B        181    182    181    87    88    91    91     91     89    90
 =======  =====  =====  =====  ====  ====  ====  =====  =====  ====  ====
 
-After the change a few cells of revision A lie farther than 30 um from a
-free AO21 or OA21 (122 cells up to 36.7 um and 39 cells up to 32.6 um), where
-the used ones had served them. The spare check prints these distances.
+The spares used at the south edge leave some cells farther from a free
+spare of their kind than the plan's reach, because the used ones had served
+them. The spare check prints these distances, and they are listed below.
+
+=======  ===============  ====  ===================  ===========
+Outline  Band             Kind  Cells beyond reach   Worst
+=======  ===============  ====  ===================  ===========
+A        Target channel   ao21  122 beyond 30 um     36.7 um
+A        Target channel   oa21  39 beyond 30 um      32.6 um
+B        Centre           ao21  819 beyond 30 um     41.6 um
+B        Target channel   ao21  5 beyond 40 um       42.2 um
+B        Target channel   buf   49 beyond 40 um      40.8 um
+=======  ===============  ====  ===================  ===========
+
+A further change near the south edge should take its AO21 functions from
+NAND2 and inverter spares, which are left there.
 
 15.4 Next change
 ----------------
