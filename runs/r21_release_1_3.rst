@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. r21_release_1_3.rst : release 1.3, CTRL.ISSUE_OFF in metal on the spares
+.. ===========================================================================
+
+==========================================================
+R21 Release 1.3: CTRL.ISSUE_OFF in metal on the 1.2 spares
+==========================================================
+
+1. Cause
+========
+
+Bring-up needs a way to stop the block's own prefetches while its tables
+keep training. Release 1.3 adds ``CTRL.ISSUE_OFF`` for that, as the first
+change made in metal alone on the spares of release 1.2. The RTL, model and
+bench changes are patches in ``eco/release_1_3/``, and ``make metal
+METAL=1`` makes the change on each outline's routed 1.2 database.
+
+2. The metal stage
+==================
+
+The plan found every rectification point as one net in both netlists, by
+function, and the planned gates gave release 1.3's synthesized netlist's
+values at all 39,991 endpoints. A plan that leaves the second found term
+ungated fails that check (``make metal-plan-bad``).
+
+The first stage connected one spare buffer, placed a third of the way from
+the issue unit, between the register and the two gates of the choice. The
+flop's weak output drove 110 um of wire to it, with a 286 ps slew, and
+setup missed by 80.5 ps on M2 to M3 and still by 26.3 ps on M2 to M6. A
+second buffer beside the register now drives the long wire. The stage
+tries the layer ranges from M2 to M3 upwards and keeps the first with no
+router violation and no negative slack, by the router's own timing:
+
+=========  ======================  ======================
+Layers     A: violations, setup    B: violations, setup
+=========  ======================  ======================
+M2-M3      0, -34.5 ps             0, -50.3 ps
+M2-M4      0, -17.3 ps             0, -53.4 ps
+M2-M5      0, +16.1 ps (kept)      0, +14.3 ps (kept)
+=========  ======================  ======================
+
+The worst path at M2 to M4 ran from the register's clock, 271 ps late on
+the ``CTRL`` clock gate's branch, through both buffers and the AO21 of the
+first found term into an expansion's line register (133 ps in the far
+buffer's wire and 113 ps in the AO21).
+
+Revision A's M6 and V5 masks change. The tapped write strobe net
+(``net463``) had an M6 run, which the M2 to M5 range moves lower, and the
+router gave a neighbour (``_063700_``) a new M5 to M6 via. A trial that
+left the tapped nets free of the range changed M6 more (9 shapes added
+against 2), so the range stays on every changed net. Revision B changes
+no layer above M5.
+
+Each outline uses 12 spares: one flop, one inverter, one NOR2, four AO21,
+three OA21 and two buffers, at 1.1 to 24.1 um from their targets. The
+frozen check counted 32 and 28 nets rerouted, against ceilings of 46 and
+44: 12 new nets, 10 tapped nets and 7 and 6 opened tie nets, with 0.6
+neighbours allowed for each, as for the spares of release 1.2.
+
+3. Checks run before the release run
+====================================
+
+On the builds of commit b7afd0d, which the release run rebuilt with the
+same bytes, the following were run one by one.
+
+* Sign-off's ``lock``, ``design`` and ``bench`` of ``marjoram_ipf_metal``:
+  passed, the bench in Verilator with 12 runs. The directed run is chained
+  after the ``axi`` run (``+test=axi +then=issue_off``), because sign-off
+  allows twelve runs.
+* Sign-off's ``mutants`` of ``marjoram_ipf_metal``: passed.
+* Sign-off's ``frozen`` of both 1.3 configurations: passed after the
+  excepted cells at the rectification points were named. The first run, with
+  only ``spare_*`` excepted, failed on the eight cells whose pins moved and
+  on revision A's M6 and V5, which the ``layers`` list then left out.
+* The record rows of both 1.3 configurations, by ``--only`` runs of the
+  recorded checks with ``--record``.
+* The bad metal stage fault, built by hand in a copy: its first two forms
+  stopped in the flow (a new gate overlapping the spare left 34 router
+  violations, and one placed by the router was cut off from VDD), so the
+  fault now puts the gate in a filler's place. Sign-off's ``frozen`` then
+  failed on ``base_layers`` (the filler gone, the gate new) and the netlist.
+* ``make metal-paths`` on a record without the register: ``METAL PATHS
+  FAIL: the record names no spare for issue_off``.
+
+4. Change's own paths
+=====================
+
+The worst slack of the change's own paths, from ``make metal-paths``, each
+corner in a run of its own, is listed below in ps.
+
+=====================  ============  ============  ============  ============
+Path                   A SS setup    A FF hold     B SS setup    B FF hold
+=====================  ============  ============  ============  ============
+Into the register      +365.9        +48.5         +479.4        +13.8
+Out of the register    +19.4         +51.7         +16.0         +58.3
+Read-back              +223.3        +51.7         +274.4        +56.8
+First found term       +19.4         +114.4        +16.9         +107.4
+Second found term      +26.0         +126.0        +16.0         +131.8
+=====================  ============  ============  ============  ============
+
+5. Release run
+==============
+
+The release run, ``make signoff SIGNOFF_OPTIONS=--release`` on a clean
+checkout of commit 1dc748b with ``build`` linked to an empty cache folder,
+began at 15:45 on 2026-12-23. At 16:05, before any 1.3 sign-off had begun,
+the checkout was moved forward to commit 73f9360, which changes only the
+bad metal stage fault's patch of section 3. Its verdicts follow when it
+ends.
+
