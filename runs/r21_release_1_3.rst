@@ -101,10 +101,66 @@ Second found term      +26.0         +126.0        +16.0         +131.8
 5. Release run
 ==============
 
-The release run, ``make signoff SIGNOFF_OPTIONS=--release`` on a clean
-checkout of commit 1dc748b with ``build`` linked to an empty cache folder,
-began at 15:45 on 2026-12-23. At 16:05, before any 1.3 sign-off had begun,
-the checkout was moved forward to commit 73f9360, which changes only the
-bad metal stage fault's patch of section 3. Its verdicts follow when it
-ends.
+The release run is ``make signoff SIGNOFF_OPTIONS=--release`` on a clean
+checkout of commit 1dc748b, with ``build`` linked to an empty cache folder,
+from 15:45 on 2026-12-23. At 16:05, before any 1.3 sign-off had begun, the
+checkout was moved forward to commit 73f9360, which changes only the bad
+metal stage fault's patch of section 3. Revision A's lane ran on cores 8 to
+14 and revision B's on cores 0 to 7. Peak memory in use was 40.7 GB,
+sampled every 20 seconds.
 
+=========================  =======  =================================================
+Configuration              Checks   Verdict
+=========================  =======  =================================================
+``marjoram_ipf``           29       ``SIGNOFF PASS`` (--release), release 1.0 of A
+``marjoram_ipf_b``         30       ``SIGNOFF PASS`` (--release), release 1.0 of B
+``marjoram_ipf_eco``       31       ``SIGNOFF PASS`` (--release), release 1.1 of A
+``marjoram_ipf_b_eco``     31       ``SIGNOFF PASS`` (--release), release 1.1 of B
+``marjoram_ipf_spares``    31       ``SIGNOFF PASS`` (--release), release 1.2 of A
+``marjoram_ipf_b_spares``  31       ``SIGNOFF PASS`` (--release), release 1.2 of B
+``marjoram_ipf_metal``     31       ``SIGNOFF FAIL``, 30 passed, ``faults`` failed
+``marjoram_ipf_b_metal``   31       ``SIGNOFF FAIL``, 30 passed, ``faults`` failed
+=========================  =======  =================================================
+
+The ``faults`` check of both 1.3 configurations could not run: the disk
+was full when it copied the project for the first fault, and each of the
+four faults ended with the lines below. The disk held the builds of two
+earlier runs besides this one's. Every other check of both 1.3
+configurations passed with ``--release``, among them ``frozen``,
+``equiv``, ``rtl``, ``bench``, ``mutants``, ``slack``, ``drc``, ``lvs``,
+``goals`` and ``record``.
+
+::
+
+    ERROR faults       0 of 4 items passed, 2 s
+      error issue_off_one_thread: the project could not be copied: [Errno 28]
+        No space left on device: '/work/r21/build/marjoram_ipf_spares/...'
+
+The earlier runs' builds were removed and the ``faults`` check of both 1.3
+configurations was run again alone in the same checkout, with ``--only
+faults``, while the lanes' own checks went on.
+
+6. Against R20 and the checksum record
+======================================
+
+The final DEFs, netlists and GDS of releases 1.0, 1.1 and 1.2 that R20
+left on this machine match ``runs/release_checksums.txt``, which was
+written from this session's builds, so this machine rebuilt R20's bytes.
+Every configuration of R21 passed sign-off's ``record`` check against
+``runs/signoff.csv``. The 1.3 figures against 1.2 are listed below, from
+``runs/signoff.csv``, whose 1.3 rows R21's ``record`` check matched.
+
+=============================  ===========  ===========  ===========  ===========
+Figure                         A 1.2        A 1.3        B 1.2        B 1.3
+=============================  ===========  ===========  ===========  ===========
+Setup slack, worst mode, SS    +20.2 ps     +20.2 ps     +17.8 ps     +17.8 ps
+Hold slack, worst mode, FF     +1.6 ps      +1.6 ps      +6.4 ps      +6.4 ps
+Power in the workload          145.095 mW   145.096 mW   144.919 mW   144.920 mW
+Synthesized cells              77,981       77,714       77,981       77,714
+Timed endpoints                97,203       97,205       97,203       97,205
+=============================  ===========  ===========  ===========  ===========
+
+The worst setup and hold paths of both outlines are those of release 1.2,
+away from the change, and the change's own paths have the slack of section
+4. The synthesized cell count is that of release 1.3's own synthesis,
+which only checks the change, and no layout cell was added.
