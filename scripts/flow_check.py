@@ -30,7 +30,10 @@ def read_figures(path, prefix):
 def router_violations(log_dir, stage_log):
     """Violations left by the last iteration of the detailed router."""
     path = os.path.join(log_dir, stage_log or "5_2_route.log")
-    pattern = r"(?:Eco|Spare) check: router_violations (\d+)" if stage_log else r"Number of violations = (\d+)"
+    # The metal stage prints a line for each layer range that it tries; the
+    # last is the range that it kept
+    pattern = (r"(?:(?:Eco|Spare) check: router_violations|metal: layers \S+,) (\d+)" if stage_log
+               else r"Number of violations = (\d+)")
     if not os.path.exists(path):
         return None
     count = None
