@@ -138,7 +138,13 @@ configurations passed with ``--release``, among them ``frozen``,
 
 The earlier runs' builds were removed and the ``faults`` check of both 1.3
 configurations was run again alone in the same checkout, with ``--only
-faults``, while the lanes' own checks went on.
+faults``, while the lanes' own checks went on. It passed on both, 4 of 4
+faults caught (640 s and 622 s): the push-serial test bug, the patch that
+gates one thread, the bad metal stage and the spare input on a function
+net. A whole run that passes all eight configurations is still missing.
+
+The run ended after 3 hours 35 minutes with exit 2, from the own checks
+below.
 
 6. Against R20 and the checksum record
 ======================================
@@ -164,3 +170,36 @@ The worst setup and hold paths of both outlines are those of release 1.2,
 away from the change, and the change's own paths have the slack of section
 4. The synthesized cell count is that of release 1.3's own synthesis,
 which only checks the change, and no layout cell was added.
+
+7. Own checks
+=============
+
+Every own check of the 1.0, 1.1 and 1.2 builds passed. On both 1.3 builds
+the plan's failing case, the spare check with the record and its failing
+copy, the scan check and flush, the views check, the clock and pin
+comparison with 1.2, the directed run on the 1.3 netlist (pass) and the
+1.2 netlist (fail), the mask comparison and its failing copy, and the
+change's own paths passed. The directed run on release 1.3's RTL passed
+and on release 1.1's failed, the four-state runs of releases 1.0, 1.1 and
+1.3 passed, the pin comparisons of the four releases passed, and all 24
+rows of the checksum record matched, so the run rebuilt the bytes of every
+release. Three own checks failed, and they are listed below.
+
+=====================================  ===================================================
+Check                                  Result
+=====================================  ===================================================
+``flow-check``, both 1.3 builds        No count of router violations found: the check read
+                                       the spare and ECO stages' line only. It now reads the
+                                       metal stage's line for the range kept (commit e35a92f)
+                                       and passes on the same builds, run by hand
+``equiv-1.1``, both 1.3 builds         INCONCLUSIVE: the register-by-register proof from
+                                       release 1.1's RTL finds no partner for the new
+                                       register, so it gives no verdict. The change is not
+                                       shown by it. ``equiv`` with release 1.3's RTL passed
+``slack-compare``, both 1.3 builds     Every slack non-negative, but setup in mode shift
+                                       moved by up to 5.7 ps in A and 8.9 ps in B against
+                                       1.2, past the 2 ps window that release 1.2's spares
+                                       were held to. Setup in that mode stands at 3.28 ns
+                                       or more. Modes func, and hold, moved by under 2 ps
+=====================================  ===================================================
+

@@ -111,3 +111,12 @@ commit 5d8083b: all six configurations passed with ``--release``, every
 own check passed, and every figure equals R19's. Its final DEFs and
 netlists equal those of the CI run on the same machine
 (``runs/r20_release_repeat.rst``).
+
+R21 is ``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of
+commit 1dc748b (moved to 73f9360 for the bad metal stage fault's patch),
+release 1.3, which adds ``CTRL.ISSUE_OFF`` in metal on the spares of 1.2:
+the six configurations of releases 1.0 to 1.2 passed with ``--release``,
+both 1.3 configurations passed 30 of 31 checks and failed ``faults`` on a
+full disk, which passed when run again alone, all 24 checksum rows
+matched, and three own checks of the 1.3 builds failed
+(``runs/r21_release_1_3.rst``).
