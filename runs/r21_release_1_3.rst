@@ -146,6 +146,26 @@ net. A whole run that passes all eight configurations is still missing.
 The run ended after 3 hours 35 minutes with exit 2, from the own checks
 below.
 
+An excerpt of ``marjoram_ipf_metal``'s report in the run, and of the rerun
+of its faults, is below.
+
+::
+
+    PASS  frozen       17 of 17 items passed, 283 s
+    PASS  lvs          7 of 7 items passed, 499 s
+    PASS  equiv        6 of 6 items passed, 502 s
+    PASS  rtl          6 of 6 items passed, 967 s
+    PASS  slack        36 of 36 items passed, 1038 s
+    PASS  bench        16 of 16 items passed, 1175 s
+    PASS  drc          3 of 3 items passed, 2755 s
+    PASS  goals        11 of 11 items passed, 0 s
+    ERROR faults       0 of 4 items passed, 2 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF FAIL marjoram_ipf_metal (not signed off): 30 passed; failed: faults; not applicabl
+
+    (run again alone, --only faults)
+    PASS  faults       4 of 4 items passed, 640 s
+
 6. Against R20 and the checksum record
 ======================================
 
