@@ -55,7 +55,7 @@
     "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=axi",
+      "+test=axi +then=issue_off",
       "+test=reset",
       "+test=predict",
       "+test=repair",
@@ -63,10 +63,10 @@
       "+test=useful",
       "+test=writeback",
       "+test=stall",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +next_seed=2",
       "+test=pipeline",
-      "+test=workload"
+      "+test=workload",
+      "+test=alias"
     ],
     "timescale": "1ns/1ps"
   },

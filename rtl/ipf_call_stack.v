@@ -25,6 +25,7 @@ module ipf_call_stack #(
   input  wire        ws_link_valid,
   input  wire [1:0]  ws_thread,
   input  wire [7:0]  ws_link,
+  input  wire [34:0] ws_tgt_ltag,
 
   output wire [7:0]  st_link,
 
@@ -156,13 +157,22 @@ module ipf_call_stack #(
   wire [15:0] entry_stale;
   wire [6:0]  entry_tgt_set    [0:15];
   wire [3:0]  entry_tgt_way    [0:15];
+  wire [15:0] entry_link_named;
   wire [15:0] entry_link_hit;
   wire [15:0] entry_stale_hit;
 
   wire link_for_thread;
   wire push_stale;
 
+  wire [41:0] link_line;
+  wire        link_line_same;
+
   assign link_for_thread = ws_link_valid & (ws_thread == THREAD);
+  assign link_line       = {ws_tgt_ltag, ws_tgt_set};
+
+  // Only the entry at the link's position can match, so its line is chosen
+  // by that position and compared once
+  assign link_line_same  = (entry_line[ws_link[7:4]] == link_line);
 
   // A new target written at the tracker's index in the push cycle
   assign push_stale = tk_tgt_stale
@@ -192,8 +202,13 @@ module ipf_call_stack #(
       assign push_here = push & (push_position == i);
       assign mark_here = mark_pending & (top == i);
 
-      // Index from the training's write, or stale from another target write
-      assign entry_link_hit[i]  = link_for_thread & (ws_link == {POSITION, serial});
+      // Index from the training's write, or stale from another target write.
+      // The 4-bit serial repeats after 16 pushes, so a link also needs the
+      // trained line to be the entry's own: a training decided that late
+      // then names a newer entry only if that entry's call has the same
+      // target line, whose target entry it then names rightly.
+      assign entry_link_named[i] = link_for_thread & (ws_link == {POSITION, serial});
+      assign entry_link_hit[i]   = entry_link_named[i] & link_line_same;
       assign entry_stale_hit[i] = ws_tgt_new & has_index
                                 & (tgt_set == ws_tgt_set)
                                 & (tgt_way == ws_tgt_way);
@@ -294,7 +309,9 @@ module ipf_call_stack #(
   wire [6:0] pop_tgt_set;
   wire [3:0] pop_tgt_way;
 
-  assign pop_link_hit  = entry_link_hit[top];
+  // The top entry's line is compared through its register copy, which keeps
+  // the entry mux off the path from the write broadcast
+  assign pop_link_hit  = entry_link_named[top] & (top_line == link_line);
   assign pop_has_index = entry_has_index[top] | pop_link_hit;
   assign pop_stale     = ~pop_link_hit & (entry_stale[top] | entry_stale_hit[top]);
   assign pop_tgt_set   = pop_link_hit ? ws_tgt_set : entry_tgt_set[top];

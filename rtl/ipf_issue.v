@@ -8,6 +8,7 @@ module ipf_issue #(
   input  wire                  clk,
   input  wire                  rst,
   input  wire                  scan_en,
+  input  wire                  issue_off,
 
   input  wire [THREADS-1:0]    exp_valid,
   input  wire [THREADS*42-1:0] exp_line,
@@ -174,6 +175,13 @@ module ipf_issue #(
   wire [1:0]  second_source;
   wire [1:0]  expansion1_thread;
   wire [1:0]  expansion2_thread;
+  wire        first_offered;
+  wire        second_offered;
+
+  // With issue off no expansion is offered, so a busy one keeps its line and
+  // the pointer holds until the bit clears. Fetch-directed entries still go.
+  assign first_offered  = first_found & ~issue_off;
+  assign second_offered = second_found & ~issue_off;
 
   assign fdp_first  = fq_valid[0];
   assign fdp_second = fq_valid[0] & fq_valid[1];
@@ -181,12 +189,12 @@ module ipf_issue #(
   assign expansion1_thread = offer_thread[first_index];
   assign expansion2_thread = offer_thread[second_index];
 
-  assign first_valid   = fdp_first | first_found;
+  assign first_valid   = fdp_first | first_offered;
   assign first_thread  = fdp_first ? fq_thread[1:0] : expansion1_thread;
   assign first_line    = fdp_first ? fq_line[41:0] : offer_line[first_index];
   assign first_source  = fdp_first ? SOURCE_FDP : offer_source[first_index];
 
-  assign second_valid  = fdp_first ? (fdp_second | first_found) : second_found;
+  assign second_valid  = fdp_first ? (fdp_second | first_offered) : second_offered;
   assign second_thread = fdp_second ? fq_thread[3:2]
                        : fdp_first ? expansion1_thread
                        : expansion2_thread;
@@ -203,8 +211,8 @@ module ipf_issue #(
 
   assign fq_take[0]     = fdp_first & any_open;
   assign fq_take[1]     = fdp_second & both_open;
-  assign advance_first  = first_found & ((~fdp_first & any_open) | (fdp_first & ~fdp_second & both_open));
-  assign advance_second = second_found & ~fdp_first & both_open;
+  assign advance_first  = first_offered & ((~fdp_first & any_open) | (fdp_first & ~fdp_second & both_open));
+  assign advance_second = second_offered & ~fdp_first & both_open;
 
   always @(posedge clk) begin
     if (rst) begin

@@ -32,6 +32,7 @@ module ipf_regs (
   input  wire [511:0] counter_values,
 
   output wire         cfg_enable,
+  output wire         cfg_issue_off,
   output wire [3:0]   cfg_thread_enable,
   output wire [1:0]   cfg_useful_init,
   output wire [7:0]   cfg_track_age,
@@ -147,6 +148,7 @@ module ipf_regs (
   // ==========================================================================
 
   reg        ctrl_enable;
+  reg        ctrl_issue_off;
   reg [3:0]  ctrl_thread_enable;
   reg [1:0]  useful_init;
   reg [7:0]  track_age;
@@ -176,6 +178,7 @@ module ipf_regs (
   always @(posedge config_clk) begin
     if (axi_rst) begin
       ctrl_enable        <= 1'b1;
+      ctrl_issue_off     <= 1'b0;
       ctrl_thread_enable <= 4'hF;
       useful_init        <= 2'd1;
       track_age          <= 8'h40;
@@ -187,6 +190,7 @@ module ipf_regs (
       case (write_index)
         3'd0: begin
           ctrl_enable        <= new_word[0];
+          ctrl_issue_off     <= new_word[1];
           ctrl_thread_enable <= new_word[7:4];
         end
         3'd1: begin
@@ -214,6 +218,7 @@ module ipf_regs (
   end
 
   assign cfg_enable        = ctrl_enable;
+  assign cfg_issue_off     = ctrl_issue_off;
   assign cfg_thread_enable = ctrl_thread_enable;
   assign cfg_useful_init   = useful_init;
   assign cfg_track_age     = track_age;
@@ -224,7 +229,7 @@ module ipf_regs (
     input [2:0] index;
     begin
       case (index)
-        3'd0:    control_word = {24'd0, ctrl_thread_enable, 3'd0, ctrl_enable};
+        3'd0:    control_word = {24'd0, ctrl_thread_enable, 2'd0, ctrl_issue_off, ctrl_enable};
         3'd1:    control_word = {30'd0, useful_init};
         3'd2:    control_word = {24'd0, track_age};
         3'd3:    control_word = {30'd0, clk_rst, init_busy};

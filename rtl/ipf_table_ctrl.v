@@ -111,6 +111,7 @@ module ipf_table_ctrl #(
   output reg          ws_link_valid,
   output reg  [1:0]   ws_thread,
   output reg  [7:0]   ws_link,
+  output wire [34:0]  ws_tgt_ltag,
 
   output reg          init_busy,
 
@@ -518,7 +519,11 @@ module ipf_table_ctrl #(
     end
   end
 
-  // Write broadcast
+  // Write broadcast. The line tag of the written target comes from the
+  // target part registered in the same cycle, so that a stack entry can
+  // check that a link names the call whose line was trained.
+  assign ws_tgt_ltag = read_target[58:24];
+
   always @(posedge clk) begin
     if (rst) begin
       ws_sig_valid  <= 1'b0;

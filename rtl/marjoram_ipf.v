@@ -131,6 +131,7 @@ module marjoram_ipf #(
   // ==========================================================================
 
   wire         cfg_enable;
+  wire         cfg_issue_off;
   wire [3:0]   cfg_thread_enable;
   wire [1:0]   cfg_useful_init;
   wire [7:0]   cfg_track_age;
@@ -165,6 +166,7 @@ module marjoram_ipf #(
     .s_axi_rresp       (s_axi_rresp),
     .counter_values    (counter_values),
     .cfg_enable        (cfg_enable),
+    .cfg_issue_off     (cfg_issue_off),
     .cfg_thread_enable (cfg_thread_enable),
     .cfg_useful_init   (cfg_useful_init),
     .cfg_track_age     (cfg_track_age),
@@ -336,6 +338,7 @@ module marjoram_ipf #(
   wire         ws_tgt_new;
   wire [6:0]   ws_tgt_set;
   wire [3:0]   ws_tgt_way;
+  wire [34:0]  ws_tgt_ltag;
   wire         ws_link_valid;
   wire [1:0]   ws_thread;
   wire [7:0]   ws_link;
@@ -509,6 +512,7 @@ module marjoram_ipf #(
     .ws_link_valid           (ws_link_valid),
     .ws_thread               (ws_thread),
     .ws_link                 (ws_link),
+    .ws_tgt_ltag             (ws_tgt_ltag),
     .init_busy               (init_busy),
     .event_lookups           (event_lookups),
     .event_lookup_drops      (event_lookup_drops),
@@ -731,6 +735,7 @@ module marjoram_ipf #(
           .ws_link_valid (ws_link_valid),
           .ws_thread     (ws_thread),
           .ws_link       (ws_link),
+          .ws_tgt_ltag   (ws_tgt_ltag),
           .st_link       (st_link[thread*8 +: 8]),
           .wb_valid      (thread_wb_valid[thread]),
           .wb_thread     (thread_wb_thread[thread*2 +: 2]),
@@ -843,6 +848,7 @@ module marjoram_ipf #(
     .clk                 (clk),
     .rst                 (rst_issue),
     .scan_en             (scan_en),
+    .issue_off           (cfg_issue_off),
     .exp_valid           (exp_valid),
     .exp_line            (exp_line),
     .exp_vector          (exp_vector),
