@@ -195,8 +195,9 @@ so the port carries two requests a cycle at most.
 
 A commit record is taken at every rising edge of ``clk`` at which
 ``cmt_valid`` is high, one record a cycle, with no backpressure. It is
-ignored when ``clk`` is in reset, when its thread is ``THREADS`` or above, or
-when ``cmt_kind`` is 3. The fields used by each kind are listed below.
+ignored when ``clk`` is in reset, when its thread is ``THREADS`` or above or
+is not enabled (section 6.1), or when ``cmt_kind`` is 3. The fields used by
+each kind are listed below.
 
 ====  ======  ============================  ====================================================
 Kind  Record  Fields used                   Effect
@@ -208,7 +209,8 @@ Kind  Record  Fields used                   Effect
 
 A line record sets bit ``k-1`` of the top entry's vector when the line lies
 ``k`` lines after that entry's target line, for ``k`` from 1 to 16, and is
-otherwise without effect.
+otherwise without effect. The offset is counted modulo 2^42, so the lines
+after a target at the top of the address space continue from line 0.
 
 3.5 AXI4-Lite slave
 -------------------
@@ -220,15 +222,18 @@ transfer at a time.
 
 * A read is accepted on the AR channel and answered on the R channel. A
   write needs its address on the AW channel and its data on the W channel,
-  accepted in either order or together, and is answered on the B channel.
-* From the first acceptance of a transfer (its address, or the data of a
-  write) until its response has been transferred, the slave accepts nothing
-  that belongs to another transfer. Every response comes in a later cycle
-  than the acceptance that it answers.
+  and is answered on the B channel. The master may present the two in either
+  order. The slave raises ``s_axi_awready`` and ``s_axi_wready`` together,
+  one cycle after it has seen both valid signals, so the address and the
+  data are accepted in the same cycle.
+* From the acceptance of a transfer until its response has been transferred,
+  the slave accepts nothing that belongs to another transfer. Every response
+  comes in a later cycle than the acceptance that it answers.
 * A write honours ``s_axi_wstrb``. Reads of unused bits return 0.
 * A write to a read-only register completes with OKAY and changes nothing.
 * An address outside the map of section 6 completes with SLVERR.
 * An access to a counter while ``clk`` is in reset completes with SLVERR.
+* The read data of a response with SLVERR is 0.
 * ``s_axi_awprot`` and ``s_axi_arprot`` are not used.
 
 4. Line requests
@@ -250,9 +255,10 @@ A lookup that finds a valid target of its thread's context (``CTXn``), which
 the thread's tracker does not already hold, starts an expansion when the
 thread has one free. Each thread has two expansions. An expansion sends the
 target line with source 1, and then each line ``k`` lines after it whose
-vector bit ``k-1`` is set, in increasing order, with source 2. It sends at
-most one request a cycle. The thread field of a call-target or function-body
-request is the thread of the predicted call.
+vector bit ``k-1`` is set, in increasing order, with source 2. The lines
+after the target are counted modulo 2^42, as in section 3.4. An expansion
+sends at most one request a cycle. The thread field of a call-target or
+function-body request is the thread of the predicted call.
 
 In each cycle the fetch-directed queue is served first, and the expansions
 fill the remaining slots round-robin over threads and expansions. While
@@ -303,10 +309,13 @@ Offset   Register          Type  Reset       Fields
 =======  ================  ====  ==========  ==============================================
 
 Thread ``t`` is enabled when ``CTRL.ENABLE`` and bit ``4 + t`` of ``CTRL`` are
-both 1. ``STATUS.INIT_BUSY`` is 1 while the initialization walk runs, and
-``STATUS.CLK_RESET`` is 1 while ``clk`` is in reset. Tracker ages saturate at
-255, so with ``TRACK_AGE`` at 255 an entry ages out only when a new entry
-needs its place. ``CTX2`` and ``CTX3`` exist at every value of ``THREADS``.
+both 1. An expansion that has started goes on to its last line when its
+thread is disabled or ``CTRL.ENABLE`` is cleared. ``STATUS.CLK_RESET`` is 1
+while ``clk`` is in reset. ``STATUS.INIT_BUSY`` is 1 while ``clk`` is in
+reset and while the initialization walk runs, except in the first cycle of a
+reset, in which it keeps its value from the cycle before. Tracker ages
+saturate at 255, so with ``TRACK_AGE`` at 255 an entry ages out only when a
+new entry needs its place. ``CTX2`` and ``CTX3`` exist at every value of ``THREADS``.
 
 ``CTRL.ISSUE_OFF`` stops the block's own prefetches while its tables keep
 training, so that the L1I sees the fetch-directed stream alone. It exists from
@@ -363,7 +372,7 @@ Offset  n    Counter                 Counts
 0x118   6    ``TRAININGS``           Trainings entered in the training queue
 0x11C   7    ``TRAIN_DROPS_QUEUE``   Trainings, write-backs and useful updates dropped at a full queue
 0x120   8    ``TRAIN_DROPS_WAYS``    Trainings dropped for want of recorded ways
-0x124   9    ``WRITES``              Slots that carried a write
+0x124   9    ``WRITES``              Slots that carried a write, not counting the initialization walk
 0x128   10   ``USED``                Tracker entries first marked used
 0x12C   11   ``AGED_UNUSED``         Tracker entries that aged out unused
 0x130   12   ``REPAIRS``             History repairs
@@ -520,8 +529,13 @@ accept every outcome that a free order allows.
        dropped and counted in ``TRAIN_DROPS_QUEUE`` when it cannot be sent in
        that cycle.
    * - Fetch-directed queue full (4 entries)
-     - ``fdp_req_ready`` is low until an entry leaves for the L1I. Nothing is
-       dropped.
+     - ``fdp_req_ready`` is high only in a cycle in which the queue holds at
+       most two requests, not counting one taken in the cycle before, which
+       is still in the port register. The queue so keeps room for that
+       request, whether or not one was taken, and for one more. When four
+       requests wait, one of them possibly in the port register, ready
+       returns in the cycle after the second of them leaves for the L1I.
+       Nothing is dropped.
    * - A commit during a history replay
      - The replay starts again from the new committed history, and the
        thread's lookups keep waiting until it ends.

@@ -232,9 +232,11 @@ calls) is trained under the signatures of the committed history as it stood
 after call ``n-2`` (``D = 2``), using the ways recorded by the lookup of call
 ``n-2``. Those ways are kept for two commits after call ``n-2`` retires from
 the in-flight queue. A training whose recorded ways are not valid (its lookup
-was dropped or skipped, its history was repaired, or call ``n-2`` retired
-before its ways arrived) is dropped and counted (``TRAIN_DROPS_WAYS``). No
-training is made during the initialization walk.
+was dropped or skipped, its history was repaired, call ``n-2`` retired
+before its ways arrived, or no call ``n-2`` was committed since the ``clk``
+reset) is dropped and counted (``TRAIN_DROPS_WAYS``). The last case holds
+for the first two calls that a thread commits after the reset. No training
+is made during the initialization walk.
 
 The ways of a lookup reach the in-flight entry three cycles after the lookup
 is issued. A call that retires earlier takes its ways only if they arrive in
@@ -330,7 +332,8 @@ target index, a used bit, an age and two stale bits. An entry's age starts at
   decrements, the useful bits of its signature entry (saturating at 0 and 3),
   in one write made from its copy. A write whose signature is stale is not
   made. An unused entry also enters the thread's 4-entry lengthen list (oldest
-  dropped), which holds its component, set and tag.
+  dropped), which holds its component, set and tag. An entry stays in the
+  list after the training that it lengthens.
 * Every signature write to the entry's component, set and way marks the
   signature stale. Every target write that places a new target in the entry's
   target set and way marks the target stale.
@@ -351,8 +354,11 @@ with an empty vector. The entry takes the target index and its target stale
 bit from the matching tracker entry. When the call is trained instead, the
 entry takes the index from the training's write slot. A committed line record
 sets bit ``k-1`` of the top entry's vector when the line lies ``k`` lines after
-the entry's target line, for ``k`` from 1 to 16. A committed return pops the top
-entry and, when it holds an index and is not stale, requests a write-back of
+the entry's target line, for ``k`` from 1 to 16. Line offsets are counted
+modulo 2^42, for the line vector and the expansion (section 3.10) alike, so
+the lines after a target at the top of the address space continue from line
+zero. A committed return pops the top entry and, when it holds an index and is
+not stale, requests a write-back of
 ``{1, ltag, CTX, vector, epoch}`` to that target entry. A target write that
 places a new target in the entry's set and way marks the entry stale. The
 stack drops its oldest entry when it overflows, and ignores a return or a
@@ -398,23 +404,38 @@ oldest matching entry is taken.
 
 The lookup flag is set when the lookup is requested, so an entry whose lookup
 was dropped at a full queue gets no ways. In the last two cases every
-remaining entry loses its recorded ways, and the
-speculative history is rebuilt as the committed history followed by the
-remaining entries, replayed one per cycle (``REPAIRS``). The replay's first
-step comes two cycles after the repairing commit is taken at the port, so a
-call predicted in the cycle after that commit joins the replay even when no
-entry remains. The replay issues no
-lookup for an entry that had one. Calls predicted for the thread during the
-replay are appended to the queue and get their lookups when the replay
-reaches them, so the thread's lookups wait until the replay ends. A call that
-retires before the replay reaches it gets no lookup and is counted in neither
-``LOOKUPS`` nor ``LOOKUP_DROPS``. A commit that is not a head match restarts a replay in progress from the new
+remaining entry loses its recorded ways, and the speculative history is
+rebuilt as the committed history followed by the remaining entries, replayed
+one per cycle (``REPAIRS``). The replay issues no lookup for an entry that
+had one. Calls predicted for the thread during the replay are appended to the
+queue and get their lookups when the replay reaches them, so the thread's
+lookups wait until the replay ends.
+
+A commit that is not a head match restarts a replay in progress from the new
 committed history, clears ways and counts a repair. A head match leaves the
 rebuilt history as it was, so it restarts the replay only when the replay has
 not yet passed the head, and the replay otherwise goes on. A commit with no
 match on an empty queue counts as a repair. Calls that the predictor never
 sees, committed in a steady stream, restart the replay each time and can hold
 off the thread's lookups for as long as the stream lasts.
+
+The steps are timed from the commit that last started or restarted the replay.
+Let that commit be at the ``cmt_`` port in cycle P, and number the entries
+that the replay then rebuilds ``k`` = 1, 2 and so on in queue order. The
+entries that remain after the commit come first, followed by the calls
+appended during the replay, among them a call predicted in cycle P+1, which
+joins the replay even when no entry remains. Entry ``k`` takes its step in
+cycle P+1+k. A step that makes a lookup then takes the stages of section 3.3
+as a call at the ``bp_`` port in that cycle would. An entry without a lookup
+gets one when its own commit is at the port in the cycle of its step or later.
+When its commit comes earlier, it retires without a lookup and is counted in
+neither ``LOOKUPS`` nor ``LOOKUP_DROPS``. A call predicted in cycle P+1 behind
+five remaining entries, for example, is entry 6, takes its step in cycle P+7
+and gets its lookup when its commit is at the port in cycle P+7 or later.
+These cycles hold while the thread wins the round-robin replay grant at every
+step that makes a lookup. While another thread replays as well, a step that
+waits for the grant delays itself and every later step by the cycles that it
+waits.
 
 3.10 Issue
 ----------
@@ -505,7 +526,9 @@ After the ``clk`` reset ends, a 256-cycle walk writes zero to every set of all
 40 macros. During the walk fetch-directed requests pass, predicted calls
 update the histories without lookups, and commit records update the stacks,
 trackers and histories without training, write-backs or useful updates.
-``STATUS.INIT_BUSY`` is high while it runs.
+``STATUS.INIT_BUSY`` is high while the walk runs and while ``clk`` is in
+reset, except in the first cycle of a reset, in which it keeps its value
+from the cycle before.
 
 3.13 Resets
 -----------
@@ -542,15 +565,19 @@ domain is in reset, so that gated registers take their reset values.
 4. Registers
 ============
 
-The AXI4-Lite slave has a 12-bit byte address and 32-bit data, and handles
-one transfer at a time. A write needs both its address and its data, and
-honours ``WSTRB``. Ready rises one cycle after the valid signals are seen,
-and the response follows two ``axi_clk`` cycles after valid. When a read and
-a write both wait they alternate, the read first after reset. Address bits
-[1:0] and the protection bits are ignored. Any access to 0x100 to 0x13C while
-``clk`` is in reset, a write included, completes with SLVERR. Reads of unused bits return 0. Writes to read-only
-registers complete with OKAY and change nothing. An address outside the map
-completes with SLVERR. The control registers are listed below.
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data, and handles one
+transfer at a time. A write needs both its address and its data, and honours
+``WSTRB``. The master may present AW and W in either order. The slave raises
+``AWREADY`` and ``WREADY`` together one cycle after it has seen both valid
+signals, so both are accepted in the same cycle, and raises ``ARREADY`` one
+cycle after it has seen ``ARVALID``. The response follows two ``axi_clk``
+cycles after valid. When a read and a write both wait, the slave serves the
+kind that it did not serve last, and the write first after an ``axi_clk``
+reset. Address bits [1:0] and the protection bits are ignored. Any access to
+0x100 to 0x13C while ``clk`` is in reset, a write included, completes with
+SLVERR. Reads of unused bits return 0. Writes to read-only registers complete
+with OKAY and change nothing. An address outside the map completes with
+SLVERR. The control registers are listed below.
 
 =======  ================  ====  ==========  ==========================================
 Offset   Register          Type  Reset       Fields
@@ -585,7 +612,7 @@ n    Counter                 Counts
 6    ``TRAININGS``           Trainings entered in the training queue
 7    ``TRAIN_DROPS_QUEUE``   Trainings, write-backs and useful updates dropped at a full queue
 8    ``TRAIN_DROPS_WAYS``    Trainings dropped for want of recorded ways
-9    ``WRITES``              Slots that carried a write
+9    ``WRITES``              Slots that carried a write, not counting the initialization walk
 10   ``USED``                Tracker entries first marked used
 11   ``AGED_UNUSED``         Tracker entries that aged out unused
 12   ``REPAIRS``             History repairs
