@@ -25,9 +25,14 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The macros have typical views only, so they take 10% either way
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
+# The macros have typical views only, so they take 10% either way. Their
+# setup and hold times both grow by 10%: the timer applies the late factor to
+# a setup check and the early factor to a hold check.
+set macros [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late  -cell_delay 1.10 $macros
+set_timing_derate -early -cell_check 1.10 $macros
+set_timing_derate -late  -cell_check 1.10 $macros
 
 # ---------------------------------------------------------------- drivers and loads
 

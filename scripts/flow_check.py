@@ -28,12 +28,10 @@ def read_figures(path, prefix):
 
 
 def router_violations(log_dir, stage_log):
-    """Violations left by the last iteration of the detailed router."""
-    path = os.path.join(log_dir, stage_log or "5_2_route.log")
-    # The metal stage prints a line for each layer range that it tries; the
-    # last is the range that it kept
-    pattern = (r"(?:(?:Eco|Spare) check: router_violations|metal: layers \S+,) (\d+)" if stage_log
-               else r"Number of violations = (\d+)")
+    """Violations left by the last iteration of the detailed router, or
+    reported by a stage that routes after it."""
+    path = os.path.join(log_dir, stage_log)
+    pattern = r"Spare check: router_violations (\d+)" if stage_log != "5_2_route.log" else r"Number of violations = (\d+)"
     if not os.path.exists(path):
         return None
     count = None
@@ -70,13 +68,10 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the flow's final reports.")
     parser.add_argument("logs", help="the flow's log folder")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--eco-start", help="for an ECO's logs: the log folder of the layout that held the clock trees")
-    parser.add_argument("--stage-log", default="6_0_eco.log", help="for an ECO's logs: the log of its routing stage")
+    parser.add_argument("--stage-log", action="append", default=[], help="log of a stage that routes after the router")
     args = parser.parse_args()
 
-    # An ECO keeps the constraints of its start, whose clock tree step counted them
-    cts_logs = args.eco_start or args.logs
-    cts = read_figures(os.path.join(cts_logs, "4_1_cts.log"), "Flow check")
+    cts = read_figures(os.path.join(args.logs, "4_1_cts.log"), "Flow check")
     final = read_figures(os.path.join(args.logs, "6_report.log"), "Final check")
     keys = pending_keys(args.pending)
     faults = []
@@ -104,14 +99,16 @@ def main():
                 faults.append(f"{name}: {value:.0f}")
 
     # Waived by a row of the pending list
-    violations = router_violations(args.logs, args.stage_log if args.eco_start else None)
-    if violations is None:
-        faults.append("router_violations: no count in the router's log")
-    else:
+    for stage_log in ["5_2_route.log"] + args.stage_log:
+        violations = router_violations(args.logs, stage_log)
+        if violations is None:
+            faults.append(f"router_violations: no count in {stage_log}")
+            continue
         row = listed(keys, [f"{DESIGN}:routing:rules/x/y", f"{DESIGN}:routing:router_violations"])
-        print(f"{'router_violations':26s} {violations:10d}" + (f"   listed as {row}" if violations and row else ""))
+        label = f"router_violations {stage_log.split('.')[0]}"
+        print(f"{label:26s} {violations:10d}" + (f"   listed as {row}" if violations and row else ""))
         if violations and not row:
-            faults.append(f"router_violations: {violations}, not in {args.pending}")
+            faults.append(f"router_violations in {stage_log}: {violations}, not in {args.pending}")
 
     for name, check in (("setup_slack_ps", "setup"), ("hold_slack_ps", "hold")):
         value = number(final, name, "6_report.log")

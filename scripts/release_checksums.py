@@ -5,8 +5,8 @@
 # Usage: release_checksums.py --write FILE [--release R..] [--build-root DIR]
 #        release_checksums.py --check FILE [--release R..] [--build-root DIR]
 #
-# --write replaces FILE with the rows of the selected releases (all by
-# default), and --check compares the rows of FILE, or of the selected
+# --write replaces the rows of the selected releases (all by default) in
+# FILE and keeps those of the others, and --check compares the rows of FILE, or of the selected
 # releases in it, with the builds as they are now. The GDS is hashed with
 # the dates of its BGNLIB and BGNSTR records set to zero, because a rebuild
 # stamps new dates and changes nothing else. tests/cases/checksums holds a
@@ -27,6 +27,7 @@ RELEASES = {
     "1.1": {"A": "marjoram_ipf_eco",    "B": "marjoram_ipf_b_eco"},
     "1.2": {"A": "marjoram_ipf_spares", "B": "marjoram_ipf_b_spares"},
     "1.3": {"A": "marjoram_ipf_metal",  "B": "marjoram_ipf_b_metal"},
+    "2.0": {"A": "marjoram_ipf",        "B": "marjoram_ipf_b"},
 }
 KINDS = {
     "def":     ("6_final.def", "whole-file"),
@@ -187,7 +188,9 @@ def read_record(path):
 
 def write(args):
     releases = list(dict.fromkeys(args.release)) if args.release else list(RELEASES)
-    rows = []
+    kept = read_record(args.write) if Path(args.write).exists() else {}
+    rows = [(release, outline, kind, *kept[(release, outline, kind)][:2], KINDS[kind][1], kept[(release, outline, kind)][2])
+            for release, outline, kind in sorted(kept) if release not in releases]
     for release in releases:
         for outline in OUTLINES:
             build = RELEASES[release][outline]
@@ -201,8 +204,9 @@ def write(args):
         command += " --release " + " ".join(args.release)
     if args.build_root != "build":
         command += " --build-root " + args.build_root
+    rows.sort(key=lambda row: (row[0], row[1], list(KINDS).index(row[2])))
     write_record(args.write, rows, command)
-    print(f"RELEASE CHECKSUMS WRITTEN: {args.write}, {len(rows)} rows of release {', '.join(releases)}")
+    print(f"RELEASE CHECKSUMS WRITTEN: {args.write}, {len(rows)} rows, release {', '.join(releases)} measured")
     return 0
 
 

@@ -4,7 +4,6 @@
 
 include = ["signoff/marjoram_ipf.limits.toml", "signoff/marjoram_ipf.common.toml", "signoff/marjoram_ipf.power.toml"]
 
-# Release 1.0's RTL and testbench as released
 design = "design.json"
 
 # ---------------------------------------------------------------- files
@@ -13,3 +12,66 @@ design = "design.json"
 synth = "build/marjoram_ipf/synth/marjoram_ipf.v"
 def   = "build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/6_final.def"
 gds   = "build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/6_final.gds"
+
+# ---------------------------------------------------------------- frozen layout
+
+# The routed layout before the spare stage, against the final one
+[frozen]
+start  = "build/marjoram_ipf/unspared.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+reason = "the spare stage adds spare clusters to the routed layout, every cell and tie net named spare_*, with inputs tied in the cluster and outputs open"
+except = ["spare_*"]
+
+# ---------------------------------------------------------------- targets of the spare stage
+
+# No routed cell may move, change size or go. The plan's 108 clusters add
+# 1404 spares and 216 ties. Each tie net is routed new, and the router may
+# move up to 0.6 neighbours for each, so at most 346 nets are rerouted.
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1620
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 346
+
+# ---------------------------------------------------------------- faults
+
+[[fault]]
+patch = "tests/faults/push_serial_link_rtl.patch"
+fails = "bench:run/test=alias"
+
+[[fault]]
+patch = "tests/faults/issue_off_one_thread_rtl.patch"
+fails = "bench:run/test=axi,then=issue_off"
+
+[[fault]]
+patch = "tests/faults/spare_tie_on_function_pin.patch"
+build = "make REVISION=a -o build/marjoram_ipf/route.def final"
+needs = ["build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/5_route.odb",
+         "build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/5_route.sdc",
+         "build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/scan_chains.txt"]
+fails = "frozen"
+
+[[fault]]
+name    = "spare_input_on_function_net"
+patch   = "tests/faults/spare_input_on_function_net.patch"
+build   = "make REVISION=a -o build/marjoram_ipf/route.def final"
+needs   = ["build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/5_route.odb",
+           "build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/5_route.sdc",
+           "build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/scan_chains.txt"]
+command = "make REVISION=a -o build/marjoram_ipf/route.def spare-check"
+says    = "SPARE CHECK FAIL"
