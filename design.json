@@ -60,13 +60,13 @@
       "+test=predict",
       "+test=repair",
       "+test=retarget",
-      "+test=useful",
-      "+test=writeback",
+      "+test=useful +then=race_useful",
+      "+test=writeback +then=race_writeback",
       "+test=stall",
       "+test=random +seed=1 +next_seed=2",
       "+test=pipeline",
       "+test=workload",
-      "+test=alias"
+      "+test=alias +then=race_search"
     ],
     "timescale": "1ns/1ps"
   },

@@ -709,6 +709,25 @@ package ipf_model_pkg;
       else decide(training);
     endfunction
 
+    // The lowest invalid way, else the way written longest ago by the target
+    // epoch, the lower way on a tie
+    function int target_victim(bit [6:0] tset);
+      int       tway   = -1;
+      bit [3:0] oldest = 0;
+      for (int w = 0; w < 16; w++) begin
+        if (tway < 0 && !tgt_table[tset][w][63]) tway = w;
+      end
+      if (tway >= 0) return tway;
+      for (int w = 0; w < 16; w++) begin
+        bit [3:0] distance = epoch - tgt_table[tset][w][3:0];
+        if (tway < 0 || distance > oldest) begin
+          tway   = w;
+          oldest = distance;
+        end
+      end
+      return tway;
+    endfunction
+
     // Decision and write slot: target search, table writes and the link to
     // the stack entry
     function void decide(training_t training);
@@ -733,19 +752,7 @@ package ipf_model_pkg;
           write_target_part = 1;
         end
       end else begin
-        for (int w = 0; w < 16; w++) begin
-          if (tway < 0 && !tgt_table[tset][w][63]) tway = w;
-        end
-        if (tway < 0) begin
-          bit [3:0] oldest = 0;
-          for (int w = 0; w < 16; w++) begin
-            bit [3:0] distance = epoch - tgt_table[tset][w][3:0];
-            if (tway < 0 || distance > oldest) begin
-              tway   = w;
-              oldest = distance;
-            end
-          end
-        end
+        tway  = target_victim(tset);
         tword = {1'b1, ltag, thread_context[t], 16'h0, epoch};
         write_target_part = 1;
         place_new = 1;

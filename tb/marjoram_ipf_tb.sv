@@ -3152,11 +3152,583 @@ module marjoram_ipf_tb;
   endtask
 
   // ==========================================================================
+  // Races between writes to one table entry
+  // ==========================================================================
+
+  task automatic wait_until(longint at);
+    while (cycle < at) tick(1);
+  endtask
+
+  function automatic int requests_of(int t, bit [41:0] line, bit [1:0] source, longint first, longint last);
+    int count = 0;
+    foreach (seen_log[i]) begin
+      if (seen_log[i].cycle >= first && seen_log[i].cycle <= last && seen_log[i].thread == t
+          && seen_log[i].line == line && seen_log[i].source == source) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_request(int t, bit [41:0] line, longint first);
+    foreach (seen_log[i]) begin
+      if (seen_log[i].cycle >= first && seen_log[i].thread == t && seen_log[i].line == line
+          && seen_log[i].source == 1) return seen_log[i].cycle;
+    end
+    return -1;
+  endfunction
+
+  // Function-body lines sent after base, as a vector
+  function automatic bit [15:0] vector_of(int t, bit [41:0] base, longint first, longint last);
+    bit [15:0] vector = 0;
+    foreach (seen_log[i]) begin
+      bit [41:0] offset = seen_log[i].line - base;
+      if (seen_log[i].cycle >= first && seen_log[i].cycle <= last && seen_log[i].thread == t
+          && seen_log[i].source == 2 && offset >= 1 && offset <= 16) vector[offset - 1] = 1;
+    end
+    return vector;
+  endfunction
+
+  // Every race prints its line, beyond the bench's limit of printed errors
+  function automatic void race_error(string text);
+    if (errors < 40) begin
+      error($sformatf("race %s", text));
+    end else begin
+      errors++;
+      $display("ERROR cycle %0d: race %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void race_result(bit passed, string text);
+    if (passed) $display("race %s: pass", text);
+    else race_error(text);
+  endfunction
+
+  // Literals of different lengths in ?: would be padded as packed vectors
+  function automatic string choose(bit first, string text_first, string text_second);
+    return first ? text_first : text_second;
+  endfunction
+
+  function automatic string at_j(longint offset);
+    return (offset < 0) ? $sformatf("j-%0d", -offset) : $sformatf("j+%0d", offset);
+  endfunction
+
+  function automatic call_t race_call(int t, int index, int salt);
+    call_t call = make_call(t, index, salt, 0);
+    call.ret = 0;
+    return call;
+  endfunction
+
+  task automatic predict_calls(int t, call_t calls [$], int gap);
+    foreach (calls[i]) begin
+      predict(t, calls[i].pc, target_of(calls[i]));
+      tick(gap);
+    end
+  endtask
+
+  task automatic commit_calls(int t, call_t calls [$], int gap);
+    foreach (calls[i]) begin
+      commit(t, KIND_CALL, calls[i].pc, target_of(calls[i]));
+      tick(gap);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: a useful-bit update against a training of its entry
+  // ==========================================================================
+
+  // Thread 0 trains signature K, the calls k0 to k3, to A under context 1.
+  // Thread 1 runs the same calls, and its lookup of K finds A of another
+  // context and records K's way as hit, so that its training of B rewrites
+  // that way. Each thread has its own call between k3 and its target, so
+  // that no other signature is trained by both threads. Thread 0 is left at
+  // k2.
+  task automatic useful_setup(call_t k [2][$], call_t a, call_t b);
+    call_t lead [$];
+    lead = k[0];
+    lead.push_back(a);
+    predict_calls(0, lead, 4);
+    commit_calls(0, lead, 4);
+    tick(16);
+    lead = k[1];
+    lead.push_back(b);
+    predict_calls(1, lead, 4);
+    commit_calls(1, k[1], 4);
+    tick(16);
+    lead = k[0];
+    predict_calls(0, lead[0:2], 4);
+    tick(4);
+  endtask
+
+  // Thread 1 predicts k0 to k3 again, and its lookup of K must send B
+  task automatic useful_check(call_t k [2][$], call_t a, call_t b, longint asked, longint j, string text);
+    longint first;
+    longint sent_a;
+    int     count_a;
+    int     count_b;
+    bit     passed;
+    call_t  lead [$];
+    tick(30);
+    first = cycle;
+    lead  = k[1];
+    predict_calls(1, lead[0:3], 4);
+    tick(24);
+    count_a = requests_of(1, a.line, 1, first, cycle);
+    count_b = requests_of(1, b.line, 1, first, cycle);
+    sent_a  = first_request(0, a.line, asked);
+    if (sent_a < 0 || sent_a > asked + 40) begin
+      race_error($sformatf("%s: scenario not reached, thread 0's lookup of K sent no A", text));
+    end
+    passed = count_b == 1 && count_a == 0;
+    race_result(passed, $sformatf("%s: A sent at %s, thread 1 then sent %s", text, at_j(sent_a - j),
+                                  choose(count_b == 1, "B", choose(count_a > 0, "A", "nothing"))));
+  endtask
+
+  function automatic void useful_calls(int number, int salt, output call_t k [2][$], output call_t a, output call_t b);
+    for (int i = 0; i < 4; i++) k[0].push_back(race_call(0, 8 * number + i, salt));
+    k[1] = k[0];
+    k[0].push_back(race_call(0, 8 * number + 4, salt));
+    k[1].push_back(race_call(1, 8 * number + 4, salt));
+    a = race_call(0, 8 * number + 5, salt);
+    b = race_call(1, 8 * number + 6, salt);
+  endfunction
+
+  // At TRACK_AGE 0 thread 0's entry of K ages out at the first tick of the
+  // prescaler after it is made. Phase p puts cycle j at p cycles after a
+  // multiple of 16 from the end of the clk reset, so that the sixteen phases
+  // take the age-out through every cycle around the training of B.
+  task automatic useful_race_aged(int s, int phase, int number, int salt);
+    call_t  k [2][$];
+    call_t  a;
+    call_t  b;
+    call_t  lead [$];
+    longint j;
+    longint asked;
+    useful_calls(number, salt, k, a, b);
+    useful_setup(k, a, b);
+
+    j = cycle + 2 - s;
+    while ((j - clk_reset_end) % 16 != phase) j++;
+    wait_until(j + s);
+    predict(0, k[0][3].pc, target_of(k[0][3]));
+    asked = cycle;
+    wait_until(j);
+    commit(1, KIND_CALL, b.pc, target_of(b));
+    useful_check(k, a, b, asked, j, $sformatf("useful age 0 s %0d phase %0d", s, phase));
+
+    // Both threads commit what they predicted, so that the next race finds
+    // empty in-flight queues
+    for (int t = 0; t < 2; t++) begin
+      lead = k[t];
+      commit_calls(t, lead[0:3], 4);
+    end
+    tick(12);
+  endtask
+
+  // A loop of 21 calls whose signatures of length 4 lie in different sets.
+  // The loop's lookups all record their ways before its first training is
+  // written, so two of its signatures in one set would take one way.
+  function automatic void distinct_loop(int number, int salt, output call_t loop [$]);
+    bit [15:0] history [$];
+    bit [7:0]  sets [4];
+    bit [17:0] tags [4];
+    bit        taken [bit [7:0]];
+    for (int i = 0; i < 32; i++) history.push_back(16'h0);
+    for (int i = 0; i < 21; i++) begin
+      call_t call;
+      bit    found = 0;
+      for (int attempt = 0; attempt < 100 && !found; attempt++) begin
+        call = race_call(0, 1000 + 32 * number + i, salt + 100 * attempt);
+        history.push_front(element_of(call.pc, target_of(call)));
+        signature_of(history, 0, sets, tags);
+        found = (i < 3) || !taken.exists(sets[0]);
+        if (!found) void'(history.pop_front());
+      end
+      if (i >= 3) taken[sets[0]] = 1;
+      loop.push_back(call);
+    end
+  endfunction
+
+  // At TRACK_AGE 255 thread 0's entry of K is the oldest of a full tracker,
+  // and the lookup of thread 0's call l18 in cycle j+s makes the entry leave
+  task automatic useful_race_full(int s, int number, int salt);
+    call_t  k [2][$];
+    call_t  a;
+    call_t  b;
+    call_t  loop [$];
+    longint j;
+    longint asked;
+    int     filled = 0;
+
+    // The loop trained from the clk reset, each call to the call two later
+    distinct_loop(number, salt, loop);
+    for (int i = 0; i < 23; i++) begin
+      if (i < 21) predict(0, loop[i].pc, target_of(loop[i]));
+      if (i >= 2) commit(0, KIND_CALL, loop[i - 2].pc, target_of(loop[i - 2]));
+      tick(4);
+    end
+    tick(20);
+    useful_calls(number, salt, k, a, b);
+    useful_setup(k, a, b);
+
+    // K's entry first, then the lookups of l3 to l17 send l5 to l19
+    predict(0, k[0][3].pc, target_of(k[0][3]));
+    asked = cycle;
+    tick(4);
+    for (int i = 0; i < 18; i++) begin
+      predict(0, loop[i].pc, target_of(loop[i]));
+      tick(3);
+    end
+    j = (s < 0) ? cycle + 2 - s : cycle + 2;
+    if (s < 0) begin
+      wait_until(j + s);
+      predict(0, loop[18].pc, target_of(loop[18]));
+      wait_until(j);
+      commit(1, KIND_CALL, b.pc, target_of(b));
+    end else begin
+      wait_until(j);
+      commit(1, KIND_CALL, b.pc, target_of(b));
+      wait_until(j + s);
+      predict(0, loop[18].pc, target_of(loop[18]));
+    end
+    tick(30);
+    for (int i = 5; i < 21; i++) filled += (requests_of(0, loop[i].line, 1, asked, cycle) == 1);
+    if (filled != 16) begin
+      race_error($sformatf("useful age 255 s %0d: scenario not reached, thread 0 sent %0d of the 16 lines after A",
+                           s, filled));
+    end
+    useful_check(k, a, b, asked, j, $sformatf("useful age 255 s %0d", s));
+  endtask
+
+  task automatic test_race_useful();
+    int number = 0;
+    write_register(ADDR_CTX0, 32'h1);
+    write_register(ADDR_CTX0 + 4, 32'h2);
+    write_register(ADDR_TRACK_AGE, 32'h0);
+    set_exact(0);
+    fdp_rate       = 0;
+    l1i_ready_rate = 100;
+    log_requests   = 1;
+    for (int s = -14; s <= -3; s++) begin
+      clk_reset_pulse();
+      for (int phase = 0; phase < 16; phase++) useful_race_aged(s, phase, number++, 241);
+    end
+
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    for (int s = -8; s <= 7; s++) begin
+      clk_reset_pulse();
+      useful_race_full(s, number++, 242);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: a write-back against a new target at its index
+  // ==========================================================================
+
+  // From a clk reset: thread 0's chain of 21 calls puts its last 16 targets
+  // in set S, and thread 1 trains c0 to c4, so that the victim of S is one of
+  // thread 0's lines, V. Thread 0 calls V again and holds it on its stack.
+  // In cycle j thread 1 commits C, whose search places C in V's way, and in
+  // cycle j+s thread 0 returns from V. With raced set, thread 0 commits V in
+  // cycle j+s instead and returns in the next cycle, and V's vector stays
+  // empty.
+  task automatic writeback_race(int s, bit raced, bit check, bit [6:0] set, int salt);
+    call_t     chain [$];
+    call_t     lead [$];
+    call_t     call_c;
+    call_t     call_v;
+    longint    j;
+    longint    first;
+    longint    events [3];
+    int        kinds [3];
+    int        way;
+    int        v;
+    int        count_c;
+    int        count_v;
+    int        count_own;
+    string     text;
+    clk_reset_pulse();
+
+    for (int i = 0; i < 21; i++) chain.push_back(race_call(0, i, salt));
+    for (int i = 0; i < 5; i++) lead.push_back(race_call(1, 100 + i, salt));
+    call_c = race_call(1, 105, salt);
+    foreach (chain[i]) chain[i].line[6:0] = (i >= 5) ? set : set ^ 7'h01;
+    foreach (lead[i]) lead[i].line[6:0] = set ^ 7'h02;
+    call_c.line[6:0] = set;
+
+    // Each call returns after its training has given its stack entry an index
+    foreach (chain[i]) begin
+      predict(0, chain[i].pc, target_of(chain[i]));
+      tick(6);
+      commit(0, KIND_CALL, chain[i].pc, target_of(chain[i]));
+      tick(16);
+      commit(0, KIND_RETURN, 0, 0);
+      tick(2);
+    end
+    predict_calls(1, lead, 4);
+    predict(1, call_c.pc, target_of(call_c));
+    tick(4);
+    foreach (lead[i]) begin
+      commit(1, KIND_CALL, lead[i].pc, target_of(lead[i]));
+      tick(16);
+      commit(1, KIND_RETURN, 0, 0);
+      tick(2);
+    end
+    tick(20);
+    if (check) check_counters("write-back race before thread 0 calls V");
+
+    // V by the model, which has made the same target writes
+    way = model.target_victim(set);
+    v   = -1;
+    foreach (chain[i]) begin
+      if (model.tgt_table[set][way][63] && chain[i].line == {model.tgt_table[set][way][62:28], set}) v = i;
+    end
+    if (v < 7) begin
+      error($sformatf("bench: the victim of set %0d is way %0d, chain call %0d, not one of calls 7 to 20", set, way, v));
+      return;
+    end
+    call_v = chain[v];
+
+    // The lookup of chain call v-2 sends V. The calls before V are trained
+    // already, so their commits write no target.
+    lead.delete();
+    for (int i = v - 5; i <= v; i++) lead.push_back(chain[i]);
+    predict_calls(0, lead, 4);
+    tick(8);
+    if (raced) void'(lead.pop_back());
+    commit_calls(0, lead, 4);
+    if (!raced) commit(0, KIND_LINE, 0, {call_v.line + 42'd5, 6'b000000});
+    tick(30);
+    if (model.target_victim(set) != way) error("bench: the victim of the set moved while thread 0 called V");
+
+    // Commit of C, commit of V when raced, and the return, in time order
+    j         = cycle + 4 + ((s < 0) ? -s : 0);
+    events[0] = j;
+    kinds[0]  = 0;
+    events[1] = j + s;
+    kinds[1]  = raced ? 1 : 3;
+    events[2] = raced ? j + s + 1 : j + s;
+    kinds[2]  = 2;
+    for (int n = 0; n < 3; n++) begin
+      int next = -1;
+      for (int m = 0; m < 3; m++) begin
+        if (kinds[m] != 3 && (next < 0 || events[m] < events[next])) next = m;
+      end
+      if (next < 0) break;
+      wait_until(events[next]);
+      case (kinds[next])
+        0: commit(1, KIND_CALL, call_c.pc, target_of(call_c));
+        1: commit(0, KIND_CALL, call_v.pc, target_of(call_v));
+        2: commit(0, KIND_RETURN, 0, 0);
+        default: ;
+      endcase
+      kinds[next] = 3;
+    end
+    tick(60);
+
+    // Thread 1's lookup of c3 reads C's index, and thread 0's lookup of
+    // chain call v-2 reads V's way
+    first = cycle;
+    lead.delete();
+    for (int i = 0; i < 4; i++) begin
+      lead.push_back(race_call(1, 100 + i, salt));
+      lead[i].line[6:0] = set ^ 7'h02;
+    end
+    predict_calls(1, lead, 4);
+    tick(30);
+    count_c = requests_of(1, call_c.line, 1, first, cycle);
+    count_v = requests_of(1, call_v.line, 1, first, cycle);
+    first = cycle;
+    lead.delete();
+    for (int i = v - 5; i <= v - 2; i++) lead.push_back(chain[i]);
+    predict_calls(0, lead, 4);
+    tick(30);
+    count_own = requests_of(0, call_c.line, 1, first, cycle);
+    text = $sformatf("writeback %s s %0d: V is chain call %0d in way %0d, thread 1 sent %s, %s",
+                     choose(raced, "commit raced", "return"), s, v, way,
+                     choose(count_c == 1, "C", choose(count_v > 0, "V", "nothing")),
+                     choose(count_own == 1, "C stands in V's way", "V's way holds V"));
+    race_result(count_c == 1 && count_v == 0, text);
+    if (count_c == 1 && count_own == 0 && s >= 8) begin
+      race_error($sformatf("%s: scenario not reached, C did not take V's way", text));
+    end
+  endtask
+
+  task automatic test_race_writeback();
+    write_register(ADDR_CTX0, 32'h0);
+    write_register(ADDR_CTX0 + 4, 32'h0);
+    write_register(ADDR_TRACK_AGE, 32'hFF);
+    set_exact(0);
+    fdp_rate       = 0;
+    l1i_ready_rate = 100;
+    log_requests   = 1;
+    for (int s = -3; s <= 11; s++) begin
+      if (s != 0) writeback_race(s, 0, s == -3, 7'h2D, 251);
+    end
+    for (int s = -4; s <= 10; s++) begin
+      if (s != 0 && s != -1) writeback_race(s, 1, 0, 7'h2D, 251);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: a search against a write-back of its line
+  // ==========================================================================
+
+  // From a clk reset: thread 0 calls X with the vector v1 and returns, then
+  // calls X again and collects v2 without returning. Thread 1 calls its own
+  // five calls and X. In cycle j thread 1 commits X, whose search finds X
+  // under context 1 and rewrites it with context 2, and in cycle j+s thread
+  // 0 returns and writes X back with v2 and context 1. Either order leaves
+  // v2, under the context of the later write.
+  task automatic search_race(int s, int salt);
+    bit [15:0] first_vector  = 16'b0000_0000_0001_0010;
+    bit [15:0] second_vector = 16'b0000_0100_0100_0100;
+    call_t     lead [2][$];
+    call_t     call_x;
+    call_t     call_w;
+    call_t     opening [$];
+    longint    j;
+    longint    first;
+    longint    middle;
+    int        count [2];
+    bit [15:0] vector [2];
+    bit        passed;
+    string     outcome;
+    clk_reset_pulse();
+
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < 5; i++) lead[t].push_back(race_call(t, 200 + i, salt));
+    end
+    call_x      = race_call(0, 210, salt);
+    call_w      = race_call(1, 211, salt);
+    call_w.line = call_x.line;
+
+    // X with v1, written back by the return
+    predict_calls(0, lead[0], 2);
+    predict(0, call_x.pc, target_of(call_x));
+    tick(6);
+    commit_calls(0, lead[0], 2);
+    commit(0, KIND_CALL, call_x.pc, target_of(call_x));
+    tick(4);
+    for (int k = 1; k <= 16; k++) begin
+      if (first_vector[k - 1]) commit(0, KIND_LINE, 0, {call_x.line + 42'(k), 6'b000000});
+    end
+    tick(20);
+    commit(0, KIND_RETURN, 0, 0);
+    tick(30);
+
+    // X sent with v1, and its stack entry holds X's index
+    first = cycle;
+    predict_calls(0, lead[0], 2);
+    predict(0, call_x.pc, target_of(call_x));
+    tick(6);
+    commit_calls(0, lead[0], 2);
+    commit(0, KIND_CALL, call_x.pc, target_of(call_x));
+    tick(4);
+    for (int k = 1; k <= 16; k++) begin
+      if (second_vector[k - 1]) commit(0, KIND_LINE, 0, {call_x.line + 42'(k), 6'b000000});
+    end
+    tick(30);
+    if (requests_of(0, call_x.line, 1, first, cycle) != 1 || vector_of(0, call_x.line, first, cycle) != first_vector) begin
+      race_error($sformatf("search s %0d: scenario not reached, thread 0 did not send X with v1", s));
+    end
+
+    // Thread 1's calls, and X from another word of the line
+    predict_calls(1, lead[1], 4);
+    predict(1, call_w.pc, {call_w.line, 6'b100000});
+    tick(4);
+    commit_calls(1, lead[1], 4);
+    tick(30);
+
+    j = cycle + 4 + ((s < 0) ? -s : 0);
+    if (s < 0) begin
+      wait_until(j + s);
+      commit(0, KIND_RETURN, 0, 0);
+      wait_until(j);
+      commit(1, KIND_CALL, call_w.pc, {call_w.line, 6'b100000});
+    end else begin
+      wait_until(j);
+      commit(1, KIND_CALL, call_w.pc, {call_w.line, 6'b100000});
+      wait_until(j + s);
+      commit(0, KIND_RETURN, 0, 0);
+    end
+    tick(60);
+
+    // Each thread predicts its four-call context again
+    first   = cycle;
+    opening = lead[0];
+    predict_calls(0, opening[0:3], 4);
+    tick(30);
+    middle  = cycle;
+    opening = lead[1];
+    predict_calls(1, opening[0:3], 4);
+    tick(30);
+    count[0]  = requests_of(0, call_x.line, 1, first, middle - 1);
+    vector[0] = vector_of(0, call_x.line, first, middle - 1);
+    count[1]  = requests_of(1, call_x.line, 1, middle, cycle);
+    vector[1] = vector_of(1, call_x.line, middle, cycle);
+    passed = (count[0] + count[1] == 1) && vector[count[1]] == second_vector;
+    if (count[0] + count[1] != 1) outcome = $sformatf("X sent %0d times by thread 0 and %0d by thread 1", count[0], count[1]);
+    else outcome = $sformatf("X under context %0d with %s", count[1] + 1,
+                             choose(vector[count[1]] == second_vector, "v2",
+                                    choose(vector[count[1]] == first_vector, "v1", $sformatf("vector %h", vector[count[1]]))));
+    race_result(passed, $sformatf("search s %0d: %s", s, outcome));
+  endtask
+
+  task automatic test_race_search();
+    write_register(ADDR_CTX0, 32'h1);
+    write_register(ADDR_CTX0 + 4, 32'h2);
+    write_register(ADDR_TRACK_AGE, 32'h0);
+    set_exact(0);
+    fdp_rate       = 0;
+    l1i_ready_rate = 100;
+    log_requests   = 1;
+    for (int s = -3; s <= 8; s++) begin
+      if (s != 0) search_race(s, 261 + s);
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
+  task automatic run_named(string name);
+    case (name)
+      "axi":            test_axi();
+      "reset":          test_reset();
+      "predict":        test_predict();
+      "repair":         test_repair();
+      "retarget":       test_retarget();
+      "useful":         test_useful();
+      "writeback":      test_writeback();
+      "stall":          test_stall();
+      "random":         begin
+        test_random();
+
+        // A second seed after a clk reset, with its own counters
+        if ($value$plusargs("next_seed=%d", seed)) begin
+          clk_reset_pulse();
+          void'($urandom(seed));
+          $display("test %s seed %0d", name, seed);
+          test_random();
+        end
+      end
+      "workload":       test_workload();
+      "pipeline":       test_pipeline();
+      "corners":        test_corners();
+      "alias":          test_alias();
+      "issue_off":      test_issue_off();
+      "race_useful":    test_race_useful();
+      "race_writeback": test_race_writeback();
+      "race_search":    test_race_search();
+      default:          error($sformatf("unknown test %s", name));
+    endcase
+    tick(100);
+    check_drained(0);
+    if (exact && model.expected.size() != 0) error("call-target requests missing at the end");
+  endtask
+
   initial begin : main
-    longint limit;
+    string later;
+    int    comma;
     if (!$value$plusargs("test=%s", test_name)) test_name = "predict";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     debug = $test$plusargs("debug");
@@ -3172,49 +3744,20 @@ module marjoram_ipf_tb;
     power_on();
     probe_threads();
     log_requests = (test_name != "workload");
-    case (test_name)
-      "axi":       test_axi();
-      "reset":     test_reset();
-      "predict":   test_predict();
-      "repair":    test_repair();
-      "retarget":  test_retarget();
-      "useful":    test_useful();
-      "writeback": test_writeback();
-      "stall":     test_stall();
-      "random":    begin
-        test_random();
+    run_named(test_name);
 
-        // A second seed after a clk reset, with its own counters
-        if ($value$plusargs("next_seed=%d", seed)) begin
-          clk_reset_pulse();
-          void'($urandom(seed));
-          $display("test %s seed %0d", test_name, seed);
-          test_random();
-        end
+    // Further tests after both resets, which keeps the bench within its
+    // twelve runs. The list is separated by commas.
+    if ($value$plusargs("then=%s", later)) begin
+      while (later.len() > 0) begin
+        comma = later.len();
+        for (int i = later.len() - 1; i >= 0; i--) if (later[i] == ",") comma = i;
+        test_name = later.substr(0, comma - 1);
+        later     = (comma < later.len()) ? later.substr(comma + 1, later.len() - 1) : "";
+        power_on();
+        $display("test %s seed %0d", test_name, seed);
+        run_named(test_name);
       end
-      "workload":  test_workload();
-      "pipeline":  test_pipeline();
-      "corners":   test_corners();
-      "alias":     test_alias();
-      "issue_off": test_issue_off();
-      default:     error($sformatf("unknown test %s", test_name));
-    endcase
-    tick(100);
-    check_drained(0);
-    if (exact && model.expected.size() != 0) error("call-target requests missing at the end");
-
-    // A second test after both resets, which keeps the bench within its
-    // twelve runs
-    if ($value$plusargs("then=%s", test_name)) begin
-      power_on();
-      $display("test %s seed %0d", test_name, seed);
-      case (test_name)
-        "issue_off": test_issue_off();
-        default:     error($sformatf("unknown test %s", test_name));
-      endcase
-      tick(100);
-      check_drained(0);
-      if (exact && model.expected.size() != 0) error("call-target requests missing at the end");
     end
     finish_test();
   end
