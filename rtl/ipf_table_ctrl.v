@@ -45,6 +45,7 @@ module ipf_table_ctrl #(
   input  wire [7:0]   uu_set,
   input  wire [2:0]   uu_way,
   input  wire [31:0]  uu_word,
+  input  wire         uu_stale,
 
   // Signature macros
   output wire [23:0]  sig_enable,
@@ -784,6 +785,68 @@ module ipf_table_ctrl #(
   wire useful_new      = uu_valid & ~init_quiet;
 
   // ==========================================================================
+  // Stale copy-writes
+  // ==========================================================================
+
+  // A useful-bit update or a write-back carries a whole entry copied earlier.
+  // It is stale, and writes nothing, when a write made before it changes its
+  // entry: a signature write to its component, set and way, or a new target
+  // at its target set and way. Writes leave the buffer in order, so every
+  // write ahead of a copy-write is made before it. The writes of the last two
+  // cycles are kept in a copy of the write broadcast beside the training
+  // queue, so that the checks load neither the broadcast nor the buffer
+  // head, which reaches the signature forwarding.
+  reg        last_sig_valid;
+  reg  [1:0] last_sig_comp;
+  reg  [7:0] last_sig_set;
+  reg  [2:0] last_sig_way;
+  reg        last_new_target;
+  reg  [6:0] last_tgt_set;
+  reg  [3:0] last_tgt_way;
+  reg        prior_sig_valid;
+  reg  [1:0] prior_sig_comp;
+  reg  [7:0] prior_sig_set;
+  reg  [2:0] prior_sig_way;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      last_sig_valid  <= 1'b0;
+      last_sig_comp   <= 2'd0;
+      last_sig_set    <= 8'd0;
+      last_sig_way    <= 3'd0;
+      last_new_target <= 1'b0;
+      last_tgt_set    <= 7'd0;
+      last_tgt_way    <= 4'd0;
+      prior_sig_valid <= 1'b0;
+      prior_sig_comp  <= 2'd0;
+      prior_sig_set   <= 8'd0;
+      prior_sig_way   <= 3'd0;
+    end else begin
+      last_sig_valid  <= write_sig;
+      last_sig_comp   <= head_comp;
+      last_sig_set    <= head_set;
+      last_sig_way    <= head_way;
+      last_new_target <= take_write & head[PW_TGT_V] & head[PW_TGT_NEW];
+      last_tgt_set    <= head[PW_TGT_SET +: 7];
+      last_tgt_way    <= head[PW_TGT_WAY +: 4];
+      prior_sig_valid <= last_sig_valid;
+      prior_sig_comp  <= last_sig_comp;
+      prior_sig_set   <= last_sig_set;
+      prior_sig_way   <= last_sig_way;
+    end
+  end
+
+  // The tracker's flag covers the signature writes up to three cycles ago
+  // and the stack's the target writes up to two cycles ago, so a request
+  // adds the writes since then as it enters the queue.
+  wire useful_stale = uu_stale
+                    | (prior_sig_valid & (prior_sig_comp == uu_comp)
+                       & (prior_sig_set == uu_set) & (prior_sig_way == uu_way))
+                    | (last_sig_valid & (last_sig_comp == uu_comp)
+                       & (last_sig_set == uu_set) & (last_sig_way == uu_way));
+  wire back_stale   = last_new_target & (last_tgt_set == wb_tgt_set) & (last_tgt_way == wb_tgt_way);
+
+  // ==========================================================================
   // Training queue
   // ==========================================================================
 
@@ -791,6 +854,8 @@ module ipf_table_ctrl #(
   reg  [2:0]          train_head;
   reg  [2:0]          train_tail;
   wire [TQ_WIDTH-1:0] train_entry [0:7];
+  wire [7:0]          train_stale;
+  wire [7:0]          train_mark;
 
   wire [TQ_WIDTH-1:0] queue_head       = train_entry[train_head];
   wire                queue_head_valid = (train_count != 4'd0);
@@ -829,9 +894,13 @@ module ipf_table_ctrl #(
   // launched training leaves the queue in its TADDR cycle, so that the late
   // signature hit of the lookup in SEL reaches neither the macros nor the
   // queue. No search is launched in that cycle, which also lets every search
-  // compare against the decision of the one before it.
+  // compare against the decision of the one before it. A write-back or
+  // useful update waits while a search is in TREAD or DECIDE, so that it
+  // enters the buffer behind that search's decision. The search has then
+  // compared every write ahead of its decision, and the move is compared
+  // with the decision as a buffer entry.
   wire search_ready   = queue_head_valid & head_is_train & buffer_room & ~search_access_valid;
-  wire move_ready     = queue_head_valid & ~head_is_train & buffer_room;
+  wire move_ready     = queue_head_valid & ~head_is_train & buffer_room & ~search_read_valid & ~search_decide_valid;
   wire search_attempt = search_ready & ~target_write;
 
   assign search_launch = search_attempt & ~select_hit;
@@ -876,8 +945,33 @@ module ipf_table_ctrl #(
       wire                write2   = accept2 & (tail2 == g);
       wire                entry_clk;
       reg  [TQ_WIDTH-1:0] stored;
+      reg                 stale;
 
       assign train_entry[g] = stored;
+      assign train_stale[g] = stale;
+
+      // Copy-write whose entry the last cycle's write changed
+      assign train_mark[g] = ((stored[TQ_KIND +: 2] == KIND_USEFUL) & last_sig_valid
+                              & (stored[TQ_COMP +: 2] == last_sig_comp)
+                              & (stored[TQ_SET +: 8] == last_sig_set)
+                              & (stored[TQ_WAY +: 3] == last_sig_way))
+                           | ((stored[TQ_KIND +: 2] == KIND_BACK) & last_new_target
+                              & (stored[TQ_TSET +: 7] == last_tgt_set)
+                              & (stored[TQ_TWAY +: 4] == last_tgt_way));
+
+      always @(posedge clk) begin
+        if (rst) begin
+          stale <= 1'b0;
+        end else if (write0) begin
+          stale <= 1'b0;
+        end else if (write1) begin
+          stale <= back_stale;
+        end else if (write2) begin
+          stale <= useful_stale;
+        end else if (train_mark[g]) begin
+          stale <= 1'b1;
+        end
+      end
 
       ipf_clock_gate u_gate (
         .clk         (clk),
@@ -1016,9 +1110,30 @@ module ipf_table_ctrl #(
   wire [1:0]  head_thread = queue_head[TQ_THREAD +: 2];
   wire [59:0] back_word = {1'b1, queue_head[TQ_LINE + 7 +: 35], ctx[8*head_thread +: 8], queue_head[TQ_VECTOR +: 16]};
 
-  wire [PW_WIDTH-1:0] moved = {~head_back, queue_head[TQ_COMP +: 2], queue_head[TQ_SET +: 8],
+  // Every buffer entry is written before the moved entry, so a match with
+  // any of them, or with the last cycle's write, makes it stale as it enters.
+  wire [3:0] ahead_sig;
+  wire [3:0] ahead_target;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : move_compare
+      assign ahead_sig[g]    = buffer_entry[g][PW_SIG_V]
+                             & (buffer_entry[g][PW_SIG_COMP +: 2] == queue_head[TQ_COMP +: 2])
+                             & (buffer_entry[g][PW_SIG_SET +: 8] == queue_head[TQ_SET +: 8])
+                             & (buffer_entry[g][PW_SIG_WAY +: 3] == queue_head[TQ_WAY +: 3]);
+      assign ahead_target[g] = buffer_entry[g][PW_TGT_V] & buffer_entry[g][PW_TGT_NEW]
+                             & (buffer_entry[g][PW_TGT_SET +: 7] == queue_head[TQ_TSET +: 7])
+                             & (buffer_entry[g][PW_TGT_WAY +: 4] == queue_head[TQ_TWAY +: 4]);
+    end
+  endgenerate
+
+  wire moved_stale = train_stale[train_head] | train_mark[train_head] | (head_back ? (|ahead_target) : (|ahead_sig));
+  wire moved_sig   = ~head_back & ~moved_stale;
+  wire moved_tgt   = head_back & ~moved_stale;
+
+  wire [PW_WIDTH-1:0] moved = {moved_sig, queue_head[TQ_COMP +: 2], queue_head[TQ_SET +: 8],
                                queue_head[TQ_WAY +: 3], queue_head[TQ_WORD +: 32],
-                               head_back, 1'b0, queue_head[TQ_TSET +: 7], queue_head[TQ_TWAY +: 4], back_word,
+                               moved_tgt, 1'b0, queue_head[TQ_TSET +: 7], queue_head[TQ_TWAY +: 4], back_word,
                                1'b0, head_thread, 8'd0};
 
   // ==========================================================================
@@ -1031,10 +1146,9 @@ module ipf_table_ctrl #(
   // last.
   wire                buffer_dequeue = take_write;
   wire [2:0]          buffer_base    = buffer_count - {2'b00, buffer_dequeue};
-  wire                buffer_put0    = decision_valid | move_ready;
-  wire [PW_WIDTH-1:0] buffer_in0     = decision_valid ? decision : moved;
-  wire                buffer_put1    = decision_valid & move_ready;
-  wire [2:0]          buffer_grown   = buffer_count + {2'b00, buffer_put0} + {2'b00, buffer_put1};
+  wire                buffer_put     = decision_valid | move_ready;
+  wire [PW_WIDTH-1:0] buffer_in      = decision_valid ? decision : moved;
+  wire [2:0]          buffer_grown   = buffer_count + {2'b00, buffer_put};
   wire [2:0]          buffer_claims  = {2'b00, search_access_valid} + {2'b00, search_read_valid};
 
   always @(posedge clk) begin
@@ -1049,10 +1163,8 @@ module ipf_table_ctrl #(
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : buffer_slot
-      wire                hold_put0  = buffer_put0 & (buffer_count == g);
-      wire                hold_put1  = buffer_put1 & (buffer_count + 3'd1 == g);
-      wire                shift_put0 = buffer_put0 & (buffer_count == g + 1);
-      wire                shift_put1 = buffer_put1 & (buffer_count == g);
+      wire                hold_put   = buffer_put & (buffer_count == g);
+      wire                shift_put  = buffer_put & (buffer_count == g + 1);
       wire                entry_clk;
       wire [PW_WIDTH-1:0] above;
       wire [PW_WIDTH-1:0] held_next;
@@ -1067,12 +1179,12 @@ module ipf_table_ctrl #(
         assign above = {PW_WIDTH{1'b0}};
       end
 
-      assign held_next    = hold_put0  ? buffer_in0 : hold_put1  ? moved : stored;
-      assign shifted_next = shift_put0 ? buffer_in0 : shift_put1 ? moved : above;
+      assign held_next    = hold_put  ? buffer_in : stored;
+      assign shifted_next = shift_put ? buffer_in : above;
 
       ipf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (buffer_dequeue | hold_put0 | hold_put1 | rst),
+        .enable      (buffer_dequeue | hold_put | rst),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -1144,7 +1256,7 @@ module ipf_table_ctrl #(
   assign source_comp[5] = queue_head[TQ_COMP +: 2];
   assign source_set[5]  = queue_head[TQ_SET +: 8];
   assign source_head[5] = queue_head[TQ_WORD + 13 +: 19];
-  assign source_live[5] = ~head_back;
+  assign source_live[5] = moved_sig;
 
   generate
     for (g = 0; g < 6; g = g + 1) begin : source_compare
@@ -1170,10 +1282,8 @@ module ipf_table_ctrl #(
     end else begin
       forward_match[0] <= source_match[0] & {8{take_write}};
       for (k = 0; k < 4; k = k + 1) begin
-        if (buffer_put0 && (buffer_base == k[2:0])) begin
+        if (buffer_put && (buffer_base == k[2:0])) begin
           forward_match[k + 1] <= decision_valid ? source_match[4] : source_match[5];
-        end else if (buffer_put1 && (buffer_base + 3'd1 == k[2:0])) begin
-          forward_match[k + 1] <= source_match[5];
         end else if (buffer_dequeue) begin
           forward_match[k + 1] <= (k < 3) ? source_match[k + 1] : 8'd0;
         end else begin

@@ -57,6 +57,7 @@ module ipf_tracker #(
   output reg  [7:0]  uu_set,
   output reg  [2:0]  uu_way,
   output reg  [31:0] uu_word,
+  output reg         uu_stale,
   input  wire        uu_grant,
 
   output reg         event_repeat,
@@ -513,6 +514,25 @@ module ipf_tracker #(
     uu_set  <= entry_sig_set[head];
     uu_way  <= entry_sig_way[head];
     uu_word <= {1'b1, entry_sig_tag[head], entry_tgt_set[head], entry_tgt_way[head], new_useful};
+  end
+
+  // A signature write to the entry while the request waits makes it stale.
+  // The flag goes with the request, and the table control drops the write.
+  wire request_sig_hit;
+
+  assign request_sig_hit = uu_valid & ws_sig_valid
+                         & (ws_sig_comp == uu_comp)
+                         & (ws_sig_set == uu_set)
+                         & (ws_sig_way == uu_way);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      uu_stale <= 1'b0;
+    end else if (load_request) begin
+      uu_stale <= 1'b0;
+    end else if (request_sig_hit) begin
+      uu_stale <= 1'b1;
+    end
   end
 
   // ==========================================================================

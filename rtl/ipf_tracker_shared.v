@@ -15,6 +15,7 @@ module ipf_tracker_shared #(
   input  wire [THREADS*8-1:0]  tk_uu_set,
   input  wire [THREADS*3-1:0]  tk_uu_way,
   input  wire [THREADS*32-1:0] tk_uu_word,
+  input  wire [THREADS-1:0]    tk_uu_stale,
   output wire [THREADS-1:0]    uu_grant,
 
   output reg                   uu_valid,
@@ -22,6 +23,7 @@ module ipf_tracker_shared #(
   output reg  [7:0]            uu_set,
   output reg  [2:0]            uu_way,
   output reg  [31:0]           uu_word,
+  output reg                   uu_stale,
 
   input  wire [THREADS-1:0]    event_repeat,
   input  wire [THREADS-1:0]    event_expansion_drop,
@@ -105,20 +107,23 @@ module ipf_tracker_shared #(
   wire [THREAD_CODES*8-1:0]  set_codes;
   wire [THREAD_CODES*3-1:0]  way_codes;
   wire [THREAD_CODES*32-1:0] word_codes;
+  wire [THREAD_CODES-1:0]    stale_codes;
 
   // The thread code 3 at THREADS = 3 is never granted. It reads zeros, so
   // every code selects defined update fields.
   generate
     if (SPARE_CODES == 0) begin : g_all_codes
-      assign comp_codes = tk_uu_comp;
-      assign set_codes  = tk_uu_set;
-      assign way_codes  = tk_uu_way;
-      assign word_codes = tk_uu_word;
+      assign comp_codes  = tk_uu_comp;
+      assign set_codes   = tk_uu_set;
+      assign way_codes   = tk_uu_way;
+      assign word_codes  = tk_uu_word;
+      assign stale_codes = tk_uu_stale;
     end else begin : g_spare_codes
-      assign comp_codes = {{(SPARE_CODES*2){1'b0}}, tk_uu_comp};
-      assign set_codes  = {{(SPARE_CODES*8){1'b0}}, tk_uu_set};
-      assign way_codes  = {{(SPARE_CODES*3){1'b0}}, tk_uu_way};
-      assign word_codes = {{(SPARE_CODES*32){1'b0}}, tk_uu_word};
+      assign comp_codes  = {{(SPARE_CODES*2){1'b0}}, tk_uu_comp};
+      assign set_codes   = {{(SPARE_CODES*8){1'b0}}, tk_uu_set};
+      assign way_codes   = {{(SPARE_CODES*3){1'b0}}, tk_uu_way};
+      assign word_codes  = {{(SPARE_CODES*32){1'b0}}, tk_uu_word};
+      assign stale_codes = {{SPARE_CODES{1'b0}}, tk_uu_stale};
     end
   endgenerate
 
@@ -130,14 +135,16 @@ module ipf_tracker_shared #(
       uu_set   <= 8'd0;
       uu_way   <= 3'd0;
       uu_word  <= 32'd0;
+      uu_stale <= 1'b0;
     end else begin
       uu_valid <= granted;
       if (granted) begin
-        pointer <= (granted_thread == LAST) ? {THREAD_BITS{1'b0}} : granted_thread + ONE;
-        uu_comp <= comp_codes[2*granted_thread +: 2];
-        uu_set  <= set_codes[8*granted_thread +: 8];
-        uu_way  <= way_codes[3*granted_thread +: 3];
-        uu_word <= word_codes[32*granted_thread +: 32];
+        pointer  <= (granted_thread == LAST) ? {THREAD_BITS{1'b0}} : granted_thread + ONE;
+        uu_comp  <= comp_codes[2*granted_thread +: 2];
+        uu_set   <= set_codes[8*granted_thread +: 8];
+        uu_way   <= way_codes[3*granted_thread +: 3];
+        uu_word  <= word_codes[32*granted_thread +: 32];
+        uu_stale <= stale_codes[granted_thread];
       end
     end
   end

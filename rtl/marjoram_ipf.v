@@ -354,6 +354,7 @@ module marjoram_ipf #(
   wire [7:0]   uu_set;
   wire [2:0]   uu_way;
   wire [31:0]  uu_word;
+  wire         uu_stale;
 
   wire         event_lookups;
   wire [1:0]   event_lookup_drops;
@@ -461,6 +462,7 @@ module marjoram_ipf #(
     .uu_set                  (uu_set),
     .uu_way                  (uu_way),
     .uu_word                 (uu_word),
+    .uu_stale                (uu_stale),
     .sig_enable              (sig_enable),
     .sig_write               (sig_write),
     .sig_address             (sig_address),
@@ -635,6 +637,7 @@ module marjoram_ipf #(
   wire [THREADS*8-1:0]  tk_uu_set;
   wire [THREADS*3-1:0]  tk_uu_way;
   wire [THREADS*32-1:0] tk_uu_word;
+  wire [THREADS-1:0]    tk_uu_stale;
   wire [THREADS-1:0]    uu_grant;
 
   wire [THREADS-1:0]    thread_wb_valid;
@@ -707,6 +710,7 @@ module marjoram_ipf #(
           .uu_set               (tk_uu_set[thread*8 +: 8]),
           .uu_way               (tk_uu_way[thread*3 +: 3]),
           .uu_word              (tk_uu_word[thread*32 +: 32]),
+          .uu_stale             (tk_uu_stale[thread]),
           .uu_grant             (uu_grant[thread]),
           .event_repeat         (event_repeat[thread]),
           .event_expansion_drop (event_expansion_drop[thread]),
@@ -799,12 +803,14 @@ module marjoram_ipf #(
     .tk_uu_set             (tk_uu_set),
     .tk_uu_way             (tk_uu_way),
     .tk_uu_word            (tk_uu_word),
+    .tk_uu_stale           (tk_uu_stale),
     .uu_grant              (uu_grant),
     .uu_valid              (uu_valid),
     .uu_comp               (uu_comp),
     .uu_set                (uu_set),
     .uu_way                (uu_way),
     .uu_word               (uu_word),
+    .uu_stale              (uu_stale),
     .event_repeat          (event_repeat),
     .event_expansion_drop  (event_expansion_drop),
     .event_used            (event_used),

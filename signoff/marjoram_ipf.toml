@@ -75,3 +75,15 @@ needs   = ["build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/5_route.odb"
            "build/marjoram_ipf/flow/results/asap7/marjoram_ipf/base/scan_chains.txt"]
 command = "make REVISION=a -o build/marjoram_ipf/route.def spare-check"
 says    = "SPARE CHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/stale_useful_written.patch"
+fails = "bench:run/test=useful,then=race_useful"
+
+[[fault]]
+patch = "tests/faults/stale_writeback_written.patch"
+fails = "bench:run/test=writeback,then=race_writeback"
+
+[[fault]]
+patch = "tests/faults/writeback_beside_search.patch"
+fails = "bench:run/test=alias,then=race_search"
