@@ -14,7 +14,8 @@ and each finding was shown with a failing case. Rows DR-1 to DR-14 are the
 first review, rows R2-1 to R2-5 the second review of the changed plan, and
 rows R3-1 to R3-3 the review of the landed layout of revision A (runs R06
 to R09) and its documents. Row R4-1 is the functional bug that release 1.0
-carried, fixed by the ECO of release 1.1.
+carried, fixed by the ECO of release 1.1. Rows R5-1 to R5-4 are the findings
+on release 1.3, fixed in release 2.0, a new layout of both outlines.
 Each fix is described as the Marjoram-IPF specification now states it. Bench
 runs are named as ``+test=NAME`` selects them.
 
@@ -166,8 +167,12 @@ The findings are listed below.
      - serious
      - Tracker entries watch target writes that place a new target at their
        index and pass the stale bit to the stack entry, whose write-back is
-       then skipped.
-     - Bench run ``writeback``
+       then skipped at the pop. A write-back that such a target makes stale
+       after the pop is dropped wherever it waits, in the stack's request,
+       the training queue or the pending-write buffer (specification,
+       section 3.6).
+     - Bench runs ``writeback`` and ``race_writeback``, and the sign-off
+       fault ``stale_writeback_written``, which writes a stale write-back
    * - R2-5
      - A prefetch that aged out unused asked for no longer signature, once
        its tracker entry had gone.
@@ -222,3 +227,46 @@ The findings are listed below.
        on release 1.1; the deliberate test bug of both 1.1 sign-off
        configurations; the alias run on both releases' final netlists
        (runs R15 and R16)
+   * - R5-1
+     - A useful-bit update was judged stale only as its tracker entry aged
+       out, and was then carried whole to the write slot. A training that
+       rewrote the signature entry in the meantime was overwritten by the
+       update, so the signature led to the old target again (60 of the
+       bench's 192 races at ``TRACK_AGE`` 0, and 5 of 16 with a full
+       tracker).
+     - serious
+     - The update is compared with every signature write to its entry made
+       from its age-out to its own write slot, at each place where it
+       waits, and is dropped on a match. It keeps its write slot
+       (specification, section 3.6).
+     - Bench run ``race_useful``, which fails on release 1.3's RTL, and the
+       sign-off fault ``stale_useful_written``
+   * - R5-2
+     - A write-back was judged stale only at the pop. A new target that a
+       training placed at its index after the pop was overwritten by the
+       write-back, so the replaced target stood until the new target's own
+       return (returns 4 to 7 cycles after the trained call's commit).
+     - serious
+     - As for R2-4.
+     - Bench run ``race_writeback``, which fails on release 1.3's RTL, and
+       the sign-off fault ``stale_writeback_written``
+   * - R5-3
+     - A write-back that moved into the pending-write buffer in a search's
+       TREAD cycle was written before the search's decision without being
+       compared by it. The decision, made from the older word, then wrote
+       the older vector back under the new context (returns 1 to 3 cycles
+       after the trained call's commit).
+     - minor
+     - A write-back or useful-bit update waits at the head of the training
+       queue while a search is in TREAD or DECIDE, so it enters the buffer
+       behind that search's decision (specification, sections 3.5 and 3.6).
+     - Bench run ``race_search``, which fails on release 1.3's RTL, and the
+       sign-off fault ``writeback_beside_search``
+   * - R5-4
+     - The constraints derated only the macros' delays. Their setup and
+       hold checks were timed at the library's 50 ps, not at the 55 ps that
+       the specification takes, so every path into the 40 macros was signed
+       off 5 ps more optimistically than stated.
+     - serious
+     - The constraints derate the macros' checks by 1.10 at both edges.
+     - Sign-off timing of both outlines

@@ -372,7 +372,7 @@ Offset  n    Counter                 Counts
 0x118   6    ``TRAININGS``           Trainings entered in the training queue
 0x11C   7    ``TRAIN_DROPS_QUEUE``   Trainings, write-backs and useful updates dropped at a full queue
 0x120   8    ``TRAIN_DROPS_WAYS``    Trainings dropped for want of recorded ways
-0x124   9    ``WRITES``              Slots that carried a write, not counting the initialization walk
+0x124   9    ``WRITES``              Slots that carried a write, a stale write-back or useful update included, not counting the initialization walk
 0x128   10   ``USED``                Tracker entries first marked used
 0x12C   11   ``AGED_UNUSED``         Tracker entries that aged out unused
 0x130   12   ``REPAIRS``             History repairs
@@ -485,6 +485,32 @@ accept every outcome that a free order allows.
        write made for one call is seen by the lookup of the next call, even
        when that lookup enters the slot one cycle later (specification,
        section 3.6, Forwarding).
+   * - A useful-bit update and a training of the same signature entry
+     - The training's word is never overwritten by an older copy. An update
+       written before the training's write is replaced by it. An update
+       that would be written after it is made only when its tracker entry
+       was filled by a lookup that saw the training's write, and then
+       changes only the useful bits. Any other such update is dropped. The
+       entry therefore holds the training's tag, target index and
+       ``USEFUL_INIT``, or those with the useful bits changed by one such
+       update. Which of the two is written first is free, and so is whether
+       a dropped update still takes a write slot and counts in ``WRITES``
+       (specification, section 3.6).
+   * - Two useful-bit updates of one signature entry
+     - Of two updates copied from the same word, only the first to reach the
+       write slot is made. Which one goes first is free.
+   * - A vector write-back and a new target that another call's training
+       places at its set and way
+     - The new target stands. A write-back written before it is replaced by
+       it, and one that would be written after it is dropped. Which of the
+       two is written first is free, and so is whether a dropped write-back
+       still takes a write slot and counts in ``WRITES``.
+   * - A training's target search and a vector write-back of the same line
+     - The write-back's vector stands. The training queue takes the two in
+       the order of their commit records. When the return's record comes
+       first, the entry ends with the context of the call's thread. When
+       the call's record comes first, it ends with the context of the
+       returning thread (specification, section 3.6).
    * - A predicted call and a commit of the same thread in one cycle
      - Both are taken. The predicted call enters the in-flight queue first,
        and the commit is compared with a queue that already holds it.

@@ -222,6 +222,10 @@ longest match in SEL and left one stage for the floorplan to claim. The first
 synthesis missed that path by about 400 ps across the 100 um between the
 macro bands, so TADDR takes the spare stage.
 
+A stale copy-write (section 3.6) reaches the buffer with neither part valid.
+It still takes a write slot and counts in ``WRITES``, but it writes no macro,
+is not broadcast and leaves its TADDR access to a search.
+
 3.4 Training
 ------------
 
@@ -285,10 +289,12 @@ the next cycle (DECIDE), so it never takes a slot from a lookup. The training
 leaves the queue in the cycle after its search starts, and no search starts
 in that cycle, so each search sees the decision of the one before it in the
 buffer. A search or a move needs the buffer entries, the searches in flight
-and the decision being made to number fewer than four. Write-backs and useful-bit
-updates carry their whole entry and need no search. When one reaches the head
-of the training queue it moves straight to the pending-write buffer, when the
-buffer has room.
+and the decision being made to number fewer than four. Write-backs and
+useful-bit updates carry their whole entry and need no search. One at the head
+of the training queue moves to the pending-write buffer when the buffer has
+room and no search is in its TREAD or DECIDE cycle. It therefore enters the
+buffer behind the decision of every training that was ahead of it in the
+queue.
 
 3.6 Forwarding
 --------------
@@ -315,6 +321,81 @@ Later writes reach the trackers through the write broadcast. Both flags are
 conservative, since the lookup may already have seen those writes, and cost
 at most a useful-bit update or a write-back.
 
+A write is made in its SLOT cycle, and writes are made in the order of the
+training queue. The queue and the pending-write buffer are first in, first
+out, and a decision takes its training's place in that order (section 3.5).
+Target parts are written three cycles later, in TADDR, in the same order. A
+search compares in TREAD every write then ahead of its decision, in the
+buffer or in the pipeline, so it sees every target write made before its
+decision.
+
+A useful-bit update and a write-back are written from a copy of their entry
+taken earlier, and are called copy-writes. A copy-write is stale, and is not
+made, when one of the writes below is made in or after the cycle named and
+before the copy-write's own SLOT cycle.
+
+* A useful-bit update is made stale by a signature write to its component,
+  set and way (a decision, or another useful-bit update that is made), from
+  the cycle in which its tracker entry ages out.
+* A write-back is made stale by a target write that places a new target in
+  its target set and way, from the cycle in which the return pops its stack
+  entry. A context rewrite (section 3.4) and another write-back do not make
+  it stale.
+
+Writes made before those cycles are covered by the stale bits of the tracker
+entry and the stack entry, which then make no request (sections 3.7 and 3.8).
+The check is made against registered values at each place where a copy-write
+waits, as listed below.
+
+===============================  ==============================================================
+Where the copy-write waits       Writes compared
+===============================  ==============================================================
+Tracker's request register       The write broadcast, in every cycle until the grant
+Stack's write-back register      Held one cycle, and checked on entering the training queue
+Shared grant register            Held one cycle, and checked on entering the training queue
+Entering the training queue      For an update, the signature writes made in the two cycles
+                                 before. For a write-back, a new target placed in the cycle
+                                 before.
+Training queue                   The write made in the cycle before, in every cycle
+Moving to the buffer             The write made in the cycle before and every buffer entry
+Pending-write buffer             None. Every write ahead of it was compared when it moved.
+===============================  ==============================================================
+
+A match sets the copy-write's stale flag, which travels with it. A stale
+copy-write enters the buffer with the valid bits of both its parts clear, and
+keeps its place and its write slot (section 3.3). It is not forwarded to
+lookups or searches, marks no tracker or stack entry and does not advance the
+target epoch. A dropped copy-write loses only its own change (one step of the
+useful bits, or a vector). The conservative flags of a lookup result can also
+drop a copy-write whose copy had already seen the newer write through
+forwarding.
+
+Races between two writes to one entry end as follows.
+
+* A useful-bit update and a training of its signature entry. The training's
+  decision writes the whole word of the entry, and replaces an update
+  written before it. An update that would be written after it is made only
+  when its tracker entry was filled by a lookup that saw the training's
+  write, and then changes only the useful bits of the training's word. Any other such update is dropped. The entry therefore
+  holds the training's tag, target index and ``USEFUL_INIT``, or those with
+  the useful bits changed by one such update.
+* Two useful-bit updates of one signature entry. The first one made is a
+  signature write to the other's entry, so of two updates copied from the
+  same word only one is made.
+* A write-back and a new target that another call's training places at its
+  target set and way. The new target replaces a write-back written before
+  it, and a write-back that would be written after it is dropped. A
+  write-back is never written over a newer target at its index.
+* A target search and a write-back of its target line. A write-back enters
+  the training queue in C3 of its return and a training in C4 of its call
+  (section 3.4), so the queue takes them in the order of their commit
+  records. A write-back ahead of the training reaches the buffer before the
+  search starts, and the decision rewrites the entry with the training's
+  context and the write-back's vector. A write-back behind the training
+  moves to the buffer after the search's DECIDE cycle and is written after
+  the decision, with the context of its own thread and its vector. The
+  write-back's vector stands in both orders.
+
 3.7 Tracker and age-out
 -----------------------
 
@@ -330,10 +411,11 @@ target index, a used bit, an age and two stale bits. An entry's age starts at
 * The oldest entry ages out when its age exceeds ``TRACK_AGE``, or when a new
   entry needs its place. A used entry then increments, and an unused one
   decrements, the useful bits of its signature entry (saturating at 0 and 3),
-  in one write made from its copy. A write whose signature is stale is not
-  made. An unused entry also enters the thread's 4-entry lengthen list (oldest
-  dropped), which holds its component, set and tag. An entry stays in the
-  list after the training that it lengthens.
+  in one write made from its copy. A newer signature write to the entry
+  cancels that write (section 3.6). An unused entry also enters the
+  thread's 4-entry lengthen list (oldest dropped), which holds its
+  component, set and tag. An entry stays in the list after the training
+  that it lengthens.
 * Every signature write to the entry's component, set and way marks the
   signature stale. Every target write that places a new target in the entry's
   target set and way marks the target stale.
@@ -360,7 +442,8 @@ the lines after a target at the top of the address space continue from line
 zero. A committed return pops the top entry and, when it holds an index and is
 not stale, requests a write-back of
 ``{1, ltag, CTX, vector, epoch}`` to that target entry. A target write that
-places a new target in the entry's set and way marks the entry stale. The
+places a new target in the entry's set and way marks the entry stale, and
+one made in or after the pop cycle drops the write-back (section 3.6). The
 stack drops its oldest entry when it overflows, and ignores a return or a
 line record when it is empty. The stack acts on a commit record in C2, so the
 tracker's match arrives with the call. A write slot that names a stack entry
@@ -612,7 +695,7 @@ n    Counter                 Counts
 6    ``TRAININGS``           Trainings entered in the training queue
 7    ``TRAIN_DROPS_QUEUE``   Trainings, write-backs and useful updates dropped at a full queue
 8    ``TRAIN_DROPS_WAYS``    Trainings dropped for want of recorded ways
-9    ``WRITES``              Slots that carried a write, not counting the initialization walk
+9    ``WRITES``              Slots that carried a write, a stale copy-write included, not counting the initialization walk
 10   ``USED``                Tracker entries first marked used
 11   ``AGED_UNUSED``         Tracker entries that aged out unused
 12   ``REPAIRS``             History repairs
@@ -697,8 +780,10 @@ presents as ``train_sets`` and ``train_tags`` before the commit updates them.
 
 ``wb_valid``, ``wb_thread``, ``wb_tgt_set``, ``wb_tgt_way``, ``wb_line`` and
 ``wb_vector`` carry a stack write-back. ``uu_valid``, ``uu_comp``, ``uu_set``,
-``uu_way`` and ``uu_word`` (32) carry a useful-bit update. The queue takes a
-training, a write-back and a useful update in one cycle, in that order.
+``uu_way``, ``uu_word`` (32) and ``uu_stale`` carry a useful-bit update, and
+``uu_stale`` marks one that a signature write overtook while it waited for
+its grant (section 3.6). The queue takes a training, a write-back and a
+useful update in one cycle, in that order.
 
 5.5 Write broadcast, ``ipf_table_ctrl`` to trackers and stacks
 --------------------------------------------------------------
@@ -758,9 +843,10 @@ Every register-to-register stage of ``clk`` has the period less the setup
 uncertainty, the skew target of section 6.2 and the clock derate loss of a
 300 ps tree, which is 847 - 25 - 30 - 10 = 782 ps. Cell and net delays count
 against it with their 5% late derate. The macros have typical views only, so
-their 218 ps clock to output and 50 ps setup are taken with the 10% derate,
-as 240 ps and 55 ps. A kit scan flop (``SDFHx1``, RVT, SS) has about 87 ps
-clock to output under a light load, 91 ps derated, and about 43 ps setup.
+their 218 ps clock to output is taken with the 10% derate as 240 ps, and
+their 50 ps setup and hold checks as 55 ps each. A kit scan flop
+(``SDFHx1``, RVT, SS) has about 87 ps clock to output under a light load,
+91 ps derated, and about 43 ps setup.
 
 The budgets of the lookup stages (section 3.3) are listed below. The last
 column is the longest route that the floorplan of section 7 gives the stage.
