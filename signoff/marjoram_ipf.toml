@@ -24,9 +24,9 @@ except = ["spare_*"]
 
 # ---------------------------------------------------------------- targets of the spare stage
 
-# No routed cell may move, change size or go. The plan's 108 clusters add
-# 1404 spares and 216 ties. Each tie net is routed new, and the router may
-# move up to 0.6 neighbours for each, so at most 346 nets are rerouted.
+# No routed cell may move, change size or go. The plan's 112 clusters add
+# 1456 spares and 224 ties. Each tie net is routed new, and the router may
+# move up to 0.6 neighbours for each, so at most 359 nets are rerouted.
 
 [[goal]]
 figure = "cells_moved"
@@ -42,11 +42,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1620
+max    = 1680
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 346
+max    = 359
 
 # ---------------------------------------------------------------- faults
 
