@@ -29,7 +29,7 @@ FLOW_RUN  = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Repair on revision B's frozen netlist sizes and buffers only
 export FROZEN_NETLIST_TCL = $(abspath tools/keep_logic.tcl)
 
-# An ECO's cells and nets are placed and routed by following the edits
+# The spare stage's cells and nets are placed and routed by following the edits
 export ECO_SESSION_TCL = $(abspath tools/eco_session.tcl)
 
 # ---------------------------------------------------------------- simulation
@@ -39,20 +39,8 @@ export ECO_SESSION_TCL = $(abspath tools/eco_session.tcl)
 SIM_RUN       = $(PINNED) poppy sim
 FOURSTATE_RUN = $(PINNED) poppy sim --top marjoram_ipf_tb --seed 1
 
-# A bench run on a final netlist, from random register values
-NETLIST_SIM_RUN = $(PINNED) poppy sim --seed 1 --two-state=random:1 --two-state-module marjoram_ipf
-
 # ---------------------------------------------------------------- equivalence
 
 # Reference, netlist copy and job of eqcheck, with the work folder, the final
 # netlist, the synthesis stages and the RTL as arguments
 EQUIV_RUN = $(PINNED) tools/equiv.sh
-
-# The proof register by register: each flop against the reference register
-# of its name, from the first frame
-EQUIV_PAIRED_RUN = $(PINNED) env EQUIV_JOB=$(abspath tools/equiv_paired.yaml) tools/equiv.sh
-
-# The register-by-register proof where a difference is expected: passes
-# only on eqcheck's verdict of a difference, at points that DIFFERS_WHERE
-# matches, never on a time-out or an undecided point
-EQUIV_DIFFERS_RUN = $(PINNED) tools/equiv_differs.sh
