@@ -30,5 +30,7 @@ export MIN_CLK_ROUTING_LAYER  = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(PROJECT_DIR)/constraints/marjoram_ipf_flow.sdc
 
-# Repair keeps a small hold margin, since sign-off reads extracted wires
-export HOLD_SLACK_MARGIN      = 5
+# Repair keeps a hold margin, since sign-off reads extracted wires. Detailed
+# routing took up to 10 ps of hold from a scan input path that global
+# routing's repair had left at the old margin of 5 ps (run R22).
+export HOLD_SLACK_MARGIN      = 10

@@ -40,8 +40,16 @@ proc mean_latency {clock scene} {
 # Each buffer is added while the next one, at the delay that the last one
 # gave at each corner, leaves a smaller offset at the worse corner. The first
 # buffer drives the tree's root and is slower than those after it.
+# Routing makes clk's tree faster against the placement estimate than the
+# short nets of the chain, by 6.5 to 12.6 ps at SS and 3.3 to 7.2 ps at FF in
+# the two outlines (run R22), so the offsets are judged with the mean of
+# that shift.
+set ::routing_shift {-9.5 -5.2}
+
 proc offsets {clk_means} {
-  lmap scene {slow fast} { expr {[dict get $clk_means $scene] - [mean_latency axi_clk $scene]} }
+  lmap scene {slow fast} shift $::routing_shift {
+    expr {[dict get $clk_means $scene] - [mean_latency axi_clk $scene] + $shift}
+  }
 }
 
 proc worse {offsets stages steps} {
@@ -100,7 +108,7 @@ while {($stages == 0 && [tcl::mathfunc::min {*}$offsets] > 0)
 if {$stages} {
   set_dont_touch [get_cells axi_clk_delay*]
 }
-puts [format "Clock balance: axi_clk delayed by %d buffers, offsets against clk %.1f ps at SS and %.1f ps at FF" \
+puts [format "Clock balance: axi_clk delayed by %d buffers, offsets against clk with the routing shift %.1f ps at SS and %.1f ps at FF" \
         $stages {*}$offsets]
 
 # ---------------------------------------------------------------- repair and legalization

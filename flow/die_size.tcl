@@ -91,6 +91,20 @@ if {$::plan::revision eq "b"} {
 set core_width [core_width_at $::plan::utilization $placed_area $keepout_area $core_height $site_width]
 set die_width  [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
+puts [format "Die size: this netlist at %.0f%% gives a die of %.3f x %.3f um" \
+        [expr {100.0 * $::plan::utilization}] $die_width $die_height]
+
+# ---------------------------------------------------------------- outline kept
+
+lassign $::plan::release_die die_width die_height
+if {$::plan::revision eq "b"} {
+  set die_width $::plan::release_die_b_width
+}
+set core_width  [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+if {$core_height < $least_height} {
+  utl::error FLW 905 [format "Core height %.3f um is below the macro stacks' %.3f um." $core_height $least_height]
+}
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

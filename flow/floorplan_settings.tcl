@@ -26,6 +26,11 @@ namespace eval ::plan {
   # for the routed cells, not the netlist's.
   variable placed_growth 1.15
 
+  # The chip floorplan holds the outlines of release 1.0, which later
+  # netlists keep, so the die is sized from the netlist only as a check
+  variable release_die   {265.842 190.350}
+  variable release_die_b_width 242.190
+
   # North and south pins keep this margin to revision B's east edge
   variable revision_b_margin      5.0
 

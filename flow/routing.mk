@@ -6,7 +6,8 @@
 
 # ---------------------------------------------------------------- global routing
 
-export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_post.tcl
 
 # ---------------------------------------------------------------- detailed routing
 

@@ -119,9 +119,20 @@ proc ::scan::stitch {index chain} {
     }
   }
   if {$buffer_input eq ""} {
+    # With no output buffer to take over, one is added beside the chain's
+    # last register, so that the port never meets that register's logic
     $out disconnect
     release_tie $net
-    $out connect $previous
+    set last [lindex $chain end 0]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_L] "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out connect $port_net
+    if {[$last isPlaced]} {
+      $buffer setLocation {*}[$last getLocation]
+      $buffer setPlacementStatus PLACED
+    }
   } else {
     set tied [$buffer_input getNet]
     $buffer_input disconnect

@@ -52,7 +52,7 @@ max    = 359
 
 [[fault]]
 patch = "tests/faults/push_serial_link_rtl.patch"
-fails = "bench:run/test=alias"
+fails = "bench:run/test=alias,then=race_search"
 
 [[fault]]
 patch = "tests/faults/issue_off_one_thread_rtl.patch"

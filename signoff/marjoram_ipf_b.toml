@@ -27,7 +27,7 @@ except = ["spare_*"]
 
 [[fault]]
 patch = "tests/faults/push_serial_link_rtl.patch"
-fails = "bench:run/test=alias"
+fails = "bench:run/test=alias,then=race_search"
 
 [[fault]]
 name    = "spare_input_on_function_net"
