@@ -1,54 +1,54 @@
 name,figure,value
 marjoram_ipf,bench_call_to_request_cycles,9
 marjoram_ipf,bench_cycles,14226
-marjoram_ipf,bench_line_busy_pct,97
+marjoram_ipf,bench_line_busy_pct,96
 marjoram_ipf,bench_line_lost_slots,0
-marjoram_ipf,bench_lookup_drops,95
-marjoram_ipf,bench_lookups_per_cycle,0.984
+marjoram_ipf,bench_lookup_drops,56
+marjoram_ipf,bench_lookups_per_cycle,0.991
 marjoram_ipf,bench_table_busy_pct,100
 marjoram_ipf,bench_table_lost_slots,0
-marjoram_ipf,bench_train_drops_queue,2805
-marjoram_ipf,bench_train_drops_ways,93
+marjoram_ipf,bench_train_drops_queue,2940
+marjoram_ipf,bench_train_drops_ways,48
 marjoram_ipf,bench_workload_end_ns,10416.4
 marjoram_ipf,bench_workload_start_ns,5270
-marjoram_ipf,bench_writes_per_cycle,0.016
-marjoram_ipf,cell_area_um2,14584.5
+marjoram_ipf,bench_writes_per_cycle,0.009
+marjoram_ipf,cell_area_um2,14727
 marjoram_ipf,core_area_um2,48650.9
 marjoram_ipf,die_area_um2,50603
 marjoram_ipf,excepted_endpoints,0
 marjoram_ipf,exceptions,3
-marjoram_ipf,hold_slack_ns,0.001597
+marjoram_ipf,hold_slack_ns,0.001966
 marjoram_ipf,period_ns,0.847
-marjoram_ipf,power_mw,144.946
-marjoram_ipf,setup_slack_ns,0.027748
-marjoram_ipf,synth_cells,76515
-marjoram_ipf,timed_endpoints,97203
-marjoram_ipf,wire_length_um,815539
+marjoram_ipf,power_mw,143.489
+marjoram_ipf,setup_slack_ns,0.026008
+marjoram_ipf,synth_cells,78582
+marjoram_ipf,timed_endpoints,97463
+marjoram_ipf,wire_length_um,789379
 marjoram_ipf_b,bench_call_to_request_cycles,9
 marjoram_ipf_b,bench_cycles,14226
-marjoram_ipf_b,bench_line_busy_pct,97
+marjoram_ipf_b,bench_line_busy_pct,96
 marjoram_ipf_b,bench_line_lost_slots,0
-marjoram_ipf_b,bench_lookup_drops,95
-marjoram_ipf_b,bench_lookups_per_cycle,0.984
+marjoram_ipf_b,bench_lookup_drops,56
+marjoram_ipf_b,bench_lookups_per_cycle,0.991
 marjoram_ipf_b,bench_table_busy_pct,100
 marjoram_ipf_b,bench_table_lost_slots,0
-marjoram_ipf_b,bench_train_drops_queue,2805
-marjoram_ipf_b,bench_train_drops_ways,93
+marjoram_ipf_b,bench_train_drops_queue,2940
+marjoram_ipf_b,bench_train_drops_ways,48
 marjoram_ipf_b,bench_workload_end_ns,10416.4
 marjoram_ipf_b,bench_workload_start_ns,5270
-marjoram_ipf_b,bench_writes_per_cycle,0.016
-marjoram_ipf_b,cell_area_um2,14371.9
+marjoram_ipf_b,bench_writes_per_cycle,0.009
+marjoram_ipf_b,cell_area_um2,14666.6
 marjoram_ipf_b,core_area_um2,44251
 marjoram_ipf_b,die_area_um2,46100.9
 marjoram_ipf_b,excepted_endpoints,0
 marjoram_ipf_b,exceptions,3
-marjoram_ipf_b,hold_slack_ns,0.006385
+marjoram_ipf_b,hold_slack_ns,0.007157
 marjoram_ipf_b,period_ns,0.847
-marjoram_ipf_b,power_mw,144.738
-marjoram_ipf_b,setup_slack_ns,0.021866
-marjoram_ipf_b,synth_cells,76515
-marjoram_ipf_b,timed_endpoints,97203
-marjoram_ipf_b,wire_length_um,853282
+marjoram_ipf_b,power_mw,144.078
+marjoram_ipf_b,setup_slack_ns,0.021709
+marjoram_ipf_b,synth_cells,78582
+marjoram_ipf_b,timed_endpoints,97463
+marjoram_ipf_b,wire_length_um,784185
 marjoram_ipf_b_eco,bench_call_to_request_cycles,9
 marjoram_ipf_b_eco,bench_cycles,14226
 marjoram_ipf_b_eco,bench_line_busy_pct,97

@@ -24,9 +24,9 @@ except = ["spare_*"]
 
 # ---------------------------------------------------------------- targets of the spare stage
 
-# No routed cell may move, change size or go. The plan's 112 clusters add
-# 1456 spares and 224 ties. Each tie net is routed new, and the router may
-# move up to 0.6 neighbours for each, so at most 359 nets are rerouted.
+# No routed cell may move, change size or go. The plan's 102 clusters add
+# 1326 spares and 204 ties. Each tie net is routed new, and the router may
+# move up to 0.6 neighbours for each, so at most 327 nets are rerouted.
 
 [[goal]]
 figure = "cells_moved"
@@ -42,11 +42,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 1680
+max    = 1530
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 359
+max    = 327
 
 # ---------------------------------------------------------------- faults
 
