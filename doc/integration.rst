@@ -23,34 +23,27 @@ interface, and its internal operation in the Marjoram-IPF specification.
 These notes give what the chip needs to place, clock, power, test and time
 the block.
 
-The notes describe release 1.3, which adds the control bit
-``CTRL.ISSUE_OFF`` in metal alone to the routed layouts of release 1.2
-(section 15). Its boundary, pins, clock trees and scan chains are those of
-release 1.2, and the views of release 1.3 are the ones to hand off. The
-views are rebuilt from the checkout (section 13), and every figure names
-the run that gave it.
+The notes describe release 2.0, a new layout of both outlines from RTL.
+The RTL holds the correction of the call-target stack's link match, the
+control bit ``CTRL.ISSUE_OFF`` as ordinary logic with a scan register, and
+the mended order of writes to one table entry (Marjoram-IPF specification,
+sections 3.5 to 3.8 and 3.10). The constraints derate the macros' setup
+and hold checks by 10%, as well as their delays. Both outlines keep
+release 1.0's die, core, pins and pin order exactly, because the chip
+floorplan holds them. The layout flow adds the spare cells of section 14
+to each routed outline. The views are rebuilt from the checkout (section
+13), and every figure names the run that gave it, which for release 2.0 is
+run R23.
 
-Release 1.2, commit a159584, is release 1.1 with spare cells added to both
-routed layouts (section 14). Its boundary, pins, clock trees, scan chains
-and function are those of release 1.1, and its timing is within 2 ps of
-release 1.1's in every mode and corner (run R19).
-
-Release 1.1.1, commit 5a661f0, changed only how the repository holds
-release 1.1's change, as patches in ``eco/`` against release 1.0's
-sources. Its layouts, views and figures are those of release 1.1 (commit
-5e01e08, run R16), with byte-identical final DEFs and netlists.
-
-Release 1.1 fixes the push-serial bug of release 1.0, by which a late
-training could give a call-target stack entry a wrong target index and its
-write-back could overwrite an unrelated target entry (Marjoram-IPF
-specification, section 3.8). The fix was carried into both routed 1.0
-layouts as an ECO. Nothing changes for the chip at the boundary: the
-ports, pins and pin order, the outline and core, the macros, the supply
-grid and feed points, the clock trees and the 16 scan chains are those of
-release 1.0, flop by flop. The patch adds gates inside the east band, next
-to the call-target stacks, and the timing models and figures of this
-document are those of the 1.1 layouts. Release 1.0 is commit a26173a (run
-R13).
+Releases 1.0 to 1.3 were one layout of release 1.0's RTL and the changes
+made on it. Release 1.0 (commit a26173a, run R13) was the first layout,
+release 1.1 (commit 5e01e08, run R16) corrected the stack's link match by
+an ECO on the routed layouts, and release 1.1.1 (commit 5a661f0) held that
+ECO as patches of release 1.0's sources. Release 1.2 (commit a159584, run
+R19) added spare cells to the routed 1.1 layouts, and release 1.3 (commit
+107a6c0, run R21) added ``CTRL.ISSUE_OFF`` in metal on those spares. The
+scripts, patches and sign-off configurations of those releases stay in the
+tree, and their targets run at commit 107a6c0.
 
 2. Outlines
 ===========
@@ -67,6 +60,7 @@ Aspect ratio                        1.40                         1.27
 Core                                (2.160, 2.160) to            (2.160, 2.160) to
                                     (263.682, 188.190)           (240.030, 188.190)
 Utilization, design target          60%                          66%
+Utilization, routed (run R23)       60.4%                        66.3%
 Keep-out                            (114.048, 112.050) to        same place
                                     (129.048, 127.050)
 ==================================  ===========================  ===========================
@@ -103,15 +97,12 @@ The tables below are generated from the two routed layouts by
 4. Views
 ========
 
-``make views SPARES=1`` writes the views of release 1.2 of revision A to
-``build/marjoram_ipf_spares/views``, and ``make views SPARES=1 REVISION=b``
-those of revision B to ``build/marjoram_ipf_b_spares/views``. The files are
-named after the build (``NAME`` below is ``marjoram_ipf_spares`` or
-``marjoram_ipf_b_spares``; with ``ECO=1`` in place of ``SPARES=1``,
-release 1.1's ``marjoram_ipf_eco`` or ``marjoram_ipf_b_eco``; with
-neither, release 1.0's ``marjoram_ipf`` or ``marjoram_ipf_b``), and every
-view holds the module, macro or cell ``marjoram_ipf``. The netlist of
-release 1.2 holds the spares. They are listed below.
+``make views`` writes the views of revision A to
+``build/marjoram_ipf/views``, and ``make views REVISION=b`` those of
+revision B to ``build/marjoram_ipf_b/views``. The files are named after the
+build (``NAME`` below is ``marjoram_ipf`` or ``marjoram_ipf_b``), and every
+view holds the module, macro or cell ``marjoram_ipf``. The netlist holds
+the spare cells of section 14. The files are listed below.
 
 ============================  =========================================================
 File                          Content
@@ -146,12 +137,7 @@ model is never more optimistic than the block. The header of each file
 lists the latencies and the reference registers. In the wrapper of the
 views check (section 13), each model under these constraints gives the port
 slacks of each outline's own timing in its mode and corner within the
-check's 5 ps (figures in runs R13 and R16). An earlier form of these constraints
-gave every output only the credit of the clock trunk that all registers
-share, and read revision B's output from ``committed_history[156]`` to
-``scan_out[5]`` 5.2 ps worse than the layout (run R11): that register
-shares one more level of the tree with the reference register, worth 4.9 ps
-of credit.
+check's 5 ps (run R23).
 
 5. Clocks
 =========
@@ -177,18 +163,20 @@ the same insertion delays as clock tree path arcs.
 =======================================  ======  ======  ========  ===========  ========  ===========
 Figure                                   Corner  Target  A clk     A axi_clk    B clk     B axi_clk
 =======================================  ======  ======  ========  ===========  ========  ===========
-Mean insertion delay, pin to registers   SS              247.9     254.4        249.7     260.2
-Mean insertion delay, pin to registers   FF              169.3     161.4        170.2     161.5
-Largest insertion delay                  SS      300     265.1     255.1        264.5     260.8
-Largest insertion delay                  FF      300     186.5     161.9        185.5     162.3
-Skew within the clock                    SS      30      28.3      1.6          27.2      1.7
-Skew within the clock                    FF      30      27.6      1.3          26.0      1.5
-Mean of ``axi_clk`` against ``clk``      SS      20      6.5                    10.5
-Mean of ``axi_clk`` against ``clk``      FF      20      8.0                    8.7
+Mean insertion delay, pin to registers   SS              256.8     268.6        243.5     252.5
+Mean insertion delay, pin to registers   FF              177.9     166.4        166.6     156.8
+Largest insertion delay                  SS      300     271.0     269.1        264.2     253.4
+Largest insertion delay                  FF      300     189.1     167.0        184.7     157.5
+Skew within the clock                    SS      30      26.1      1.5          33.2      1.9
+Skew within the clock                    FF      30      19.6      1.2          28.4      1.7
+Mean of ``axi_clk`` against ``clk``      SS      20      11.7                   9.0
+Mean of ``axi_clk`` against ``clk``      FF      20      11.5                   9.8
 =======================================  ======  ======  ========  ===========  ========  ===========
 
-The figures are in ps, from the own clock report of run R16 on the routed
-layout of each revision with its extracted parasitics. Each clock pin is
+The figures are in ps, from the own clock report of run R23 on the routed
+layout of each revision with its extracted parasitics. Revision B's ``clk``
+skew at SS, 33.2 ps, misses the 30 ps target. Its timing figures are taken
+on the built trees, so they include that skew. Each clock pin is
 driven in the block's constraints by a ``BUFx4_ASAP7_75t_R``, the leaf
 driver of the chip clock spine.
 
@@ -257,11 +245,11 @@ place a via stack at each. The figures are listed below.
 =============================================  ======================  ===========  ===========  ===
 Figure                                         Limit or basis          Revision A   Revision B   Run
 =============================================  ======================  ===========  ===========  ===
-Power in the sustained workload, TT, 847 ps                            145.1 mW     144.9 mW     R16
-Current in each rail, workload, at 0.70 V                              207 mA       207 mA       R16
+Power in the sustained workload, TT, 847 ps                            143.5 mW     144.1 mW     R23
+Current in each rail, workload, at 0.70 V                              205 mA       206 mA       R23
 Current in each rail, plan estimate            200 mW at 0.70 V        285 mA       285 mA       none
-Static IR drop, ``VDD``                        at most 2.5%            1.32%        1.22%        R16
-Static IR drop, ``VSS``                        at most 2.5%            1.44%        1.40%        R16
+Static IR drop, ``VDD``                        at most 2.5%            1.18%        1.32%        R23
+Static IR drop, ``VSS``                        at most 2.5%            1.36%        1.30%        R23
 =============================================  ======================  ===========  ===========  ===
 
 The plan estimate is that of the Marjoram-IPF specification, section 8.1.
@@ -277,21 +265,22 @@ share of its total drop limit must leave the block's 2.5% free.
 
 Every register except the reset synchronizers is a scan flop. The 16 chains
 are stitched by location, and revision B has revision A's chains flop by
-flop. Release 1.1's ECO adds no register, so its chains are release 1.0's.
-The chains are listed below, with the lengths of the layout's chain file.
+flop. The register of ``CTRL.ISSUE_OFF`` is in chain 15, with the other
+control registers. The chains are listed below, with the lengths of the
+layout's chain file.
 
-=======  ===========  ==========  ===============  ================
-Chain    Clock        Registers   Input            Output
-=======  ===========  ==========  ===============  ================
-0 to 14  ``clk``      1,217 each  ``scan_in[n]``   ``scan_out[n]``
-15       ``axi_clk``  87          ``scan_in[15]``  ``scan_out[15]``
-=======  ===========  ==========  ===============  ================
+=======  ===========  ===============  ===============  ================
+Chain    Clock        Registers        Input            Output
+=======  ===========  ===============  ===============  ================
+0 to 14  ``clk``      1,220 or 1,221   ``scan_in[n]``   ``scan_out[n]``
+15       ``axi_clk``  88               ``scan_in[15]``  ``scan_out[15]``
+=======  ===========  ===============  ===============  ================
 
 The test pins are used as follows. ``scan_mode`` is held at 1 for the whole
 test, which bypasses the reset synchronizers, and ``scan_en`` at 1 shifts
 and at 0 captures. In functional mode both must be 0. Both clocks shift at
-100 MHz with their rising edges aligned, so one load takes 1,217 cycles, or
-12.17 us. In mode ``shift`` the scan ports and the resets are budgeted at
+100 MHz with their rising edges aligned, so one load takes 1,221 cycles, or
+12.21 us. In mode ``shift`` the scan ports and the resets are budgeted at
 5 ns, and ``axi_rst_n`` reaches the five AXI4-Lite handshake outputs without
 a register, through the bypass. The shift models and constraints of section
 4 hold these paths.
@@ -351,6 +340,12 @@ outside the sample would not be seen in one run. The chip's own DRC of the
 merged layout covers the whole block. LVS and DRC treat the SRAM macros as
 black boxes, because the kit gives them no layout.
 
+In run R23 sign-off passed on both revisions. The worst setup slack at SS
+is +26.0 ps in revision A and +21.7 ps in revision B, and the worst hold
+slack at FF +2.0 ps and +7.2 ps. Of the own checks, revision B's clock
+report fails on its ``clk`` skew (section 5), and every other passes on
+both revisions.
+
 12. Known weaknesses
 ====================
 
@@ -360,41 +355,28 @@ The known weaknesses of the block are listed below.
   SRAM macros. The chip must merge the macros' own layout.
 * The macros' timing is typical only (section 10).
 * In the sustained workload nearly every lookup hits, so a training finds
-  few free target accesses. 2,805 trainings were dropped at the full
-  training queue in a window of 6,100 cycles. Throughput is met, but
-  training almost stops under that load.
+  few free target accesses. 2,940 trainings were dropped at the full
+  training queue in a window of 6,100 cycles (run R23). Throughput is met,
+  but training almost stops under that load.
 * A call committed within two cycles of its prediction, or while its lookup
   waits behind a history replay, loses its recorded ways, and a call that
   retires before the replay reaches it gets no lookup. Both cost only
   training (Marjoram-IPF specification, sections 3.4 and 3.9).
 * The bench's reference model has no lookup queue or slot contention.
-* Release 1.1's ECO spent setup margin on the path from the write broadcast
-  through the stack's line compare: +20.2 ps at SS in revision A and +17.8
-  ps in revision B (run R16), from +27.7 and +21.9 ps. Its repair used SLVT
-  cells, 4.5% and 4.0% of cells against the 25% cap, and revision B's
-  target channel reaches 64.9% of cell density against the 65% limit.
 * The DRC deck runs on a sample of windows (section 11).
 * The views check compares each model's worst port slacks with the
-  block's, not every path. Revision A's models read the hold from
-  ``axi_rst_n`` to its synchronizer 0.8 ps better than the block does
-  (runs R13 and R16), within the check's 5 ps.
-* Revision A's hold margin at FF is 1.6 ps, on the path from ``axi_rst_n``
-  to the first stage of its synchronizer (runs R13 and R16), a path that
-  the ECO of release 1.1 does not touch.
+  block's, not every path. The models read the hold from the scan inputs
+  up to 0.6 ps better than the block does in revision A and up to 1.1 ps
+  in revision B (run R23), within the check's 5 ps.
+* Revision A's hold margin at FF is small (section 11). Its worst path
+  runs from ``scan_in[2]`` to the first register of chain 2.
+* Revision B's ``clk`` skew at SS misses the 30 ps target (section 5).
 * Revision B's chains keep revision A's order across a placement of its
   own, so some scan hops and scan inputs run far, and revision B's flow
   times its scan inputs at their functional budget.
-* Revision B's target channel holds no spare cluster, so up to 3,591 of
-  its cells lie beyond 30 um of a spare of some kind, at most 35.7 um (run
-  R19, section 14).
-* The spares' stuck-at faults are untestable: 0.84% of the fault sites in
-  revision A and 0.72% in revision B (Marjoram-IPF specification, section
-  10.4).
-* ``CTRL.ISSUE_OFF``'s register is outside the scan chains, so its logic
-  is tested only through functional paths (Marjoram-IPF specification,
-  section 11.4).
-* Release 1.3 changes revision A's M6 and V5 masks as well as M1 to M5,
-  because a tapped net had run on M6 (section 15.2).
+* The spares' stuck-at faults are untestable: 0.80% of the fault sites in
+  revision A and 0.77% in revision B (run R23, Marjoram-IPF specification,
+  section 10.4).
 
 13. Rebuilding
 ==============
@@ -404,25 +386,18 @@ tools. The tools behind each step are listed in the build tools document in
 ``tools/`` (Marjoram-IPF build tools, section 2). The targets are listed
 below.
 
-=================================  ============================================================================================
-Command                            Result
-=================================  ============================================================================================
-``make metal METAL=1``             Release 1.3 of revision A: release 1.2 and its metal change, in ``build/marjoram_ipf_metal``
-``make metal METAL=1 REVISION=b``  Release 1.3 of revision B, in ``build/marjoram_ipf_b_metal``
-``make views METAL=1``             Release 1.3 views of revision A (section 4), with ``REVISION=b`` of B
-``make spares``                    Release 1.2 of revision A: release 1.1 and its spares, in ``build/marjoram_ipf_spares``
-``make spares REVISION=b``         Release 1.2 of revision B, in ``build/marjoram_ipf_b_spares``
-``make spare-check``               The spare check of section 14, with ``REVISION=b`` of B
-``make final ECO=1``               Release 1.1 of revision A: release 1.0 and its ECO, in ``build/marjoram_ipf_eco``
-``make final ECO=1 REVISION=b``    Release 1.1 of revision B, in ``build/marjoram_ipf_b_eco``
-``make final``                     Release 1.0 of revision A from synthesis to GDS, in ``build/marjoram_ipf``
-``make final REVISION=b``          Release 1.0 of revision B from revision A's scan netlist, in ``build/marjoram_ipf_b``
-``make views SPARES=1``            Release 1.2 views of revision A (section 4), with ``REVISION=b`` of B
-``make views-check SPARES=1``      The views check of revision A, with ``REVISION=b`` of B
-``make pin-compare SPARES=1``      Revision B's pins against revision A's
-``make pin-table``                 The pin tables of section 3, from both routed layouts
-``make signoff``                   The four releases of both revisions from a clean build, sign-off and every own check
-=================================  ============================================================================================
+===========================  ==================================================================================
+Command                      Result
+===========================  ==================================================================================
+``make final``               Revision A from synthesis to GDS, spares included, in ``build/marjoram_ipf``
+``make final REVISION=b``    Revision B from revision A's scan netlist, spares included, in ``build/marjoram_ipf_b``
+``make views``               Views of revision A (section 4), with ``REVISION=b`` of B
+``make views-check``         The views check of revision A, with ``REVISION=b`` of B
+``make spare-check``         The spare check of section 14, with ``REVISION=b`` of B
+``make pin-compare``         Both revisions, then revision B's pins against revision A's
+``make pin-table``           The pin tables of section 3, from both routed layouts
+``make signoff``             Both revisions from a clean build, sign-off and every own check
+===========================  ==================================================================================
 
 The views check holds the LEF's pins to the routed layout by name, layer
 and rectangle, the obstructions to M1 to M7 and the keep-out, the ports of
@@ -437,46 +412,49 @@ within 5 ps.
 14. Spare cells
 ===============
 
-Release 1.2 adds spare cells to both outlines of release 1.1 for metal-only
-fixes (Marjoram-IPF specification, section 10). Every cell, pin and clock
-wire of release 1.1 stays in place, and the boundary, views and timing are
-unchanged for the chip. The spares stand in clusters of 13 cells, each with
-its own two tie cells, and every spare, tie and tie net is named
+Each outline carries spare cells for metal-only fixes (Marjoram-IPF
+specification, section 10). ``make final`` adds them after detailed
+routing and fill, and keeps the layout before them as ``unspared.def`` in
+the build. No routed cell, pin or clock wire moves for them, and the
+frozen table of revision A's sign-off holds every routed cell of the final
+layout against ``unspared.def``. The spares stand in clusters of 13 cells,
+each with its own two tie cells, and every spare, tie and tie net is named
 ``spare_c<N>_...``. The clusters of each band, and the units that they
-serve, are listed below (run R19).
+serve, are listed below (run R23).
 
 =====================  ==============================================================  ==========  ==========
 Band                   Units served                                                    A           B
 =====================  ==============================================================  ==========  ==========
 West                   Input registers, fetch-directed queue, speculative histories    11          10
-Signature channels     Signature table compare and way select                          26          28
-Centre                 Committed histories, table controller, registers, counters      25          24
-Target channel         Target table compare and victim                                 10          0
-East                   Commit input, trackers, call-target stacks, issue               35          29
-Total                                                                                  107         91
+Signature channels     Signature table compare and way select                          26          27
+Centre                 Committed histories, table controller, registers, counters      24          23
+Target channel         Target table compare and victim                                 8           8
+East                   Commit input, trackers, call-target stacks, issue               33          29
+Total                                                                                  102         97
 =====================  ==============================================================  ==========  ==========
 
-Revision B's target channel has no room for a cluster under the 65%
-density limit, so its logic is served by clusters in the centre and east
-bands at the sides of the target macros, within 36 um where the other
-bands are within 30 um. Clusters at the core's east edge (6 in revision A,
-7 in revision B) serve the commit input and the ends of the trackers.
+Clusters at the core's east edge (8 in revision A, 7 in revision B) serve
+the commit input and the ends of the trackers. Revision A holds 1,326
+spares and 204 ties, 1.43% of its function cells, and revision B 1,261
+spares and 194 ties, 1.38%. Every function cell lies within 30 um of a
+spare of each combinational kind (at most 27.5 um in revision A and 27.8
+um in revision B) and within 60 um of a spare flop (28.1 and 27.9 um).
+The densest logic band with the spares is revision A's centre band at
+55.2% and revision B's west band at 63.9%, under the 65% limit. The
+spares add 188 nW of leakage in revision A and 179 nW in revision B at the
+typical corner.
 
 A metal-only change may use M1 to M7, as the block's own routing does, and
-keeps every base layer. Its sign-off configuration keeps ``base_layers``
-in its frozen table against the final DEF of release 1.2 of the same
-outline, with the used spares' new connections excepted by name. A used
-spare flop is clocked from a ``clk`` leaf net near it and stays out of the
-scan chains, so the chains and the test program are unchanged.
+keeps every base layer (section 15.3). A used spare flop is clocked from a
+``clk`` leaf net near it and stays out of the scan chains, so the chains
+and the test program are unchanged.
 
-15. Release 1.3
+15. Release 2.0
 ===============
 
-Release 1.3 adds the control bit ``CTRL.ISSUE_OFF`` (``CTRL`` bit 1, reset
-0) to both outlines of release 1.2, made in the metal layers alone on the
-spares of section 14 (Marjoram-IPF specification, section 11). No cell is
-added, removed, moved or resized, and the boundary, pins, clock trees and
-scan chains are release 1.2's.
+Release 2.0 is laid out afresh from its RTL. The chip sees the die, core,
+pins and pin order of every release since 1.0, and ``CTRL`` behaves as in
+release 1.3.
 
 15.1 Software
 -------------
@@ -491,61 +469,16 @@ three fields. An ``axi_clk`` reset clears the bit. Releases before 1.3
 read bit 1 as 0 and ignore it. The exact first and last cycle are given in
 the Marjoram-IPF interface, section 6.1.
 
-15.2 Masks
-----------
+15.2 Masks and spares
+---------------------
 
-The change routes its nets on M2 to M5 in both outlines, with pin access on
-M1. The masks that change, from a comparison of the release 1.2 and 1.3
-GDS layer by layer, are listed below. Every base layer, cell and instance
-is unchanged in both.
+Release 2.0 is a new base-layer layout, so every mask of both outlines
+changes against release 1.3. No metal change has used a spare of release
+2.0, so every spare of section 14 is free.
 
-=========  =====================================  ==================
-Outline    Masks that change                      Masks reused
-=========  =====================================  ==================
-A          M1 to M6, V1 to V5                     V6, M7 to M9, V7 to V9
-B          M1 to M5, V1 to V4                     V5, M6 to M9, V6 to V9
-=========  =====================================  ==================
-
-In revision A the write strobe's net, which the change taps, had run on M6
-and is routed again on M5 and below, and a neighbour moved by the router
-took a new M5 to M6 via. The change records of both outlines are
-``doc/metal_change_a.txt`` and ``doc/metal_change_b.txt``.
-
-15.3 Spares left
+15.3 Next change
 ----------------
 
-Each outline used 12 spares (one flop, one inverter, one NOR2, four AO21,
-three OA21 and two buffers). The spares left are listed below.
-
-=======  =====  =====  =====  ====  ====  ====  =====  =====  ====  ====
-Outline  inv    nand2  nor2   ao21  oa21  ao22  xor2   xnor2  buf   flop
-=======  =====  =====  =====  ====  ====  ====  =====  =====  ====  ====
-A        213    214    213    103   104   107   107    107    105   106
-B        181    182    181    87    88    91    91     91     89    90
-=======  =====  =====  =====  ====  ====  ====  =====  =====  ====  ====
-
-The spares used at the south edge leave some cells farther from a free
-spare of their kind than the plan's reach, because the used ones had served
-them. The spare check prints these distances, and they are listed below.
-
-=======  ===============  ====  ===================  ===========
-Outline  Band             Kind  Cells beyond reach   Worst
-=======  ===============  ====  ===================  ===========
-A        Target channel   ao21  122 beyond 30 um     36.7 um
-A        Target channel   oa21  39 beyond 30 um      32.6 um
-B        Centre           ao21  819 beyond 30 um     41.6 um
-B        Target channel   ao21  5 beyond 40 um       42.2 um
-B        Target channel   buf   49 beyond 40 um      40.8 um
-=======  ===============  ====  ===================  ===========
-
-A further change near the south edge should take its AO21 functions from
-NAND2 and inverter spares, which are left there.
-
-15.4 Next change
-----------------
-
-The next metal change keeps ``base_layers`` against release 1.3's final DEF
-of the same outline, and takes its spares from those left above. The
-change records name the used spares, which the spare check allows off their
-ties.
-
+The next metal-only change keeps ``base_layers`` in its frozen table
+against release 2.0's final DEF of the same outline, with the used spares'
+new connections excepted by name.

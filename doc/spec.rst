@@ -21,11 +21,10 @@ Research and Development, 2026), sections 2.1 and 2.2.
 There is one instance per core. The block is hardened once, flat, in ASAP7 at
 1.18 GHz, and stepped on the chip. The level, the top module and the sign-off
 configuration are named ``marjoram_ipf``, and every other module is prefixed
-``ipf_``. This specification describes release 1.3, which is release 1.0
-with the correction of the stack's link match in section 3.8 (release 1.1),
-the spare cells of section 10 (release 1.2) and the bit ``CTRL.ISSUE_OFF`` of
-section 3.10, made in metal on those spares as section 11 gives (release
-1.3).
+``ipf_``. This specification describes release 2.0, a new layout of both
+outlines. Its RTL holds the stack's link match of section 3.8, the bit
+``CTRL.ISSUE_OFF`` of section 3.10 and the order of copy-writes of section
+3.6, and its layouts carry the spare cells of section 10.
 
 1.1 Parameters and widths
 -------------------------
@@ -465,7 +464,7 @@ trained line (``ws_tgt_ltag`` does not exist there). A training decided 16
 or more pushes after its call then gives a newer entry with the same
 position and serial a wrong index, and that entry's write-back can
 overwrite an unrelated target entry with its vector. This costs prefetch
-accuracy, never a line that the L1I must have. Release 1.1 corrects it by
+accuracy, never a line that the L1I must have. Release 1.1 corrected it by
 an ECO on the routed layouts.
 
 3.9 In-flight queue and history repair
@@ -555,7 +554,7 @@ Source            Meaning
 2                 Function body
 ================  =================
 
-From release 1.3, ``CTRL.ISSUE_OFF`` stops the expansions' requests while the
+``CTRL.ISSUE_OFF`` stops the expansions' requests while the
 tables keep training. The round-robin choice has two found terms, one for the
 first and one for the second expansion with a request, and both are gated
 with the complement of the bit. While the bit is 1 the choice sees no
@@ -803,7 +802,7 @@ signals, so it adds wires but no register.
 
 Each tracker loads an expansion with ``exp_valid``, ``exp_line`` and
 ``exp_vector``. The issue unit returns ``exp_free`` for each thread, high when
-an expansion of that thread is idle. From release 1.3 the register unit sends
+an expansion of that thread is idle. The register unit sends
 ``CTRL.ISSUE_OFF`` to the issue unit as ``issue_off`` (section 3.10).
 
 6. Clocks, modes and budgets
@@ -940,11 +939,12 @@ branches of the tree get hold buffers in repair.
 
 The block is delivered in two outlines of the same netlist. Revision A is a
 rectangle of 265.842 x 190.350 um (1.40:1), long east-west, with its origin
-at the south-west corner, sized for 60% utilization of the routed design.
-Revision B keeps revision A's origin, height, keep-out and west, north and
-south pins, and moves the east edge west to 242.190 um for 66%. Utilization
-is placed standard cells (taps, clock cells, fanout trees and repair
-included) plus macros, over the core less the keep-out. The floorplan
+at the south-west corner. Revision B keeps revision A's origin, height,
+keep-out and west, north and south pins, and moves the east edge west to
+242.190 um. Both outlines, with their cores, pins and pin order, are those
+of release 1.0 (section 7.1). Utilization is placed standard cells (taps,
+clock cells, fanout trees and repair included) plus macros, over the core
+less the keep-out. The floorplan
 follows the data flow from west to east in five bands: west (input
 registers, fetch-directed queue, speculative histories), signature (24
 macros in 4 rows of 3 facing pairs), centre (committed histories, table
@@ -964,25 +964,31 @@ left to the chip grid.
 The core must hold the routed cells and the macros at 60%. Taps, port
 buffers, the ``scan_en`` and reset trees, the clock trees and timing repair
 added 14 to 16% to the scan netlist's cell area in the routed trials of run
-R06, and the die is sized for a growth of 15%. The areas of the netlist of
-RTL freeze are listed below.
+R06, and the die is sized for a growth of 15%. The outline was derived
+from release 1.0's netlist, with 12,913 um2 of standard cells and a core of
+48,650 um2 at 60%, and later releases keep it because the chip floorplan
+holds it. The layout flow still sizes a die from the netlist, but only
+prints it as a check. The areas of release 2.0's netlist are listed below.
 
 =====================================================  ===========
 Item                                                   Area (um2)
 =====================================================  ===========
-Standard cells of the scan netlist                     12,913
-Routed standard cells, netlist x 1.15                  14,850
+Standard cells of the scan netlist                     13,133
+Routed standard cells, netlist x 1.15                  15,103
 24 signature macros, 8.36 x 42.0 um                    8,427
-16 target macros, 16.72 x 21.6 um                      5,779
-Total placed                                           29,055
-Core at 60% utilization, 29,055 / 0.60 + 225 keep-out  48,650
+16 target macros, 16.72 x 21.6 um                      5,778
+Total placed                                           29,308
+Core at 60% utilization, 29,308 / 0.60 + 225 keep-out  49,071
 =====================================================  ===========
 
-The die of aspect 1.40 with a core margin of 2.16 um (eight rows) holds
-this core when (1.40 h - 4.32)(h - 4.32) = 48,650 um2, which gives a die
-height h of 190.1 um. The core height is rounded up to 689 rows of 0.27 um
-(186.030 um), and the core width to 4,843 sites of 0.054 um (261.522 um).
-The die is then 265.842 x 190.350 um (50,603 um2), of aspect 1.397.
+The die of aspect 1.40 with a core margin of 2.16 um (eight rows) holds a
+core of area C when (1.40 h - 4.32)(h - 4.32) = C. For release 1.0's
+48,650 um2 this gives a die height h of 190.1 um. The core height is
+rounded up to 689 rows of 0.27 um (186.030 um), and the core width to 4,843
+sites of 0.054 um (261.522 um). The die is then 265.842 x 190.350 um
+(50,603 um2), of aspect 1.397. Release 2.0's netlist would need a die of
+266.976 x 191.160 um at 60%. Its utilization of the kept core is listed in
+section 7.4.
 
 The macro columns fit with room to spare. The target column is 8 x 21.6 +
 7 x 1.008 = 179.856 um and the signature column 4 x 42.0 + 3 x 1.008 =
@@ -1040,30 +1046,34 @@ placement drew, before any layout buffering or resizing. Placement, clock
 trees, repair and routing are redone, and the chains keep revision A's
 order bit for bit. Repair only sizes and buffers, and never rebuilds logic
 or swaps pins, so that the final netlist differs from the scan netlist in
-sizes and buffers alone. The east edge moves west until the same routed design
-fills 66% of the core. The core is then 29,055 / 0.66 + 225 = 44,248 um2,
+sizes and buffers alone. The east edge was derived, like revision A's
+outline, from release 1.0's routed design, moved west until that design
+filled 66% of the core. The core is then 29,055 / 0.66 + 225 = 44,248 um2,
 which is 237.86 um wide at 186.03 um, rounded up to 4,405 sites
-(237.870 um), and the east edge lies at 242.190 um. The last north pin, at
-229.4 um, is 12.8 um west of it. East pins keep their order and their y
+(237.870 um), and the east edge lies at 242.190 um. Release 2.0's netlist
+at 66% would put the edge at 244.242 um. The last north pin, at 229.4 um,
+is 12.8 um west of the kept edge. East pins keep their order and their y
 coordinates, and move with the edge. The two outlines compare as follows.
 
-=========================================  ==========  ==========
-Figure                                     A           B
-=========================================  ==========  ==========
-Die (um)                                   265.842     242.190
-Die area (um2)                             50,603      46,101
-Aspect ratio                               1.40        1.27
-Utilization, planned                       60.0%       66.0%
-Centre band width (um)                     48.71       37.66
-East band width (um)                       55.53       42.93
-=========================================  ==========  ==========
+============================================  ==========  ==========
+Figure                                        A           B
+============================================  ==========  ==========
+Die (um)                                      265.842     242.190
+Die area (um2)                                50,603      46,101
+Aspect ratio                                  1.40        1.27
+Utilization, release 1.0's netlist, planned   60.0%       66.0%
+Utilization, release 2.0's netlist, planned   60.5%       66.6%
+Utilization, routed with spares (run R23)     60.4%       66.3%
+Centre band width (um)                        48.71       37.66
+East band width (um)                          55.53       42.93
+============================================  ==========  ==========
 
 Both logic bands lose width in revision B, the east band by 23% and the
 centre band by 23%, so the ratio of 50 to 57 is kept. No logic band may
 exceed 65% local density. The densities of the routed bands of both
-outlines are measured by the band density check (runs R10 and R11), and the
-densest, revision B's target channel, reaches 64.1%, so the call-target
-stacks stay in the east band.
+outlines, spares included, are measured by the band density check. In run
+R23 the densest is revision B's west band at 63.9%, and the call-target
+stacks stay in the east band, which reaches 63.6%.
 
 8. Power grid
 =============
@@ -1164,8 +1174,8 @@ the scan netlist of RTL freeze, which both outlines share.
 =======  ===========  ================  ==========================
 Chains   Clock        Registers         Shift of one load at 10 ns
 =======  ===========  ================  ==========================
-0 to 14  ``clk``      1,217 each        12.2 us
-15       ``axi_clk``  87                0.9 us
+0 to 14  ``clk``      1,220 or 1,221    12.21 us
+15       ``axi_clk``  88                0.88 us
 =======  ===========  ================  ==========================
 
 Chain 15 holds the control registers and the AXI4-Lite slave state. It is
@@ -1174,13 +1184,13 @@ short, and a load takes as long as the longest ``clk`` chain.
 10. Spare cells
 ===============
 
-Release 1.2 adds spare cells to the routed layouts of release 1.1, so that a
-late fix can be made in the metal layers alone. The spares are placed in
-clusters in the gaps that the fill cells held. No cell, pin or clock wire of
-release 1.1 moves, and the spares do nothing until a metal change connects
-them. Every spare, tie cell and tie net is named with the prefix
-``spare_``, a cluster's cells ``spare_c<N>_<kind><copy>`` and its ties
-``spare_c<N>_tie<copy>``.
+Spare cells are added to each routed layout, so that a late fix can be made
+in the metal layers alone. The spare stage runs after detailed routing and
+fill, and places the spares in clusters in the gaps that the fill cells
+held. No routed cell, pin or clock wire moves, and the spares do nothing
+until a metal change connects them. Every spare, tie cell and tie net is
+named with the prefix ``spare_``, a cluster's cells
+``spare_c<N>_<kind><copy>`` and its ties ``spare_c<N>_tie<copy>``.
 
 10.1 Cluster
 ------------
@@ -1191,9 +1201,9 @@ A term added to an enable or a compare takes an AND-OR or OR-AND gate. A
 select in a data path takes the AND-OR 2-2 gate with an inverter. A counter
 that must saturate, or a compare of two fields, takes XOR or XNOR gates. A
 new long wire takes the buffer, and a changed reset value or a new state
-bit takes the flop. Every spare is an RVT cell, the flavour of 70% of the
-cells of release 1.1 in revision A and 72% in revision B, at the drive that
-the design uses most. One cluster holds the cells listed below.
+bit takes the flop. Every spare is an RVT cell, the flavour of most of the
+block's cells, at the drive that the design uses most. One cluster holds
+the cells listed below.
 
 =========  =======================  =====  =============================================
 Kind       Cell                     Count  Typical use
@@ -1221,8 +1231,8 @@ their tie nets alone.
 10.2 Placement
 --------------
 
-The clusters' places are found from the floorplan's bands and the cells of
-release 1.1, with no place given by hand. A cluster centre lies on a row at
+The clusters' places are found from the floorplan's bands and the routed
+cells, with no place given by hand. A cluster centre lies on a row at
 least 1.5 um clear of every macro halo and the keep-out, on a 3 um grid.
 The centres are chosen greedily, each taking the most cells not yet covered,
 in four passes.
@@ -1236,40 +1246,32 @@ in four passes.
 
 A band takes no cluster once its density would pass 64.6%, which keeps it
 under the 65% limit. The 24 um radius leaves 6 um of the 30 um target for a
-cluster's own width and the 3 um grid. Revision B's target channel is at
-64.9% in release 1.1, so it has no room for a cluster, and its cells are
-served by clusters in the centre and east bands at the sides of the target
-band. Its cells lie about 26 um from either side, so they cannot all come
-within 30 um of every kind, and the plan holds them to 40 um instead.
+cluster's own width and the 3 um grid. Pass 2 serves a band that has no
+room for a cluster at the start. In release 2.0 every band has room, so
+pass 2 places nothing. Passes 1, 3 and 4 end with 6, 69 and 102 clusters in
+revision A and with 6, 66 and 97 in revision B.
 
 10.3 Targets
 ------------
 
-The targets and the figures of the spare check (run R19) are listed below,
+The targets and the figures of the spare check (run R23) are listed below,
 for both outlines. Distances are Manhattan, between cell centres, from every
-standard cell of release 1.1 to the nearest spare of each kind.
+function cell of the final layout to the nearest spare of each kind.
 
 =============================================  ============  =================  =================
 Target                                         Limit         Revision A         Revision B
 =============================================  ============  =================  =================
-Spares, share of release 1.1's final cells     1% to 2%      1,391 (1.48%)      1,183 (1.28%)
-Clusters, with two ties each                                 107                91
-Worst distance to each combinational kind      30 um         27.3 um            27.2 um
-Worst distance in B's target channel           30 um         n/a                35.7 um (plan 40)
-Worst distance to a spare flop                 60 um         27.4 um            37.5 um
-Clusters by band, west to east                 one or more   11, 26, 25, 10,    10, 28, 24, 0,
-                                                             35                 29
-Clusters at the east edge (within 8 um)        one or more   6                  7
-Mean distance, dense units against the rest    smaller       7.12, 8.79 um      8.30, 10.60 um
-Densest logic band with the spares             65%           61.6%              64.9%
+Spares, share of the function cells            1% to 2%      1,326 (1.43%)      1,261 (1.38%)
+Clusters, with two ties each                                 102                97
+Worst distance to each combinational kind      30 um         27.5 um            27.8 um
+Worst distance to a spare flop                 60 um         28.1 um            27.9 um
+Clusters by band, west to east                 one or more   11, 26, 24, 8,     10, 27, 23, 8,
+                                                             33                 29
+Clusters at the east edge (within 8 um)        one or more   8                  7
+Mean distance, dense units against the rest    smaller       7.14, 9.22 um      6.99, 8.84 um
+Densest logic band with the spares             65%           55.2%              63.9%
 Spares in the keep-out or a macro halo         none          none               none
 =============================================  ============  =================  =================
-
-Revision B's target channel misses the 30 um target. Between 3,008 (NOR2)
-and 3,591 (buffer) of its cells lie beyond 30 um of a spare of a kind, at
-most 35.7 um, because the channel's middle lies about 26 um from either
-side of the target band. The spare check holds those cells to the plan's
-40 um and prints their count.
 
 The spare flop is placed with the other kinds, which brings every cell
 within the combinational reach of a flop and meets the 60 um target with
@@ -1280,20 +1282,20 @@ room to spare.
 
 The spares add leakage and untestable faults, and nothing else. Their
 leakage at the typical corner, from the Liberty views' state-averaged
-figures, is 198 nW in revision A and 168 nW in revision B, which is 0.08%
-and 0.09% of the standard cells' leakage. The spare flops are left out of
+figures, is 188 nW in revision A and 179 nW in revision B, which is 0.13%
+and 0.12% of the standard cells' leakage. The spare flops are left out of
 the scan chains, and the inputs of every spare are tied. Their stuck-at
-faults can be neither set nor seen, so they are untestable. They are 0.84%
-of the fault sites in revision A and 0.72% in revision B, and the stuck-at
+faults can be neither set nor seen, so they are untestable. They are 0.80%
+of the fault sites in revision A and 0.77% in revision B, and the stuck-at
 coverage counted over all faults falls by those amounts. Coverage counted
 over testable faults is unchanged.
 
 10.5 Use in a metal change
 --------------------------
 
-A metal-only change keeps every base layer of release 1.2, which is judged
-against release 1.2's final DEF with ``base_layers`` kept. The spares are
-connected on M1 to M7, as the block's signal routing is. A combinational
+A metal-only change keeps every base layer of the release that it changes,
+which is judged against that release's final DEF with ``base_layers`` kept.
+The spares are connected on M1 to M7, as the block's signal routing is. A combinational
 spare is connected by removing its inputs from the tie net and wiring them
 and its output to the nets of the fix. Unused inputs of a used spare stay
 on the tie, which is low. A spare flop is used as follows.
@@ -1309,85 +1311,3 @@ on the tie, which is low. A spare flop is used as follows.
 
 A used spare is renamed only in the change's own records, so that the
 frozen table of the metal change can name it.
-
-11. Metal change of release 1.3
-===============================
-
-Release 1.3 adds ``CTRL.ISSUE_OFF`` to the routed layouts of release 1.2 in
-the metal layers alone. No cell is added, removed, moved or resized, and the
-logic is built from the spares of section 10. The RTL of release 1.3 is
-release 1.1's with one more patch, which is synthesized only to check the
-change.
-
-11.1 Rectification points
--------------------------
-
-The change joins the existing logic at five points. They are found in each
-outline's netlist by function, from registers and ports that keep their
-names, because synthesis left the combinational nets unnamed. Every cone
-before a point is kept. The points are listed below.
-
-=================================  =====================================================
-Point                              Change
-=================================  =====================================================
-First found term of the choice     Its six loads move to an AND of the term and the bit's complement
-Second found term of the choice    Its two loads move to an AND of the term and the bit's complement
-Clock of ``CTRL``'s other bits     The new register's clock pin joins the leaf net of ``ctrl_enable``
-Write decode of ``CTRL``           The byte-0 write select, the write data and the reset feed the register's D
-D of read data bit 1               Moves to an AND-OR that adds the bit on a read of ``CTRL``
-=================================  =====================================================
-
-11.2 Spares used
-----------------
-
-The register is a spare flop. It has no reset pin, so its D is cleared by
-an AND with the complement of the ``axi_clk`` reset, and its clock is gated
-with ``CTRL``'s other bits. Its scan enable and scan input stay tied low, so
-it stays out of the chains. An AND is made from an AO21 with B on its tie or
-from an OA21 with A2 on its tie. The flop lies beside the control registers
-at the south edge, about 160 um from the issue unit. Its output drives a
-spare buffer beside it, which drives the long wire to a second buffer
-between it and the two gates of the choice. The spares used in each outline
-are listed below.
-
-========  ====  ==============================================  ======
-Function  Kind  Role                                            Count
-========  ====  ==============================================  ======
-Register  flop  ``ISSUE_OFF``, clocked with ``CTRL``            1
-AND       ao21  Byte-0 write select, read select, a found term  2
-AND       oa21  The same, where an OA21 is nearer               3
-NOR       nor2  Held value when not written                     1
-AND-OR    ao21  Written or held value, read data bit 1          2
-Inverter  inv   The bit for the read-back                       1
-Buffer    buf   The bit towards and at the issue unit           2
-========  ====  ==============================================  ======
-
-Each outline uses 4 AO21, 3 OA21 and 12 spares in all. Each is the free spare of its kind nearest the point that it serves,
-at 1.1 to 24.1 um from it. The change record of each outline lists every
-spare, its pins' nets and the point that it serves, with the free spares
-left of each kind.
-
-11.3 Routing and masks
-----------------------
-
-The change's nets, the nets that it taps and the tie nets that it opens are
-routed again with every other wire fixed, on the lowest range of layers
-from M2 upwards that routes them with no router violation and no negative
-slack. M2 to M3 and M2 to M4 left the bit's long wire 34 ps and 17 ps short
-of the ``clk`` period in revision A, so both outlines use M2 to M5. In
-revision A one tapped net, the write strobe's, had run on M6 and now runs
-lower, and a neighbour moved by the router took a new M5 to M6 via, so M6
-and V5 change there as well. M7 to M9 and their vias are reused in both
-outlines. The masks that change are listed in the change record from a
-layer-by-layer comparison of the release 1.2 and 1.3 GDS.
-
-11.4 Cost
----------
-
-The used spares were tied and untestable in release 1.2. The new register
-is outside the chains, so its D and QN logic is tested only through the
-functional paths. The register's faults and those of the eleven gates are
-about 0.01% of the fault sites, and the stuck-at coverage counted over all
-faults changes by less than that. The next metal change keeps
-``base_layers`` against release 1.3's final DEF.
-
