@@ -45,6 +45,14 @@ R19    a159584   Sign-off        +20.2 ps  0         +1.6 ps  0         0       
 R19-B  a159584   Sign-off        +17.8 ps  0         +6.4 ps  0         0          28,923 routed   Release 1.2, revision B's spares
 R20    5d8083b   Sign-off        +20.2 ps  0         +1.6 ps  0         0          29,162 routed   Release 1.2 repeated on a new machine
 R20-B  5d8083b   Sign-off        +17.8 ps  0         +6.4 ps  0         0          28,923 routed   Revision B's 1.2, new machine
+R21    73f9360   Sign-off        +20.2 ps  0         +1.6 ps  0         0          29,162 routed   Release 1.3, metal change on A's spares
+R21-B  73f9360   Sign-off        +17.8 ps  0         +6.4 ps  0         0          28,923 routed   Release 1.3, metal change on B's spares
+R22    90512ba   Routed timing   +19.9 ps  0         +4.6 ps  0         0          not measured    First layouts of release 2.0, clock trials
+R22-B  90512ba   Routed timing   +21.7 ps  0         +4.7 ps  0         0          not measured    Revision B's first 2.0 layout
+R23    cd348e0   Sign-off        +26.0 ps  0         +2.0 ps  0         0          28,933 routed   Release 2.0, revision A, recorded
+R23-B  cd348e0   Sign-off        +21.7 ps  0         +7.2 ps  0         0          28,873 routed   Release 2.0, revision B, recorded
+R24    ccb146e   Sign-off        +26.0 ps  0         +2.0 ps  0         0          28,933 routed   Release 2.0, both outlines, --release
+R24-B  ccb146e   Sign-off        +21.7 ps  0         +7.2 ps  0         0          28,873 routed   Revision B's release 2.0 sign-off
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -120,3 +128,17 @@ both 1.3 configurations passed 30 of 31 checks and failed ``faults`` on a
 full disk, which passed when run again alone, all 24 checksum rows
 matched, and three own checks of the 1.3 builds failed
 (``runs/r21_release_1_3.rst``).
+
+R22 holds the first layouts of release 2.0, a new layout of both outlines
+from RTL that mends three races between writes to one table entry, with
+the flow's own slacks, and the clock trials that followed them, each in a
+clean checkout of the working tree above commit 67e305f
+(``runs/r22_release_2_0_layouts.rst``). R23 is sign-off with ``--record``
+of both outlines of commit cd348e0, built in the project's build folder:
+both passed 30 checks, and every own check passed but revision B's clock
+report (``runs/r23_release_2_0.rst``). Its areas are counted as R16's.
+R24 is ``make signoff SIGNOFF_OPTIONS=--release`` on a clean checkout of
+commit ccb146e, release 2.0: both outlines passed with ``--release``, 31
+checks each, with R23's figures and final files, and every own check
+passed but revision B's clock report, so the recipe ended with exit status
+2 (``runs/r23_release_2_0.rst``, section 3).
