@@ -88,8 +88,10 @@ one own check::
 
     OWN CHECK FAIL: marjoram_ipf_b clock-report
 
-4. Not run
-==========
+4. Not measured
+===============
 
-CI (``make ci`` through ``.ci/run``) was not run on this machine with
-release 2.0's targets. Peak memory of the release run was not measured.
+Peak memory of the release run was not measured. CI (``make ci`` through
+``.ci/run``, empty home folder) ran afterwards on a clean checkout of
+commit 4f41cb5, which holds these records, and passed in 13 minutes 24
+seconds.
