@@ -38,3 +38,10 @@ proc eco_session_undo {} {
 proc eco_session_layers {range nets} {
   set_net_routing -layers $range $nets
 }
+
+# Parasitics of the routed design, extracted with the platform's rules and
+# read by the timer
+proc eco_session_extract {rules} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $rules
+}
