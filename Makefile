@@ -51,7 +51,7 @@ FLOORPLAN_FILES = flow/config.mk flow/floorplan_settings.tcl flow/floorplan_pre.
 PLACE_FILES     = flow/config.mk flow/floorplan_settings.tcl flow/global_place_post.tcl \
                   flow/fanout_trees.tcl flow/scan_stitch.tcl $(SYNTH_SDC)
 CTS_FILES       = flow/config.mk flow/clock_tree.mk flow/cts_pre.tcl flow/cts_post.tcl $(SYNTH_SDC) tools/keep_logic.tcl
-ROUTE_FILES     = flow/config.mk flow/routing.mk flow/global_route_pre.tcl flow/global_route_post.tcl $(SYNTH_SDC) tools/keep_logic.tcl
+ROUTE_FILES     = flow/config.mk flow/routing.mk flow/global_route_pre.tcl flow/global_route_post.tcl flow/detail_route_post.tcl tools/eco_session.tcl $(SYNTH_SDC) tools/keep_logic.tcl
 SPARE_FILES     = flow/spares.tcl flow/spare_plan.tcl flow/bands.tcl flow/floorplan_settings.tcl tools/eco_session.tcl
 FINAL_FILES     = flow/config.mk flow/routing.mk flow/final_checks.tcl $(SPARE_FILES) $(SYNTH_SDC)
 

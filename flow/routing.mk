@@ -15,6 +15,10 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_post.tcl
 # to do.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Clock buffers resized on the routed layout where clk's spread is over
+# its aim, routed as an ECO
+export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/detail_route_post.tcl
+
 # ---------------------------------------------------------------- final stage
 
 # Legality, supplies, routing and slack of the final database, printed as
