@@ -416,35 +416,51 @@ release-checksums-check:
 	python3 scripts/release_checksums.py --check $(CHECKSUMS) --release $(RELEASE)
 
 # The comparison on a small case: dates ignored, a changed byte of each
-# file, a missing netlist and a cut GDS caught
+# file, a missing netlist and a cut GDS caught. Each case's output goes to
+# its own log; a case that fails as it should prints one line saying so, and
+# any other outcome stops the target with the log printed.
+CHECKSUMS_CHECK = $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt
+
+# $(1): case, $(2): the line that the case's log must hold
+define checksums_case_fails
+	@if $(CHECKSUMS_CHECK) > $(CHECKSUMS_TEST)/$(1).log 2>&1; then \
+	  cat $(CHECKSUMS_TEST)/$(1).log; echo "RELEASE CHECKSUMS CASE FAIL: $(1) passed the comparison"; exit 1; fi
+	@grep -q $(2) $(CHECKSUMS_TEST)/$(1).log || { cat $(CHECKSUMS_TEST)/$(1).log; \
+	  echo "RELEASE CHECKSUMS CASE FAIL: $(1) without the line $(2)"; exit 1; }
+	@echo "release checksums case $(1): the comparison failed, as it should"
+endef
+
+# $(1): case that the comparison must pass
+define checksums_case_passes
+	@$(CHECKSUMS_CHECK) --release 1.0 > $(CHECKSUMS_TEST)/$(1).log 2>&1 || { cat $(CHECKSUMS_TEST)/$(1).log; \
+	  echo "RELEASE CHECKSUMS CASE FAIL: $(1) did not pass the comparison"; exit 1; }
+	@echo "release checksums case $(1): the comparison passed, as it should"
+endef
+
 release-checksums-bad:
-	rm -rf $(CHECKSUMS_TEST); mkdir -p $(CHECKSUMS_TEST); cp -r $(CHECKSUMS_CASE) $(CHECKSUMS_TEST)/root
-	$(CHECKSUMS_RUN) --write $(CHECKSUMS_TEST)/record.txt --release 1.0
-	$(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt
-	for byte in 11 79 187; do printf '\351' | dd of=$(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds bs=1 seek=$$byte conv=notrunc status=none; done
-	! cmp -s $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds
-	$(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt --release 1.0
-	printf '\341' | dd of=$(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds bs=1 seek=255 conv=notrunc status=none
-	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/geometry.log
-	grep "^DIFFER 1.0  A  gds" $(CHECKSUMS_TEST)/geometry.log
-	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
-	sed -i 's/( 150000 100000 )/( 150001 100000 )/' $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/6_final.def
-	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/def.log
-	grep "^DIFFER 1.0  B  def" $(CHECKSUMS_TEST)/def.log
-	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_B)/6_final.def $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/
-	sed -i 's/BUFx2/BUFx3/' $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.v
-	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/netlist.log
-	grep "^DIFFER 1.0  A  netlist" $(CHECKSUMS_TEST)/netlist.log
-	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.v $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
-	rm $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/6_final.v
-	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/missing.log
-	grep "^ERROR  1.0  B  netlist .* is missing" $(CHECKSUMS_TEST)/missing.log
-	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_B)/6_final.v $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/
-	truncate -s 200 $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds
-	! $(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt > $(CHECKSUMS_TEST)/truncated.log
-	grep "^ERROR  1.0  A  gds .* runs past the end" $(CHECKSUMS_TEST)/truncated.log
-	cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
-	$(CHECKSUMS_RUN) --check $(CHECKSUMS_TEST)/record.txt
+	@rm -rf $(CHECKSUMS_TEST); mkdir -p $(CHECKSUMS_TEST); cp -r $(CHECKSUMS_CASE) $(CHECKSUMS_TEST)/root
+	@$(CHECKSUMS_RUN) --write $(CHECKSUMS_TEST)/record.txt --release 1.0 > $(CHECKSUMS_TEST)/write.log 2>&1 \
+	  || { cat $(CHECKSUMS_TEST)/write.log; exit 1; }
+	$(call checksums_case_passes,unchanged)
+	@for byte in 11 79 187; do printf '\351' | dd of=$(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds bs=1 seek=$$byte conv=notrunc status=none; done
+	@! cmp -s $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds
+	$(call checksums_case_passes,gds_dates)
+	@printf '\341' | dd of=$(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds bs=1 seek=255 conv=notrunc status=none
+	$(call checksums_case_fails,gds_geometry,"^DIFFER 1.0  A  gds")
+	@cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
+	@sed -i 's/( 150000 100000 )/( 150001 100000 )/' $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/6_final.def
+	$(call checksums_case_fails,def_byte,"^DIFFER 1.0  B  def")
+	@cp $(CHECKSUMS_CASE)/$(CHECKSUMS_B)/6_final.def $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/
+	@sed -i 's/BUFx2/BUFx3/' $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.v
+	$(call checksums_case_fails,netlist_byte,"^DIFFER 1.0  A  netlist")
+	@cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.v $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
+	@rm $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/6_final.v
+	$(call checksums_case_fails,missing_netlist,"^ERROR  1.0  B  netlist .* is missing")
+	@cp $(CHECKSUMS_CASE)/$(CHECKSUMS_B)/6_final.v $(CHECKSUMS_TEST)/root/$(CHECKSUMS_B)/
+	@truncate -s 200 $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/6_final.gds
+	$(call checksums_case_fails,cut_gds,"^ERROR  1.0  A  gds .* runs past the end")
+	@cp $(CHECKSUMS_CASE)/$(CHECKSUMS_A)/6_final.gds $(CHECKSUMS_TEST)/root/$(CHECKSUMS_A)/
+	$(call checksums_case_passes,restored)
 	@echo "release checksums ignore GDS dates and fail on a changed byte, a missing file and a cut GDS"
 
 # ---------------------------------------------------------------- continuous integration
