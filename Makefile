@@ -401,7 +401,7 @@ signoff-lane:
 # record of the current release, GDS without its date records. The record
 # also keeps the rows of earlier releases. After a release, 'make
 # release-checksums' rewrites the current release's rows from the builds.
-RELEASE        = 2.0
+RELEASE        = 2.1
 CHECKSUMS      = runs/release_checksums.txt
 CHECKSUMS_TEST = build/release_checksums_test
 CHECKSUMS_CASE = tests/cases/checksums

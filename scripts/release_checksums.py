@@ -28,6 +28,7 @@ RELEASES = {
     "1.2": {"A": "marjoram_ipf_spares", "B": "marjoram_ipf_b_spares"},
     "1.3": {"A": "marjoram_ipf_metal",  "B": "marjoram_ipf_b_metal"},
     "2.0": {"A": "marjoram_ipf",        "B": "marjoram_ipf_b"},
+    "2.1": {"A": "marjoram_ipf",        "B": "marjoram_ipf_b"},
 }
 KINDS = {
     "def":     ("6_final.def", "whole-file"),
