@@ -206,8 +206,8 @@ spare-check-bad: $(BUILD)/final.def
 	  $(PINNED) openroad -exit scripts/spare_drop.tcl > $(BUILD)/spare_drop.log 2>&1 || { tail -5 $(BUILD)/spare_drop.log; exit 1; }
 	! LAYOUT_DEF=$(BUILD)/spare_drop.def $(PINNED) openroad -exit scripts/spare_check.tcl > $(BUILD)/spare_check_bad.log 2>&1
 	grep -q "^SPARE CHECK FAIL" $(BUILD)/spare_check_bad.log
-	@grep "^MISS" $(BUILD)/spare_check_bad.log | head -5
-	@echo "spare check fails without the east band's spares"
+	@echo "spare check on a copy without the east band's spares failed, as it should; its first misses:"
+	@grep "^MISS" $(BUILD)/spare_check_bad.log | head -3 | sed 's/^MISS/  (expected) MISS/'
 
 # Leakage of the spares at the typical corner, which sign-off's power
 # figure uses, and their share of the stuck-at fault sites
@@ -366,7 +366,8 @@ own-checks: $(BUILD)/final.def
 # checks, then the pin comparison, the four-state runs and the checksum
 # record. Revision A is built first, since revision B starts from its scan
 # netlist. Each outline then has a lane of its own cores, so at most two
-# sign-offs run at once.
+# sign-offs run at once. The last line is MAKE SIGNOFF PASS, or MAKE SIGNOFF
+# FAIL with the outlines and checks that failed.
 # SIGNOFF_OPTIONS=--release holds both configurations to the release bars.
 # After a change that moves the recorded figures, run each configuration
 # alone with --record, since the two lanes would write runs/signoff.csv at
@@ -377,16 +378,18 @@ SIGNOFF_SIDE_CPUS  = 8-14
 signoff:
 	rm -rf $(BUILD_A) $(BUILD_B)
 	$(MAKE) --no-print-directory REVISION=a final
+	@echo "Both outlines signed off side by side; their lanes write build/signoff_lane_a.log and build/signoff_lane_b.log"
 	$(MAKE) --no-print-directory REVISION=a CPU_SET=$(SIGNOFF_SIDE_CPUS) signoff-lane > build/signoff_lane_a.log 2>&1 & lane=$$!; \
-	status=0; \
-	$(MAKE) --no-print-directory REVISION=b signoff-lane || status=1; \
-	wait $$lane || status=1; \
-	grep -h "^SIGNOFF \|OWN CHECK FAIL" build/signoff_lane_a.log; \
-	$(MAKE) --no-print-directory pin-compare || status=1; \
-	$(MAKE) --no-print-directory fourstate || status=1; \
-	$(MAKE) --no-print-directory release-checksums-check || status=1; \
-	$(MAKE) --no-print-directory release-checksums-bad || status=1; \
-	exit $$status
+	failed=""; \
+	$(MAKE) --no-print-directory REVISION=b signoff-lane > build/signoff_lane_b.log 2>&1 || failed="$$failed marjoram_ipf_b"; \
+	wait $$lane || failed=" marjoram_ipf$$failed"; \
+	grep -h "^SIGNOFF \|OWN CHECK FAIL" build/signoff_lane_a.log build/signoff_lane_b.log; \
+	$(MAKE) --no-print-directory pin-compare || failed="$$failed pin-compare"; \
+	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
+	$(MAKE) --no-print-directory release-checksums-check || failed="$$failed release-checksums-check"; \
+	$(MAKE) --no-print-directory release-checksums-bad || failed="$$failed release-checksums-bad"; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS: both outlines' sign-off and own checks, the pin comparison, the four-state runs and the release checksums"
 
 signoff-lane:
 	status=0; \
