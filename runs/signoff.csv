@@ -37,18 +37,18 @@ marjoram_ipf_b,bench_train_drops_ways,48
 marjoram_ipf_b,bench_workload_end_ns,10416.4
 marjoram_ipf_b,bench_workload_start_ns,5270
 marjoram_ipf_b,bench_writes_per_cycle,0.009
-marjoram_ipf_b,cell_area_um2,14666.6
+marjoram_ipf_b,cell_area_um2,14666.3
 marjoram_ipf_b,core_area_um2,44251
 marjoram_ipf_b,die_area_um2,46100.9
 marjoram_ipf_b,excepted_endpoints,0
 marjoram_ipf_b,exceptions,3
-marjoram_ipf_b,hold_slack_ns,0.007157
+marjoram_ipf_b,hold_slack_ns,0.00874
 marjoram_ipf_b,period_ns,0.847
-marjoram_ipf_b,power_mw,144.078
-marjoram_ipf_b,setup_slack_ns,0.021709
+marjoram_ipf_b,power_mw,144.067
+marjoram_ipf_b,setup_slack_ns,0.021796
 marjoram_ipf_b,synth_cells,78582
 marjoram_ipf_b,timed_endpoints,97463
-marjoram_ipf_b,wire_length_um,784185
+marjoram_ipf_b,wire_length_um,784187
 marjoram_ipf_b_eco,bench_call_to_request_cycles,9
 marjoram_ipf_b_eco,bench_cycles,14226
 marjoram_ipf_b_eco,bench_line_busy_pct,97
