@@ -23,7 +23,9 @@ interface, and its internal operation in the Marjoram-IPF specification.
 These notes give what the chip needs to place, clock, power, test and time
 the block.
 
-The notes describe release 2.0, a new layout of both outlines from RTL.
+The notes describe release 2.1: release 2.0, a new layout of both
+outlines from RTL, with two clock buffers of revision B's tree resized on
+the routed layout (section 16).
 The RTL holds the correction of the call-target stack's link match, the
 control bit ``CTRL.ISSUE_OFF`` as ordinary logic with a scan register, and
 the mended order of writes to one table entry (Marjoram-IPF specification,
@@ -32,8 +34,9 @@ and hold checks by 10%, as well as their delays. Both outlines keep
 release 1.0's die, core, pins and pin order exactly, because the chip
 floorplan holds them. The layout flow adds the spare cells of section 14
 to each routed outline. The views are rebuilt from the checkout (section
-13), and every figure names the run that gave it, which for release 2.0 is
-run R23.
+13), and every figure names the run that gave it: run R23 for revision A,
+whose files release 2.1 keeps, and for revision B run R25 where the
+resizing changed a figure and R23 where it did not.
 
 Releases 1.0 to 1.3 were one layout of release 1.0's RTL and the changes
 made on it. Release 1.0 (commit a26173a, run R13) was the first layout,
@@ -137,7 +140,7 @@ model is never more optimistic than the block. The header of each file
 lists the latencies and the reference registers. In the wrapper of the
 views check (section 13), each model under these constraints gives the port
 slacks of each outline's own timing in its mode and corner within the
-check's 5 ps (run R23).
+check's 5 ps (runs R23 and R25).
 
 5. Clocks
 =========
@@ -163,20 +166,19 @@ the same insertion delays as clock tree path arcs.
 =======================================  ======  ======  ========  ===========  ========  ===========
 Figure                                   Corner  Target  A clk     A axi_clk    B clk     B axi_clk
 =======================================  ======  ======  ========  ===========  ========  ===========
-Mean insertion delay, pin to registers   SS              256.8     268.6        243.5     252.5
-Mean insertion delay, pin to registers   FF              177.9     166.4        166.6     156.8
-Largest insertion delay                  SS      300     271.0     269.1        264.2     253.4
-Largest insertion delay                  FF      300     189.1     167.0        184.7     157.5
-Skew within the clock                    SS      30      26.1      1.5          33.2      1.9
-Skew within the clock                    FF      30      19.6      1.2          28.4      1.7
-Mean of ``axi_clk`` against ``clk``      SS      20      11.7                   9.0
-Mean of ``axi_clk`` against ``clk``      FF      20      11.5                   9.8
+Mean insertion delay, pin to registers   SS              256.8     268.6        244.7     252.5
+Mean insertion delay, pin to registers   FF              177.9     166.4        166.1     156.8
+Largest insertion delay                  SS      300     271.0     269.1        259.7     253.4
+Largest insertion delay                  FF      300     189.1     167.0        179.8     157.5
+Skew within the clock                    SS      30      26.1      1.5          27.3      1.9
+Skew within the clock                    FF      30      19.6      1.2          23.0      1.7
+Mean of ``axi_clk`` against ``clk``      SS      20      11.7                   7.8
+Mean of ``axi_clk`` against ``clk``      FF      20      11.5                   9.3
 =======================================  ======  ======  ========  ===========  ========  ===========
 
-The figures are in ps, from the own clock report of run R23 on the routed
-layout of each revision with its extracted parasitics. Revision B's ``clk``
-skew at SS, 33.2 ps, misses the 30 ps target. Its timing figures are taken
-on the built trees, so they include that skew. Each clock pin is
+The figures are in ps, from the own clock report on the routed layout of
+each revision with its extracted parasitics, run R23 for revision A and
+R25 for revision B. Every figure meets its target. Each clock pin is
 driven in the block's constraints by a ``BUFx4_ASAP7_75t_R``, the leaf
 driver of the chip clock spine.
 
@@ -248,8 +250,8 @@ Figure                                         Limit or basis          Revision 
 Power in the sustained workload, TT, 847 ps                            143.5 mW     144.1 mW     R23
 Current in each rail, workload, at 0.70 V                              205 mA       206 mA       R23
 Current in each rail, plan estimate            200 mW at 0.70 V        285 mA       285 mA       none
-Static IR drop, ``VDD``                        at most 2.5%            1.18%        1.32%        R23
-Static IR drop, ``VSS``                        at most 2.5%            1.36%        1.30%        R23
+Static IR drop, ``VDD``                        at most 2.5%            1.18%        1.32%        R23, R25
+Static IR drop, ``VSS``                        at most 2.5%            1.36%        1.32%        R25
 =============================================  ======================  ===========  ===========  ===
 
 The plan estimate is that of the Marjoram-IPF specification, section 8.1.
@@ -340,11 +342,10 @@ outside the sample would not be seen in one run. The chip's own DRC of the
 merged layout covers the whole block. LVS and DRC treat the SRAM macros as
 black boxes, because the kit gives them no layout.
 
-In run R23 sign-off passed on both revisions. The worst setup slack at SS
-is +26.0 ps in revision A and +21.7 ps in revision B, and the worst hold
-slack at FF +2.0 ps and +7.2 ps. Of the own checks, revision B's clock
-report fails on its ``clk`` skew (section 5), and every other passes on
-both revisions.
+Sign-off passed on revision A in run R23 and on revision B in run R25. The
+worst setup slack at SS is +26.0 ps in revision A and +21.8 ps in revision
+B, and the worst hold slack at FF +2.0 ps and +8.7 ps. Every own check
+passes on both revisions.
 
 12. Known weaknesses
 ====================
@@ -370,7 +371,6 @@ The known weaknesses of the block are listed below.
   in revision B (run R23), within the check's 5 ps.
 * Revision A's hold margin at FF is small (section 11). Its worst path
   runs from ``scan_in[2]`` to the first register of chain 2.
-* Revision B's ``clk`` skew at SS misses the 30 ps target (section 5).
 * Revision B's chains keep revision A's order across a placement of its
   own, so some scan hops and scan inputs run far, and revision B's flow
   times its scan inputs at their functional budget.
@@ -480,5 +480,26 @@ changes against release 1.3. No metal change has used a spare of release
 ----------------
 
 The next metal-only change keeps ``base_layers`` in its frozen table
-against release 2.0's final DEF of the same outline, with the used spares'
-new connections excepted by name.
+against release 2.1's final DEF of the same outline (section 16), with the
+used spares' new connections excepted by name.
+
+16. Release 2.1
+===============
+
+Release 2.1 changes revision B's layout alone. After detailed routing, the
+layout flow resizes clock buffers where the spread of ``clk``'s register
+arrivals is over 28 ps (Marjoram-IPF specification, section 6.2). In
+revision B two buffers of the ``clk`` tree became smaller, BUFx24 to
+BUFx12f and BUFx16f to BUFx10, and their nets were routed again, which
+brings B's skew from 33.2 to 27.3 ps at SS (run R25). Revision A's spread
+was within that aim, so its final DEF, netlist and GDS are release 2.0's.
+
+For the chip nothing else changes: the die, core, pins, pin order,
+function, registers and scan chains of both outlines are those of release
+2.0, and revision B's spares have the same clusters by band, counts and
+reach as in release 2.0 (run R25). Revision B's base layers change at the
+two resized cells and the fill beside them, and its metal on their nets,
+so its masks differ from release 2.0's there. Revision B's views are rebuilt
+from the checkout (section 13). Its insertion delays and skew are those of
+section 5, and its worst hold slack at FF is +8.7 ps, against +7.2 ps in
+release 2.0.

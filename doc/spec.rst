@@ -21,8 +21,9 @@ Research and Development, 2026), sections 2.1 and 2.2.
 There is one instance per core. The block is hardened once, flat, in ASAP7 at
 1.18 GHz, and stepped on the chip. The level, the top module and the sign-off
 configuration are named ``marjoram_ipf``, and every other module is prefixed
-``ipf_``. This specification describes release 2.0, a new layout of both
-outlines. Its RTL holds the stack's link match of section 3.8, the bit
+``ipf_``. This specification describes release 2.1, which is release 2.0,
+a new layout of both outlines, with two clock buffers of revision B's tree
+resized on the routed layout (section 6.2). Its RTL holds the stack's link match of section 3.8, the bit
 ``CTRL.ISSUE_OFF`` of section 3.10 and the order of copy-writes of section
 3.6, and its layouts carry the spare cells of section 10.
 
@@ -921,6 +922,24 @@ because routing makes the chain slower at SS than the placement estimate
 (run R10). With LVT buffers
 the routed tree reached 312 ps of insertion at SS (R05). SLVT serves no other
 cell, and the trees take 2.4% of the cells (R06).
+
+The tree builder's balance is trimmed twice. On the global routes, one
+clock buffer or gate on the path of the latest or earliest register is
+stepped up or down at a time, and kept where the spread falls by 0.2 ps or
+more. After detailed routing, the spread of ``clk``'s register arrivals is
+measured on the extracted wires at SS and FF. Where the wider of the two
+is over 28 ps, 2 ps inside the target, the clock buffers and gates on the
+paths of the registers within 1.5 ps of either end, at any level up to the
+root, are each tried at every size of their family, up and down, since in
+these trees a smaller buffer often speeds its branch by loading the stage
+above it less. The best move of each round is kept if it narrows the
+wider spread by 0.2 ps or more and leaves the flow's worst setup and hold
+slack at or above the lower of their start values and 5 ps. The moves are
+then routed as an ECO. Revision A's routed spread, 26.1 ps, needs no move.
+In revision B, routed at 33.2 ps, the buffer that feeds the latest branch
+goes from BUFx24 to BUFx12f and one above the earliest registers from
+BUFx16f to BUFx10, and the spread falls to 27.3 ps at SS and 23.0 ps at FF
+(run R25).
 
 With 5% derates early and late, every picosecond of clock path that a
 launching and a capturing register do not share costs 0.1 ps of slack. A

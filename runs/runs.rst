@@ -53,6 +53,9 @@ R23    cd348e0   Sign-off        +26.0 ps  0         +2.0 ps  0         0       
 R23-B  cd348e0   Sign-off        +21.7 ps  0         +7.2 ps  0         0          28,873 routed   Release 2.0, revision B, recorded
 R24    ccb146e   Sign-off        +26.0 ps  0         +2.0 ps  0         0          28,933 routed   Release 2.0, both outlines, --release
 R24-B  ccb146e   Sign-off        +21.7 ps  0         +7.2 ps  0         0          28,873 routed   Revision B's release 2.0 sign-off
+R25-B  9768eef   Sign-off        +21.8 ps  0         +8.7 ps  0         0          28,873 routed   Release 2.1, revision B, recorded
+R26    c5dbb74   Sign-off        +26.0 ps  0         +2.0 ps  0         0          28,933 routed   Release 2.1, both outlines, --release
+R26-B  c5dbb74   Sign-off        +21.8 ps  0         +8.7 ps  0         0          28,873 routed   Revision B's release 2.1 sign-off
 =====  ========  ==============  ========  ========  =======  ========  =========  ==============  ========================
 
 R02 ran on the working tree above that commit, with the issue unit's skid
@@ -142,3 +145,12 @@ commit ccb146e, release 2.0: both outlines passed with ``--release``, 31
 checks each, with R23's figures and final files, and every own check
 passed but revision B's clock report, so the recipe ended with exit status
 2 (``runs/r23_release_2_0.rst``, section 3).
+
+R25 holds the clock trials on revision B's routed 2.0 layout and sign-off
+with ``--record`` of revision B of commit 9768eef, whose flow resizes
+clock buffers after detailed routing: B passed 30 checks and every own
+check, with 27.3 ps of ``clk`` skew at SS. R26 is ``make signoff
+SIGNOFF_OPTIONS=--release`` on a clean checkout of commit c5dbb74, release
+2.1: both outlines passed with ``--release``, 31 checks each, every own
+check passed, and the recipe ended with ``MAKE SIGNOFF PASS`` and exit
+status 0 (``runs/r25_release_2_1.rst``).
