@@ -144,6 +144,10 @@ R26's final DEFs, netlists and GDS matched them.
 4. Not measured
 ===============
 
-Peak memory of the runs was not measured. Revision A was not signed off
+Peak memory of the runs was not measured. CI (``make ci`` through
+``.ci/run``, empty home folder) ran afterwards on a clean checkout of
+commit 2522b96, which holds these records, and passed in 22 minutes 47
+seconds; revision B's detailed routing stage, with the clock resizing,
+took 4 minutes 27 seconds of it. Revision A was not signed off
 with ``--record`` again, since its final files equal those of R23; R26's
 figures for it equal R23's.
