@@ -3,19 +3,17 @@
 # ============================================================================
 
 # The clock report holds the spread of clk's register arrivals to 30 ps at
-# SS and FF. Revision B's routed tree spread 33.2 ps at SS (run R24): its
-# latest registers lay behind the clock gates of two training buffer slots,
-# under a BUFx24 whose large input loaded the trunk above it, and its
-# earliest on delay chains of the ungated tree. On this routed layout, with
-# extracted wires, the spread is measured at both corners and, where it is
-# over the aim below, clock buffers and gates on the paths of the latest
-# and earliest registers are resized one at a time, to any size of their
-# family, up or down, since in the SLVT trees a smaller buffer was often the
-# faster one for its branch. The best move of each round is kept if it
-# narrows the wider corner's spread by 0.2 ps or more and leaves the flow's
-# worst setup and hold slack at or above the lower of their start values
-# and 5 ps. The moves are then routed as an ECO and the spread measured
-# again. A layout within the aim is left as it is.
+# SS and FF. On this routed layout, with extracted wires, the spread is
+# measured at both corners and, where it is over the aim below, clock
+# buffers and gates on the paths of the latest and earliest registers, at
+# any level up to the root, are resized one at a time to any size of their
+# family, up or down: in these SLVT trees a smaller buffer often speeds its
+# branch, since its input loads the stage above it less. The best move of
+# each round is kept if it narrows the wider corner's spread by 0.2 ps or
+# more and leaves the flow's worst setup and hold slack at or above the
+# lower of their start values and 5 ps. The moves are then routed as an
+# ECO and the spread measured again. A layout within the aim is left as it
+# is.
 source $::env(ECO_SESSION_TCL)
 
 set clock_aim   28.0
